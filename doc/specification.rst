@@ -1,0 +1,512 @@
+Agraffe-PRS specification
+=========================
+
+Agraffe-PRS is the per-carrier power-robbing suppressor of a transparent
+multibeam payload processor. Each of four beams delivers 256 sub-channels
+(bins) from the analysis filter bank, one complex sample per clock. For each
+bin we square and average the power, compare it with the licensed spectral
+mask, track carrier edges across adjacent bins, sum each carrier's power
+against its licensed share and update a per-bin weight. The weight scales the
+sample before it leaves for the slot switch in the same format.
+
+The block is built in IHP SG13G2 as one hardened partition, ``prs_beam``,
+placed four times, and a top, ``prs_top``, which holds the shared logic, two
+SRAMs and all pins. Port and register details are in the interface
+specification (doc/interface.rst). This document is the reference for the
+RTL, the reference model (``model/``) and the testbench.
+
+.. contents::
+   :local:
+   :depth: 1
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 7.518 ns (133 MHz)
+     - sample datapath, SRAMs, BIST, configuration bus, telemetry, event log
+   * - ``pclk``
+     - 40 ns (25 MHz)
+     - APB3 slave
+   * - ``tck``
+     - 50 ns (20 MHz)
+     - JTAG TAP
+
+The three clocks are asynchronous to each other. Setup uncertainty is 250 ps
+and hold uncertainty 50 ps in every mode, and sign-off adds 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - What runs
+     - Clocks
+   * - ``func``
+     - normal operation
+     - ``clk`` 7.518 ns, ``pclk`` 40 ns, ``tck`` 50 ns
+   * - ``shift``
+     - scan shift, ``scan_en`` = 1, ``test_mode`` = 1
+     - every clock at 40 ns
+   * - ``bist``
+     - memory BIST of all 14 SRAMs, started from the TAP
+     - as ``func``
+
+Resets
+~~~~~~
+
+Each clock has its own active-low reset: ``rst_n`` (clk), ``preset_n``
+(pclk) and ``trst_n`` (tck). Each is asserted asynchronously and released
+through a two-flop synchronizer in its own domain (``top_reset``). The
+partitions take the top's synchronized clk reset and register it once more.
+While ``test_mode`` is 1 the synchronizers and the partition's reset
+register pass the reset pin straight through, so a shifted 0 never resets a
+domain.
+
+The synchronizers that carry handshakes between domains (APB request and
+acknowledge, BIST start and status) have no reset. They follow the other
+side's true level during and after a reset, so no stale or reset-forced value
+can complete or start a transfer.
+
+.. list-table:: Effect of one reset alone
+   :header-rows: 1
+
+   * - Reset
+     - Cleared
+     - Kept, and what follows
+   * - ``rst_n``
+     - every clk register of top and partitions, including configuration,
+       carrier shares, accumulators, report and event queues, event log
+       pointers, BIST controller and results
+     - SRAM contents, which the initialization sweep then rewrites. An APB
+       access that is waiting or arrives during ``rst_n`` keeps
+       ``apb_ready`` low and is performed once after the sweep has ended. If
+       the clk side had performed it just before the reset, the reset has
+       undone its effect and it is performed again. A 1 left in the TAP's
+       BIST start bit does not start BIST again (see `Memory BIST`_).
+   * - ``preset_n``
+     - the APB slave's pclk state; ``apb_ready`` is 0 during the reset
+     - clk side. A request that the clk side was serving is completed there
+       and its response discarded. The pclk side accepts no new access until
+       it has seen the acknowledge low, so an old acknowledge never completes
+       a new access.
+   * - ``trst_n``
+     - TAP state, instruction and BIST control register (start bit 0)
+     - clk side. A running BIST finishes. Its result is read after the next
+       start.
+
+Minimum reset length: each reset must be held low for at least 4 cycles of
+its own clock, with that clock running. This flushes the unreset handshake
+synchronizers (two flops) with one cycle to spare and gives the async
+assertion a clean pulse. ``rst_n`` released at the same time as, or
+before or after, the other resets gives the same end state, because each
+handshake waits for the other side's true level.
+
+After ``rst_n`` is released:
+
+* cycles 0 to 2: synchronizer and partition reset register.
+* the next 256 cycles: the initialization sweep of every SRAM (see
+  `Initialization sweep`_). Configuration accesses wait with ``apb_ready``
+  low. Samples pass unchanged (see `Outputs before tracking`_).
+* afterwards: configuration is accepted. The datapath starts reading and
+  writing its SRAMs at the first start of frame after the sweep.
+
+No port accepts a transfer while the logic behind it is in reset:
+``apb_ready`` is 0 while ``preset_n`` is asserted and stays 0 for an access
+whose clk side is in reset or sweeping; ``tlm_valid``, ``out_valid`` and
+``tx<b>_valid`` are 0 in reset; the partitions' ``cfg_ack`` and ``rpt_valid``
+are 0 in reset.
+
+
+Partition ``prs_beam``
+----------------------
+
+Number formats
+~~~~~~~~~~~~~~
+
+* Sample: ``in_data[27:14]`` is I and ``in_data[13:0]`` is Q, each a 14-bit
+  two's-complement integer.
+* Power: ``p = I*I + Q*Q``, unsigned, at most 2^27.
+* Average: 32-bit SRAM word holding the average power with 4 fractional
+  bits (at most 2^31).
+* Level: ``avg >> 8``, the average power divided by 16, at most 2^23. Mask
+  thresholds, carrier sums and licensed shares all count in levels, so that
+  a carrier of 256 full-scale bins (2^31) fits the 32-bit sum.
+* Weight: 10-bit unsigned, unity at 512. The scaled sample is
+  ``sat14((x * w + 256) >>> 9)`` for each of I and Q, with arithmetic shift
+  and saturation to -8192 .. 8191. Unity passes every sample unchanged.
+
+Per-sample behaviour
+~~~~~~~~~~~~~~~~~~~~
+
+The model and the RTL agree bit for bit on the following, applied to each
+valid sample in arrival order while the beam is tracking (see
+`Enable and tracking`_). ``N`` is ``N_CARRIERS``; ``UNITY`` is 512.
+
+1. Power and average. ``p = I*I + Q*Q``. With ``old = avg[bin]`` and
+   ``k = AVG_SHIFT``: ``new = old + (((p << 4) - old) >>> k)``, computed
+   signed on 33 bits. ``avg[bin] = new`` and ``level = new >> 8``.
+2. Mask entry of the bin: ``configured`` (bit 31), ``blank`` (bit 30),
+   carrier ``id`` (bits 29:24), ``threshold`` (bits 23:0).
+   ``over_mask = configured and level > threshold``.
+3. Carrier key: ``key = id`` if ``configured`` and ``id < N``, otherwise
+   *none*. A bin with key *none* is not accumulated and never over share.
+4. Run. A run is a stretch of consecutive valid samples of one frame with the
+   same key other than *none*. A sample continues the open run when its key
+   equals the run's key, it has no start of frame, and the previous sample
+   was not bin 255. Otherwise the open run closes (see 7) and, if the key is
+   not *none*, the sample opens a new run.
+5. Edge state. ``run_over = over_mask or (continues and run_over_prev)``,
+   where ``run_over_prev`` is the value of the previous sample of the run.
+   Once a bin of a run is over its mask, every later bin of that run in the
+   frame is suppressed too, down to the carrier's trailing edge. This is the
+   single-cycle loop of stage S4.
+6. Accumulation. A sample with key ``K`` adds ``level`` to the carrier's
+   frame sum: ``sum[K] = sum[K] + level``. Every sum is zero at the start of
+   a frame, so runs of one carrier in one frame add up.
+7. Close. A run closes at its trailing edge: when the next sample does not
+   continue it, or after bin 255 even if no sample follows. At a close of
+   carrier ``K``: ``flag[K] = sum[K] > share[K]``, a report
+   ``{flag[K], K, sat23(sum[K] >> 8)}`` is queued, and the flag takes
+   effect at once (a later run of ``K`` in the same frame, and every bin of
+   ``K`` in the next frame, see the new value). ``sat23`` saturates to
+   2^23 - 1. After the close that follows bin 255 every sum is cleared.
+8. Over share. ``over_share = key is not none and flag[key]``, read as the
+   flag stands before this sample's own run closes. A flag written by the
+   close that follows bin 255 is seen by bin 0 of the next frame.
+9. Weight decision, with ``w_old`` and ``h_old`` from the weight SRAM:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Condition (first that holds)
+        - New weight
+        - New hold
+      * - not ``configured``
+        - ``UNITY``
+        - 0
+      * - ``run_over``
+        - 0 if ``blank``, else ``ATTEN``
+        - ``HOLD``
+      * - ``over_share``
+        - the carrier's over-share weight from the plan
+        - ``HOLD``
+      * - ``h_old > 0``
+        - ``w_old``
+        - ``h_old - 1``
+      * - ``w_old >= UNITY``
+        - ``UNITY``
+        - 0
+      * - otherwise
+        - ``min(w_old + RELEASE, UNITY)``
+        - 0
+
+   The new weight and hold are written back, and the sample is scaled by the
+   new weight.
+10. Event. When the new weight differs from ``w_old`` an event is sent:
+    ``evt_data = {over_share, run_over, id, bin, w_new}`` (26 bits, see the
+    interface specification).
+
+A carrier ID that appears in two separate runs of one frame is closed,
+compared and reported at the end of each run, and the second report carries
+the total of both runs. A configured bin whose ID is ``N`` or more is mask
+checked and weighted, but never accumulated, reported or over share.
+
+Enable and tracking
+~~~~~~~~~~~~~~~~~~~
+
+``CTRL.enable`` resets to 0. Changes of the enable take effect only at a
+start of frame (a valid sample with ``in_sof`` = 1):
+
+* enable 0: the beam becomes idle at that start of frame.
+* enable 1 and the beam idle: the beam becomes active only if
+  ``plan_fresh`` is 1 in that cycle, which the top drives high once one
+  complete broadcast round of the carrier plan has passed since the last
+  plan write. Until then the beam stays idle and the next start of frame is
+  tried. ``STATUS.active`` shows the state.
+
+While idle, the average is still updated for every sample after the first
+start of frame following the sweep, so the beam is settled when it is
+enabled. The weight SRAM is neither read into the decision nor written, the
+weight applied is unity, and no accumulation, close, report or event
+happens. Runs open when the beam becomes active, so the first frame of an
+active beam starts with all sums zero.
+
+Outputs before tracking
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From the release of reset until the first start of frame after the
+initialization sweep, samples pass the pipeline unchanged with unity weight,
+in the same 7 cycles, and touch no SRAM. ``out_valid`` follows ``in_valid``.
+During reset ``out_valid`` is 0. During memory BIST ``out_valid`` is 0.
+
+Initialization sweep
+~~~~~~~~~~~~~~~~~~~~
+
+After reset the partition writes every entry of its three SRAMs through port
+B, one address per cycle, 256 cycles:
+
+* average: 0
+* mask: 0, so every bin is unconfigured and passes with unity weight
+* weight: weight ``UNITY``, hold 0
+
+Configuration accesses (``cfg_req``) are held without ``cfg_ack`` until the
+sweep has ended, so a mask write made at once after reset is not erased.
+The datapath's SRAM traffic starts at the first start of frame after the
+sweep, so no sample read or write-back meets the sweep.
+
+The top sweeps its two SRAMs in the same 256 cycles: every plan entry
+becomes share ``0xFFFF_FFFF`` (never exceeded) and weight ``UNITY``, and
+every log entry becomes 0. The carrier-plan broadcast starts after the
+sweep.
+
+Pipeline
+~~~~~~~~
+
+Samples flow one per cycle with no back-pressure, so the pipeline never
+stalls. Stage ``Sn`` registers are loaded on clock edge ``n`` after the input
+port register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - S0
+     - input port registers; address registers of the three SRAMs, loaded
+       from the same ports, in the pin channels
+   * - S1
+     - SRAM read on port A (the macro's own input latch); ``I*I`` and
+       ``Q*Q``
+   * - S2
+     - SRAM read data captured with no logic in front; power sum ``p``
+   * - S3
+     - average update with forwarding; average write-back registers (port
+       B, written at edge 4); level, key and mask fields
+   * - S4
+     - mask compare, run and edge state, over-share lookup, weight and hold
+       decision, carrier accumulation and close; the weight and hold
+       write-back registers in the weight macro's pin channel (port B,
+       written at edge 5)
+   * - S5
+     - ``x * w`` for I and Q; event register
+   * - S6
+     - rounding and saturation
+   * - S7
+     - output port registers
+
+Latency from the input port register to the output port register is 7
+cycles, one under the specification's limit of 8.
+
+Read-modify-write and collisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros have no conflict handling, and a read on one port of the address
+that the other port writes in the same cycle returns undefined data. The
+datapath therefore never uses such data:
+
+* Average: a sample reads at edge 1 and writes back at edge 4. A later
+  sample of the same bin 1, 2 or 3 samples behind takes the new average
+  from the pipeline (forwarding) in place of the SRAM data. The result is
+  the same as strictly sequential updates in arrival order.
+* Weight and hold: read at edge 1 and written back at edge 5. Samples of the
+  same bin 1 to 4 samples behind take the forwarded value. The result is
+  again strictly sequential.
+* Mask: the datapath only reads it. A configuration write to the mask entry
+  of bin b in the same cycle as the datapath's read of bin b is performed,
+  and that sample uses the new entry (forwarded from the write data). A
+  sample whose read is earlier uses the old entry.
+* The forwarding and the sequential behaviour hold for any bin order,
+  repeated bins and valid gaps.
+
+Carrier accumulators and reports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the ``N`` carriers holds a 32-bit frame sum, a 32-bit licensed share
+and a 10-bit over-share weight loaded from the carrier-plan broadcast, and
+the over-share flag. One shared adder serves the run in progress: the run's
+sum is kept in a working register, loaded from the carrier's frame sum when
+the run opens and written back when it closes. The close compares the
+working register with the share register of the run. Because a close always
+follows the run's last bin by one cycle, two closes never fall in one cycle,
+also when bin 255 starts a carrier of its own.
+
+Reports go to a first-in first-out queue of ``N`` entries. A frame in which
+every carrier is one run closes at most ``N`` carriers, and with the four
+beams aligned and ``tlm_ready`` held at 1 the top drains at least a quarter
+of a report per cycle per beam, so the queue does not overflow. A report
+that finds the queue full is dropped and counted in ``RPT_DROPS``.
+
+Events
+~~~~~~
+
+An event leaves on ``evt_valid`` and ``evt_data`` two cycles after its
+sample's decision. There is no back-pressure: the top's event log queues
+and counts what it cannot store.
+
+Carrier plan
+~~~~~~~~~~~~
+
+When ``plan_valid`` is 1, ``plan_slot`` below ``N`` loads ``plan_share`` and
+``plan_weight`` into that carrier's share and over-share weight. Slots ``N``
+to 63 are ignored. After reset each share is ``0xFFFF_FFFF`` and each weight
+``UNITY``.
+
+
+Top ``prs_top``
+---------------
+
+Spine ports
+~~~~~~~~~~~
+
+``rx<b>_*`` drive partition ``b``'s ``in_*`` and ``out_*`` drive
+``tx<b>_*`` through port buffers only. The top adds no register, so the
+latency from ``rx`` to ``tx`` is the partition's 7 cycles.
+
+APB slave
+~~~~~~~~~
+
+``top_apb`` is an APB3 slave on ``pclk``. The access phase (``apb_sel`` and
+``apb_enable``) raises a request level to the clk domain through a
+synchronizer, with address, direction and write data held stable in pclk
+registers. The clk side (``top_cfg``) performs the access and raises an
+acknowledge, with read data and error held in clk registers until the
+request falls. The pclk side completes the access with ``apb_ready`` for one
+cycle, lowers the request and waits for the acknowledge to fall before it
+starts another. An access takes about 8 pclk cycles. Only one access is in
+flight.
+
+Configuration bus
+~~~~~~~~~~~~~~~~~
+
+``top_cfg`` decodes the address. Top registers answer in one cycle. Beam
+windows go to partition ``b`` over ``cfg_*``. A partition acknowledges when
+the access has been performed. Accesses to the plan and log windows wait for
+their SRAM port.
+
+Carrier plan
+~~~~~~~~~~~~
+
+The plan SRAM (256 x 64, single port) holds 64 carrier slots for each beam,
+entry ``64*b + slot``. The low word is the licensed share, the high word's
+bits 9:0 are the over-share weight. Writes go to a 64-bit staging register:
+writing the low word loads its low half, and writing the high word commits
+both halves to the SRAM in one cycle, so the broadcast never sends a
+half-written slot. Reading the low word reads the SRAM and latches the high
+word, which a read of the high word then returns.
+
+When no APB access needs the SRAM, the plan is read one entry per cycle in
+round-robin order and sent the next cycle to partition ``entry / 64`` with
+``plan_slot = entry mod 64``. A full round takes 256 cycles plus one for
+every cycle that APB takes the SRAM. ``plan_fresh`` is 1 once a round of
+256 entries has been sent after the last plan write, and 0 from each plan
+write until then.
+
+Event log
+~~~~~~~~~
+
+Each beam's events enter a queue of 4 entries. A round-robin arbiter writes
+one event per cycle into the log SRAM (256 x 64, single port) at the write
+pointer, which then advances. The low word is
+``{beam[1:0], 4'b0, evt_data[25:0]}`` and the high word the 32-bit clk
+cycle counter at the write. The log is circular: the pointer wraps from 255
+to 0 and increments ``LOG_STATUS.wraps``. While ``LOG_CTRL.freeze`` is 1 no
+entry is written and arriving events are dropped. An event that finds its
+beam's queue full, or the log frozen, increments that beam's drop counter.
+At the peak workload four events per cycle meet a log that takes one, so
+three quarters are dropped and counted.
+
+An APB read of a log entry takes the SRAM port in that cycle and the log
+write waits one cycle in its queue. Reading the low word latches the high
+word of the same entry, so no read is torn. Reading an entry that the
+pointer has not reached since reset returns the swept value 0.
+
+Telemetry
+~~~~~~~~~
+
+``top_telemetry`` merges the four beams' report queues round-robin into
+``tlm_data``, ``tlm_valid`` and ``tlm_ready`` through a two-entry output
+buffer, so ``tlm_ready`` reaches only local registers. The top writes the
+beam number into ``tlm_data[31:30]``. With ``tlm_ready`` held at 0 the
+reports wait in the partitions' queues, where overflow is counted.
+
+Memory BIST
+~~~~~~~~~~~
+
+``top_mbist`` runs March C- on all 14 SRAMs, on both ports of the two-port
+ones, one macro and port at a time: average A and B, mask A and B, weight A
+and B (the four beams' copies in parallel), then the plan and the log SRAMs.
+The elements are ⇑(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇑(r0) with the
+whole word at 0 or 1. A run takes about 20,500 clk cycles.
+
+The controller drives the macros' own BIST ports, so the functional paths
+carry no test multiplexer. Both ports' ``*_BIST_EN`` are high for the whole
+run and the port under test is chosen by ``*_BIST_MEN``. The functional
+``*_MEN`` are forced low from one cycle before ``*_BIST_EN`` rises until one
+cycle after it falls, as the macro's datasheet requires. Each collar
+compares read data with the expected background and keeps one sticky fail
+bit per SRAM.
+
+BIST is started by writing 1 to the start bit of the TAP's BIST register.
+The clk side starts a run on a rising start bit, and only after it has seen
+the bit at 0 since the last ``rst_n``, so a start bit left at 1 across a
+reset does not restart it. During and after a run ``out_valid`` is 0 and
+every APB access outside the top registers ends with ``apb_slverr``. The
+tables then hold March residue, so a run must be followed by ``rst_n`` and
+a full reload of the configuration.
+
+Test
+----
+
+Full scan: every flop is a scan flop, and chains never mix clocks. Each
+partition has 8 clk chains (``scan_in[7:0]`` to ``scan_out[7:0]``). At the
+top, chain ``i`` (0 to 7) runs from ``scan_in[i]`` through beams 0, 1, 2
+and 3 in turn to ``scan_out[i]``; chains 8 to 11 hold the top's clk flops,
+chain 12 its pclk flops and chain 13 its tck flops. Clock gates are
+``sg13g2_slgcp_1`` behind ``prs_clock_gate`` with the test enable driven by
+``scan_en | test_mode``. Synchronizers are behind ``prs_sync``. Scan ports
+stand in the RTL with outputs tied low until scan insertion.
+
+
+Sizes and floorplan
+-------------------
+
+The partition size is set by ``N_CARRIERS``; the trial synthesis record in
+``runs/`` gives the counts at 16, 32 and 48 and the value chosen. The
+outline is fixed from measured area at RTL freeze.
+
+Partition
+~~~~~~~~~
+
+* The three SRAMs stand in a stack at the north-west, flush with the west
+  and north core edges, all R0 so their pins face south: ``u_avg_ram`` at
+  the north edge, then ``u_mask_ram``, then ``u_weight_ram``.
+* Under each macro a pin channel at least 50 um high holds that macro's
+  address, write-data, read-capture and BIST registers.
+* East of the stack a column of about 340 um holds the configuration, plan,
+  report and BIST collar logic, below the control ports and ``clk`` on the
+  north edge.
+* South of the stack the datapath runs west to east between the sample
+  ports in the middle of the south edge, with the carrier accumulators
+  beside the S3 and S4 registers that feed them.
+* Grid: Metal1 rails, Metal5 horizontal straps (which cross the macros'
+  Metal4 supply pins) and TopMetal1 vertical straps, which are the power
+  pins. Signals route on Metal2 to TopMetal1.
+
+Top
+~~~
+
+Four partitions in a row along the south edge, R0, beam 0 at the west, with
+plain channels of at most 40 um between them. A band of rows about 20 um
+high along the south edge holds the spine port buffers. A strip of about
+260 um along the north edge holds the top's logic and its two SRAMs, pins
+facing south. The die is about 3:1. The clk root is the north-centre pin,
+and a trunk of at least double width runs on TopMetal2 and TopMetal1 to
+each partition's ``clk`` pin. Supply enters at five TopMetal2 taps per rail,
+three on the north edge and one each on east and west.
