@@ -176,7 +176,9 @@ valid sample in arrival order while the beam is tracking (see
    ``{flag[K], K, sat23(sum[K] >> 8)}`` is queued, and the flag takes
    effect at once (a later run of ``K`` in the same frame, and every bin of
    ``K`` in the next frame, see the new value). ``sat23`` saturates to
-   2^23 - 1. After the close that follows bin 255 every sum is cleared.
+   2^23 - 1. Every sum is cleared after the close that follows bin 255 and
+   at every start of frame, so a frame without bin 255 or without a start
+   of frame still starts from zero.
 8. Over share. ``over_share = key is not none and flag[key]``, read as the
    flag stands before this sample's own run closes. A flag written by the
    close that follows bin 255 is seen by bin 0 of the next frame.
@@ -236,7 +238,10 @@ start of frame following the sweep, so the beam is settled when it is
 enabled. The weight SRAM is neither read into the decision nor written, the
 weight applied is unity, and no accumulation, close, report or event
 happens. Runs open when the beam becomes active, so the first frame of an
-active beam starts with all sums zero.
+active beam starts with all sums zero. A run still open at the start of
+frame that makes the beam idle is dropped without a close or report.
+Over-share flags keep their values while the beam is idle and are cleared
+only by ``rst_n``.
 
 Outputs before tracking
 ~~~~~~~~~~~~~~~~~~~~~~~
