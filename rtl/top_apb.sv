@@ -1,0 +1,104 @@
+// APB3 slave on pclk with a request and acknowledge handshake to the clk domain.
+module top_apb (
+  input  logic        pclk,
+  input  logic        preset_n,
+  input  logic        clk,
+  input  logic        clock_test_enable,
+
+  input  logic [15:0] apb_addr,
+  input  logic        apb_sel,
+  input  logic        apb_enable,
+  input  logic        apb_write,
+  input  logic [31:0] apb_wdata,
+  output logic [31:0] apb_rdata,
+  output logic        apb_ready,
+  output logic        apb_slverr,
+
+  output logic        request_clk,      // request, synchronized to clk
+  output logic [15:2] access_addr,      // held while requested
+  output logic        access_write,
+  output logic [31:0] access_wdata,
+  input  logic        acknowledge,      // clk register
+  input  logic [31:0] response_rdata,   // clk registers, held while acknowledged
+  input  logic        response_error
+);
+
+  logic request;
+  logic acknowledge_pclk;
+  logic accept;
+  logic complete;
+  logic access_clk;
+  logic response_clk;
+
+  // HANDSHAKE SYNCHRONIZERS
+  prs_sync u_request_sync (
+    .clk (clk),
+    .d   (request),
+    .q   (request_clk)
+  );
+
+  prs_sync u_acknowledge_sync (
+    .clk (pclk),
+    .d   (acknowledge),
+    .q   (acknowledge_pclk)
+  );
+
+  // An access is taken only once the acknowledge of the previous one, or of one that a pclk
+  // reset cut short, has been seen low.
+  assign accept = apb_sel & apb_enable & ~request & ~acknowledge_pclk;
+  assign complete = request & acknowledge_pclk;
+
+  always_ff @(posedge pclk or negedge preset_n) begin
+    if (!preset_n) begin
+      request <= 1'b0;
+      apb_ready <= 1'b0;
+    end else begin
+      if (accept) begin
+        request <= 1'b1;
+      end else if (complete) begin
+        request <= 1'b0;
+      end
+
+      apb_ready <= complete;
+    end
+  end
+
+  // ACCESS REGISTERS
+  prs_clock_gate u_access_gate (
+    .clk         (pclk),
+    .enable      (accept),
+    .test_enable (clock_test_enable),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge preset_n) begin
+    if (!preset_n) begin
+      access_addr <= '0;
+      access_write <= 1'b0;
+      access_wdata <= '0;
+    end else begin
+      access_addr <= apb_addr[15:2];
+      access_write <= apb_write;
+      access_wdata <= apb_wdata;
+    end
+  end
+
+  // RESPONSE REGISTERS
+  prs_clock_gate u_response_gate (
+    .clk         (pclk),
+    .enable      (complete),
+    .test_enable (clock_test_enable),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge preset_n) begin
+    if (!preset_n) begin
+      apb_rdata <= '0;
+      apb_slverr <= 1'b0;
+    end else begin
+      apb_rdata <= response_rdata;
+      apb_slverr <= response_error;
+    end
+  end
+
+endmodule
