@@ -239,7 +239,8 @@ enabled. The weight SRAM is neither read into the decision nor written, the
 weight applied is unity, and no accumulation, close, report or event
 happens. Runs open when the beam becomes active, so the first frame of an
 active beam starts with all sums zero. A run still open at the start of
-frame that makes the beam idle is dropped without a close or report.
+frame that makes the beam idle is closed by that sample, so every run that
+opens is closed exactly once.
 Over-share flags keep their values while the beam is idle and are cleared
 only by ``rst_n``.
 
@@ -338,9 +339,10 @@ and a 10-bit over-share weight loaded from the carrier-plan broadcast, and
 the over-share flag. One shared adder serves the run in progress: the run's
 sum is kept in a working register, loaded from the carrier's frame sum when
 the run opens and written back when it closes. The close compares the
-working register with the share register of the run. Because a close always
-follows the run's last bin by one cycle, two closes never fall in one cycle,
-also when bin 255 starts a carrier of its own.
+working register with the share register of the run. A close falls one
+cycle after the run's last bin, or later where a valid gap follows it, and
+never in the cycle of another close, also when bin 255 starts a carrier of
+its own.
 
 Reports go to a first-in first-out queue of ``N`` entries. A frame in which
 every carrier is one run closes at most ``N`` carriers, and with the four

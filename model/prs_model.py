@@ -341,6 +341,10 @@ class Beam:
             self.tracking = True
 
         if sof:
+            # a run left open by a truncated frame closes on the start of frame that makes the beam idle
+            if self.active and not self.enable and self.run_key is not None:
+                result.reports.append((0, self.close(self.run_key)))
+                self.run_key = None
             self.start_frame(plan_fresh)
 
         i, q = split_sample(data)

@@ -17,6 +17,10 @@ package prs_pkg;
   localparam int SCAN_CHAINS = 8;
   localparam int TOP_SCAN_CHAINS = 14;
 
+  localparam int POWER_W = 28;             // I*I + Q*Q
+  localparam int AVG_W = 32;               // average SRAM word, 4 fractional bits
+  localparam int WEIGHT_WORD_W = 16;       // weight SRAM word, hold above weight
+
   localparam logic [WEIGHT_W-1:0] WEIGHT_UNITY = 10'd512;
 
   // MASK ENTRY FIELDS
