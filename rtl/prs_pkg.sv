@@ -2,7 +2,7 @@
 package prs_pkg;
 
   // SIZES
-  localparam int N_CARRIERS = 32;          // carrier accumulators per beam, 16 to 48
+  localparam int N_CARRIERS = 34;          // carrier accumulators per beam, 16 to 48; 34 comes nearest 18,000 cells
   localparam int N_BINS = 256;
   localparam int N_BEAMS = 4;
   localparam int SAMPLE_W = 14;            // each of I and Q, two's complement
