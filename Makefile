@@ -1,0 +1,81 @@
+PYTHON ?= python3
+OPENROAD ?= openroad
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+export FLOW_VARIANT
+
+BEAM_CONFIG := $(CURDIR)/flow/prs_beam/config.mk
+BEAM_RESULTS := build/flow/results/ihp-sg13g2/prs_beam/$(FLOW_VARIANT)
+BEAM_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BEAM_CONFIG)
+BEAM_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/prs_beam.json"))["files"]))')
+BEAM_HOOKS := $(wildcard flow/prs_beam/*.tcl flow/common/*.tcl) flow/prs_beam/pin_order.txt
+
+.PHONY: all ci beam beam-synth beam-floorplan beam-place beam-cts beam-route beam-final beam-pin-order \
+	check-flow check-floorplan beam-early beam-image
+
+all: beam-place check-flow check-floorplan beam-early
+
+ci:
+	signoff run signoff/prs_beam.toml --only lock,design,bench --out build/signoff/ci_beam
+	$(MAKE) all
+
+# PARTITION FLOW
+# Each stage reruns when its inputs or the scripts it sources change, and starts from the database of the
+# stage before.
+beam: beam-final
+
+beam-synth: $(BEAM_RESULTS)/1_synth.odb
+$(BEAM_RESULTS)/1_synth.odb: $(or $(VERILOG_FILES),$(BEAM_RTL)) flow/prs_beam/prs_beam.sdc flow/prs_beam/config.mk
+	$(BEAM_FLOW) do-yosys-canonicalize do-yosys do-1_synth
+
+beam-floorplan: $(BEAM_RESULTS)/2_floorplan.odb
+$(BEAM_RESULTS)/2_floorplan.odb: $(BEAM_RESULTS)/1_synth.odb $(BEAM_HOOKS)
+	$(BEAM_FLOW) do-floorplan
+
+beam-place: $(BEAM_RESULTS)/3_place.odb
+$(BEAM_RESULTS)/3_place.odb: $(BEAM_RESULTS)/2_floorplan.odb
+	$(BEAM_FLOW) do-place
+
+beam-cts: $(BEAM_RESULTS)/4_cts.odb
+$(BEAM_RESULTS)/4_cts.odb: $(BEAM_RESULTS)/3_place.odb
+	$(BEAM_FLOW) do-cts
+
+beam-route: $(BEAM_RESULTS)/5_route.odb
+$(BEAM_RESULTS)/5_route.odb: $(BEAM_RESULTS)/4_cts.odb
+	$(BEAM_FLOW) do-route
+
+beam-final: $(BEAM_RESULTS)/6_final.odb
+$(BEAM_RESULTS)/6_final.odb: $(BEAM_RESULTS)/5_route.odb
+	$(BEAM_FLOW) do-finish
+
+beam-pin-order:
+	$(PYTHON) flow/common/pin_order.py doc/interface.rst 'Partition ``prs_beam`` ports' --centre clk \
+	  >flow/prs_beam/pin_order.txt.new
+	mv flow/prs_beam/pin_order.txt.new flow/prs_beam/pin_order.txt
+
+beam-image: $(BEAM_RESULTS)/3_place.odb
+	echo 'read_db $<; write_def build/flow/prs_beam_placed.def' >build/flow/write_def.tcl
+	$(OPENROAD) -no_init -exit build/flow/write_def.tcl
+	$${PYTHON_EXE:-python3} scripts/layout_image.py build/flow/prs_beam_placed.def build/flow/prs_beam_placed.png \
+	  $(call flow_setting,TECH_LEF) $(call flow_setting,SC_LEF) $(call flow_setting,ADDITIONAL_LEFS)
+
+# CHECKS
+flow_setting = $(shell $(BEAM_FLOW) print-$(1) | sed -n 's/^$(1): //p')
+
+check-flow: $(BEAM_RESULTS)/3_place.odb
+	for mode in flow func shift bist; do \
+	  SIGNOFF_MODE=$$mode CHECK_ODB=$< CHECK_SDC=flow/prs_beam/prs_beam.sdc \
+	  PLATFORM_DIR="$(call flow_setting,PLATFORM_DIR)" SLOW_LIB_FILES="$(call flow_setting,SLOW_LIB_FILES)" \
+	   FAST_LIB_FILES="$(call flow_setting,FAST_LIB_FILES)" \
+	    $(OPENROAD) -no_init -exit scripts/check_flow.tcl || exit 1; \
+	done
+
+check-floorplan: $(BEAM_RESULTS)/3_place.odb
+	CHECK_ODB=$< CHECK_PIN_ORDER=flow/prs_beam/pin_order.txt \
+	MAX_ROUTING_LAYER="$(call flow_setting,MAX_ROUTING_LAYER)" \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+beam-early: $(BEAM_RESULTS)/3_place.odb
+	signoff run signoff/prs_beam.toml --early $(BEAM_RESULTS)/3_place.odb --out build/flow/early
+
+-include flow/prs_top/targets.mk

@@ -1,0 +1,2 @@
+# The kit needs no well taps. Rows stop short of the macros by the same halo that keeps cells off them.
+cut_rows -halo_width_x 2.0 -halo_width_y 2.0
