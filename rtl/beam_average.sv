@@ -11,7 +11,7 @@ module beam_average
   // initialization sweep and configuration
   input  logic               sweep_done,
   input  logic [7:0]         sweep_addr,
-  input  logic [2:0]         avg_shift,
+  input  logic [2:0]         avg_shift_s2,
 
   // sample
   input  logic [7:0]         bin_s1,
@@ -82,8 +82,8 @@ module beam_average
                  | (avg_s4 & {AVG_W{from_2_s2}})
                  | (avg_s5 & {AVG_W{from_3_s2}})
                  | (avg_rd_s2 & {AVG_W{from_ram_s2}});
-  assign old_high = avg_old >> avg_shift;
-  assign low_mask = 7'h7F >> (3'd7 - avg_shift);
+  assign old_high = avg_old >> avg_shift_s2;
+  assign low_mask = 7'h7F >> (3'd7 - avg_shift_s2);
   assign borrow = power_low_s2 < (avg_old[6:0] & low_mask);
 
   // The result is below 2^32, so the sum is taken modulo 2^32.

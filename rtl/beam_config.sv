@@ -46,6 +46,29 @@ module beam_config
 
   localparam logic [5:0] CARRIERS = 6'(N_CARRIERS);
 
+  // PORT REGISTERS
+  // The bus arrives from the top's decoder late in the cycle, so it is registered before any
+  // decoding. The request is held until the acknowledge, which this costs one cycle.
+  logic        request;
+  logic        access_write;
+  logic [8:0]  access_addr;
+  logic [31:0] access_wdata;
+  logic        armed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+      access_write <= 1'b0;
+      access_addr <= '0;
+      access_wdata <= '0;
+    end else begin
+      request <= cfg_req;
+      access_write <= cfg_write;
+      access_addr <= cfg_addr;
+      access_wdata <= cfg_wdata;
+    end
+  end
+
   // INITIALIZATION SWEEP
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -60,8 +83,8 @@ module beam_config
   end
 
   // ACCESS CONTROL
-  // A request is taken only after the sweep and never in the cycle of an acknowledge,
-  // because the request is still high then.
+  // The registered request is still high for a cycle after the acknowledge, so a request is
+  // taken only once it has been seen low since the last one.
   logic accept;
   logic register_write;
   logic mask_access;
@@ -72,13 +95,14 @@ module beam_config
   logic mask_read_3;
   logic mask_done;
 
-  assign accept = cfg_req & sweep_done & ~cfg_ack & ~busy;
-  assign register_write = accept & cfg_write & ~cfg_addr[8];
-  assign mask_access = accept & cfg_addr[8];
+  assign accept = request & armed & sweep_done & ~busy;
+  assign register_write = accept & access_write & ~access_addr[8];
+  assign mask_access = accept & access_addr[8];
   assign mask_done = mask_write_1 | mask_read_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      armed <= 1'b0;
       busy <= 1'b0;
       mask_write_1 <= 1'b0;
       mask_read_1 <= 1'b0;
@@ -86,12 +110,17 @@ module beam_config
       mask_read_3 <= 1'b0;
       cfg_ack <= 1'b0;
     end else begin
+      if (!request) begin
+        armed <= 1'b1;
+      end else if (accept) begin
+        armed <= 1'b0;
+      end
       busy <= mask_access | (busy & ~mask_done);
-      mask_write_1 <= mask_access & cfg_write;
-      mask_read_1 <= mask_access & ~cfg_write;
+      mask_write_1 <= mask_access & access_write;
+      mask_read_1 <= mask_access & ~access_write;
       mask_read_2 <= mask_read_1;
       mask_read_3 <= mask_read_2;
-      cfg_ack <= (accept & ~cfg_addr[8]) | mask_done;
+      cfg_ack <= (accept & ~access_addr[8]) | mask_done;
     end
   end
 
@@ -110,7 +139,7 @@ module beam_config
 
   prs_clock_gate u_mask_data_gate (
     .clk         (clk),
-    .enable      (mask_access & cfg_write),
+    .enable      (mask_access & access_write),
     .test_enable (test_enable),
     .gated_clk   (mask_data_clk)
   );
@@ -128,8 +157,8 @@ module beam_config
       mask_b_write <= 1'b0;
       mask_b_addr <= '0;
     end else begin
-      mask_b_write <= ~sweep_done | cfg_write;
-      mask_b_addr <= sweep_done ? cfg_addr[7:0] : sweep_addr;
+      mask_b_write <= ~sweep_done | access_write;
+      mask_b_addr <= sweep_done ? access_addr[7:0] : sweep_addr;
     end
   end
 
@@ -137,7 +166,7 @@ module beam_config
     if (!rst_n) begin
       mask_b_din <= '0;
     end else begin
-      mask_b_din <= cfg_wdata;
+      mask_b_din <= access_wdata;
     end
   end
 
@@ -186,20 +215,20 @@ module beam_config
       hold <= 6'd4;
       release_step <= 10'h040;
     end else begin
-      if (cfg_addr[7:0] == REG_CTRL) begin
-        enable <= cfg_wdata[0];
+      if (access_addr[7:0] == REG_CTRL) begin
+        enable <= access_wdata[0];
       end
-      if (cfg_addr[7:0] == REG_AVG_SHIFT) begin
-        avg_shift <= cfg_wdata[2:0];
+      if (access_addr[7:0] == REG_AVG_SHIFT) begin
+        avg_shift <= access_wdata[2:0];
       end
-      if (cfg_addr[7:0] == REG_ATTEN) begin
-        atten <= cfg_wdata[WEIGHT_W-1:0];
+      if (access_addr[7:0] == REG_ATTEN) begin
+        atten <= access_wdata[WEIGHT_W-1:0];
       end
-      if (cfg_addr[7:0] == REG_HOLD) begin
-        hold <= cfg_wdata[HOLD_W-1:0];
+      if (access_addr[7:0] == REG_HOLD) begin
+        hold <= access_wdata[HOLD_W-1:0];
       end
-      if (cfg_addr[7:0] == REG_RELEASE) begin
-        release_step <= cfg_wdata[WEIGHT_W-1:0];
+      if (access_addr[7:0] == REG_RELEASE) begin
+        release_step <= access_wdata[WEIGHT_W-1:0];
       end
     end
   end
@@ -210,7 +239,7 @@ module beam_config
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       report_drops <= '0;
-    end else if (register_write & (cfg_addr[7:0] == REG_RPT_DROPS)) begin
+    end else if (register_write & (access_addr[7:0] == REG_RPT_DROPS)) begin
       report_drops <= '0;
     end else if (report_dropped & ~&report_drops) begin
       report_drops <= report_drops + 1'b1;
@@ -222,7 +251,7 @@ module beam_config
 
   always_comb begin
     register_value = '0;
-    case (cfg_addr[7:0])
+    case (access_addr[7:0])
       REG_CTRL:      register_value[0] = enable;
       REG_STATUS:    register_value[3:0] = {bist_session, tracking, sweep_done, active};
       REG_AVG_SHIFT: register_value[2:0] = avg_shift;
@@ -240,7 +269,7 @@ module beam_config
       cfg_rdata <= '0;
     end else if (mask_read_3) begin
       cfg_rdata <= mask_rd;
-    end else if (accept & ~cfg_addr[8]) begin
+    end else if (accept & ~access_addr[8]) begin
       cfg_rdata <= register_value;
     end
   end

@@ -67,7 +67,9 @@ module prs_beam
   end
 
   assign reset_n = test_mode ? rst_n : reset_q;
-  assign test_enable = scan_en | test_mode;
+  // Gates stay open while the partition is in reset, so registers behind them are clocked and
+  // reset even where the reset never makes an edge.
+  assign test_enable = scan_en | test_mode | ~reset_n;
   assign scan_out = '0;
 
   // CONNECTIONS
@@ -77,6 +79,7 @@ module prs_beam
   logic [7:0]               sweep_addr;
   logic                     enable;
   logic [2:0]               avg_shift;
+  logic [2:0]               avg_shift_s2;
   logic [WEIGHT_W-1:0]      atten;
   logic [HOLD_W-1:0]        hold;
   logic [WEIGHT_W-1:0]      release_step;
@@ -198,6 +201,7 @@ module prs_beam
     .rst_n         (reset_n),
     .data_s0       (data_s0),
     .avg_shift     (avg_shift),
+    .avg_shift_s2  (avg_shift_s2),
     .power_high_s2 (power_high_s2),
     .power_low_s2  (power_low_s2)
   );
@@ -208,7 +212,7 @@ module prs_beam
     .avg_dout   (avg_a_dout),
     .sweep_done (sweep_done),
     .sweep_addr (sweep_addr),
-    .avg_shift  (avg_shift),
+    .avg_shift_s2 (avg_shift_s2),
     .bin_s1     (bin_s1),
     .valid_s2   (valid_s2),
     .track_s2   (track_s2),

@@ -64,7 +64,9 @@ module prs_top
   logic clk_rst_n;
   logic pclk_rst_n;
   logic tck_rst_n;
-  logic clock_test_enable;
+  logic clk_test_enable;
+  logic pclk_test_enable;
+  logic tck_test_enable;
 
   top_reset u_reset_clk (
     .clk         (clk),
@@ -87,7 +89,11 @@ module prs_top
     .reset_n     (tck_rst_n)
   );
 
-  assign clock_test_enable = scan_en | test_mode;
+  // Each domain's gates stay open while that domain is in reset, so registers behind them are
+  // clocked and reset even where the reset never makes an edge.
+  assign clk_test_enable = scan_en | test_mode | ~clk_rst_n;
+  assign pclk_test_enable = scan_en | test_mode | ~pclk_rst_n;
+  assign tck_test_enable = scan_en | test_mode | ~tck_rst_n;
 
   // APB SLAVE
   logic        apb_request;
@@ -102,7 +108,7 @@ module prs_top
     .pclk              (pclk),
     .preset_n          (pclk_rst_n),
     .clk               (clk),
-    .clock_test_enable (clock_test_enable),
+    .clock_test_enable (pclk_test_enable),
     .apb_addr          (apb_addr),
     .apb_sel           (apb_sel),
     .apb_enable        (apb_enable),
@@ -148,7 +154,7 @@ module prs_top
   top_cfg u_cfg (
     .clk               (clk),
     .rst_n             (clk_rst_n),
-    .clock_test_enable (clock_test_enable),
+    .clock_test_enable (clk_test_enable),
     .request           (apb_request),
     .access_addr       (access_addr),
     .access_write      (access_write),
@@ -206,7 +212,7 @@ module prs_top
   top_mbist u_mbist (
     .clk               (clk),
     .rst_n             (clk_rst_n),
-    .clock_test_enable (clock_test_enable),
+    .clock_test_enable (clk_test_enable),
     .start_tck         (bist_start),
     .running           (bist_running),
     .done              (bist_done),
@@ -240,7 +246,7 @@ module prs_top
   top_plan u_plan (
     .clk               (clk),
     .rst_n             (clk_rst_n),
-    .clock_test_enable (clock_test_enable),
+    .clock_test_enable (clk_test_enable),
     .start             (plan_start),
     .write             (cfg_write),
     .entry             (cfg_addr[8:1]),
@@ -270,7 +276,7 @@ module prs_top
   top_event_log u_event_log (
     .clk               (clk),
     .rst_n             (clk_rst_n),
-    .clock_test_enable (clock_test_enable),
+    .clock_test_enable (clk_test_enable),
     .evt_valid         (evt_valid),
     .evt_data          (evt_data),
     .read_start        (log_start),
@@ -323,7 +329,7 @@ module prs_top
   top_tap u_tap (
     .tck               (tck),
     .trst_n            (tck_rst_n),
-    .clock_test_enable (clock_test_enable),
+    .clock_test_enable (tck_test_enable),
     .tms               (tms),
     .tdi               (tdi),
     .tdo               (tdo),

@@ -94,10 +94,17 @@ module top_apb (
   always_ff @(posedge response_clk or negedge preset_n) begin
     if (!preset_n) begin
       apb_rdata <= '0;
-      apb_slverr <= 1'b0;
     end else begin
       apb_rdata <= response_rdata;
-      apb_slverr <= response_error;
+    end
+  end
+
+  // The error is shown only with apb_ready, as APB3 reads it.
+  always_ff @(posedge pclk or negedge preset_n) begin
+    if (!preset_n) begin
+      apb_slverr <= 1'b0;
+    end else begin
+      apb_slverr <= complete & response_error;
     end
   end
 

@@ -169,7 +169,6 @@ module top_cfg (
   // COMPLETION
   logic        beams_answered;
   logic        complete;
-  logic        response_clk;
   logic [31:0] response_next;
 
   assign beams_answered = waiting_beam & ((cfg_req & ~cfg_ack) == 4'h0);
@@ -189,18 +188,11 @@ module top_cfg (
     end
   end
 
-  prs_clock_gate u_response_gate (
-    .clk         (clk),
-    .enable      (complete),
-    .test_enable (clock_test_enable),
-    .gated_clk   (response_clk)
-  );
-
-  always_ff @(posedge response_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      response_rdata <= '0;
-      response_error <= 1'b0;
-    end else begin
+  // No reset and no clock gate here: an acknowledge already on its way to pclk when rst_n asserts
+  // still completes the access, and the pclk side must then take the response that the access
+  // produced, so these registers hold through a reset.
+  always_ff @(posedge clk) begin
+    if (complete) begin
       response_rdata <= response_next;
       response_error <= decoding & ~allowed;
     end
