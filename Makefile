@@ -16,8 +16,7 @@ BEAM_HOOKS := $(wildcard flow/prs_beam/*.tcl flow/common/*.tcl) flow/prs_beam/pi
 all: beam-place check-flow check-floorplan beam-early
 
 ci:
-	signoff run signoff/prs_beam.toml --only lock,design,bench --out build/signoff/ci_beam
-	$(MAKE) all
+	scripts/ci.sh
 
 # PARTITION FLOW
 # Each stage reruns when its inputs or the scripts it sources change, and starts from the database of the

@@ -44,8 +44,9 @@ module top_apb (
   );
 
   // An access is taken only once the acknowledge of the previous one, or of one that a pclk
-  // reset cut short, has been seen low.
-  assign accept = apb_sel & apb_enable & ~request & ~acknowledge_pclk;
+  // reset cut short, has been seen low. It is never taken in the apb_ready cycle, where the
+  // master still holds the ending access and a clk reset may have dropped the acknowledge early.
+  assign accept = apb_sel & apb_enable & ~apb_ready & ~request & ~acknowledge_pclk;
   assign complete = request & acknowledge_pclk;
 
   always_ff @(posedge pclk or negedge preset_n) begin

@@ -12,6 +12,10 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
+# The bench tests the partition where it stands in the top, whose SRAMs need their model too.
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # PORT BUDGETS
 # The top's spine budgets (3.0 ns in, 3.4 ns out) plus at most 0.6 ns for its port buffers and route.
 [[timing.port]]
