@@ -345,10 +345,11 @@ Configuration bus
 ``cfg_req`` rises with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable
 and stays high until the partition returns ``cfg_ack`` for one cycle. It
 falls in the cycle after ``cfg_ack`` and stays low for at least one cycle.
-The partition holds ``cfg_ack`` back while it is in reset or sweeping. A
-read of a mask entry returns the SRAM word 2 to 3 cycles later. Writes to
-read-only or unused registers are ignored and reads of unused registers
-return 0.
+The partition registers the bus at its ports and holds ``cfg_ack`` back
+while it is in reset or sweeping. A register access is acknowledged 2
+cycles after ``cfg_req`` rises, a mask write 3 cycles and a mask read 5
+cycles after. The top does not depend on these counts. Writes to read-only
+or unused registers are ignored and reads of unused registers return 0.
 
 Event word
 ~~~~~~~~~~

@@ -484,9 +484,14 @@ stand in the RTL with outputs tied low until scan insertion.
 Sizes and floorplan
 -------------------
 
-The partition size is set by ``N_CARRIERS``; the trial synthesis record in
-``runs/`` gives the counts at 16, 32 and 48 and the value chosen. The
-outline is fixed from measured area at RTL freeze.
+The partition size is set by ``N_CARRIERS``. Trial synthesis with the
+flow's settings gave 13,822, 17,589 and 21,376 logic cells (buffers and
+macros aside) at 16, 32 and 48 carriers, about 237 cells a carrier, so we
+set ``N_CARRIERS = 34``, the value nearest the planned 18,000 cells. The
+top's own logic is 3,742 cells, about 8,300 under the planned 12,000,
+because its plan and event storage are SRAMs and its queues are short.
+Nothing is added to reach a size. The outline is fixed from measured area at
+RTL freeze; the trial outline is 1169.76 x 1330.56 um.
 
 Partition
 ~~~~~~~~~
