@@ -1,0 +1,83 @@
+Runs
+====
+
+One row for each flow run that decided something. Slacks are at the slow
+corner (1.08 V, 125 C) with scan flops, clock gates, 5% OCV and the
+specification's uncertainty, ideal clocks before the tree; hold is the worst
+at slow and fast. Area is placed standard cells plus macros. The RTL column
+names the commit whose RTL the run read; "worktree" marks RTL that was
+committed later with small changes. Figures marked *est.* rest on the SRAMs'
+Liberty timing only (no layout of the macro clock branch yet).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2), utilization
+   * - beam-1
+     - prs_beam
+     - worktree before ``7fb6a1f``, N 32
+     - placed
+     - -0.23
+     - -3.38
+     - not read
+     - not routed
+     - not run
+     - 699,187, 50%
+   * - beam-2
+     - prs_beam
+     - ``96fc26d``, N 34
+     - placed, before setup repair
+     - -0.54
+     - not read
+     - -0.59 / -0.24 (macro inputs)
+     - not routed
+     - not run
+     - not read
+   * - beam-3
+     - prs_beam
+     - ``96fc26d``, N 34
+     - placed, after setup repair; tree built
+     - +0.157 placed, +0.008 after the tree
+     - 0
+     - +0.140 / +0.080 after the tree, 466 delay cells
+     - not routed
+     - not run
+     - 716,465, 48%
+   * - beam-4
+     - prs_beam
+     - ``7275102``
+     - placed
+     - +0.12 with no repair needed
+     - 0
+     - not read
+     - not routed
+     - not run
+     - 718,786, 48%
+   * - top-1
+     - prs_top
+     - worktree at ``7275102``, partitions as placed abstracts
+     - placed
+     - -3.25
+     - -118.66
+     - not read
+     - not routed
+     - not run
+     - 6,162,643 incl. partitions, 84%
+
+Records
+-------
+
+* ``trial_synthesis.rst``: cell counts at 16, 32 and 48 carriers and the
+  choice of 34.
+* ``beam_placement.rst``: the partition's long paths and what removed them.
+* ``images/``: placement pictures of both levels from runs beam-4 and
+  top-1.
