@@ -407,7 +407,9 @@ def make_carriers():
 def make_order():
     case = Case("order", 3, "bin order, repeated bins, valid gaps and a frame without sof")
     rng = case.rng
-    carriers = {1: range(8, 16), 2: range(40, 48), 3: range(100, 104), 4: range(250, 256)}
+    # Carrier 2 has two runs, so its second report carries both, unless something clears the sums
+    # between them (a start of frame without valid must not).
+    carriers = {1: range(8, 16), 2: (40, 41, 42, 43, 46, 47), 3: range(100, 104), 4: range(250, 256)}
 
     # Per distance d, bin 125 + 10d is sent twice at full power and is over its mask on the
     # second sample only if the average was forwarded. Bin 130 + 10d is over its mask on the
@@ -459,6 +461,8 @@ def make_order():
             lines += idle_lines(gaps, rng)
             lines.append(line)
         lines.insert(100, (0, 1, 0, any_sample(rng)))
+        between = next(p for p, line in enumerate(lines) if line[0] and line[2] == 46)
+        lines.insert(between, (0, 1, 0, any_sample(rng)))
         return lines
 
     plans = [
