@@ -17,11 +17,41 @@ The specification is in `doc/specification.rst`, ports and registers in
 
 ## Status
 
-Milestone: trial netlist, both levels placed at 7.518 ns. Not signed off:
-clock trees, routing, GDS and a full `signoff run` come in the next pass.
-Figures below come from commit FIGURES_COMMIT.
+Milestone: trial netlist, both levels placed at 7.518 ns on their
+floorplans with all 14 SRAMs. The design is not signed off: clock trees,
+routing, GDS and a full `signoff run` of every level come in the next pass.
 
-TARGETS_TABLE
+Closed: specification, interface and review table; reference model and 23
+unit tests; full RTL at `N_CARRIERS` = 34; a self-checking top-level bench of
+10 runs that all pass, with the workload's figures; mutants of the top;
+the partition placed within the period.
+
+Open: the top's placed timing (-3.25 ns); the partition's mutant bar (23 of
+30, listed in `signoff/pending` with its cause); every layout target below.
+Figures below come from the runs named in the table (`runs/README.rst`
+gives each run's commit); bench and mutant figures come from commit
+`fb92492` and later, whose RTL they share. Slacks rest on the SRAMs'
+Liberty models with no routed clock tree, so they are estimates.
+
+| Target | Specification | Measured | Where | Status |
+|---|---|---|---|---|
+| clk at the slow corner, partition | 7.518 ns | placed WNS +0.12 ns, TNS 0 (ideal clocks) | run beam-4 | met at placement |
+| clk at the slow corner, top | 7.518 ns | placed WNS -3.25 ns, TNS -118.66 ns | run top-1 | open |
+| hold, slow and fast | no negative slack | +0.140 / +0.080 ns after the tree, 466 delay cells | run beam-3 | partition only, not signed off |
+| throughput | 1 sample per cycle per beam | `samples_per_cycle` 1.0 | bench `workload` | met |
+| latency, input to output register | at most 8 cycles | `latency_cycles` 7 | bench `workload` | met |
+| weight refresh | every 256 cycles | `weight_refresh_cycles` 256 | bench `workload` | met |
+| partition utilization | 52% | 48% placed, about 51% projected after the tree | run beam-4 | open until routed |
+| partition size | about 18,000 cells | 18,372 logic cells at `N_CARRIERS` = 34 | run beam-4 synthesis | chosen by trial synthesis |
+| top's own size | about 12,000 cells | 3,742 logic cells | `runs/trial_synthesis.rst` | under the plan; nothing added |
+| mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 17 of 20; partition 23 of 30 and its control bar passed | `signoff --only mutants` | partition open (`signoff/pending`) |
+| coverage | 90% lines and branches | not measured | | next pass |
+| static IR drop, 1.25 x peak | under 2% over both levels | not run | | next pass |
+| supply electromigration, 1.25 x peak | under 50% of the LEF limit | not run | | next pass |
+| clock trunk width | at least double width | trunk not built | | next pass |
+| TopMetal2 spacing (TM2.bR) | 5 um | grid drawn, not measured | | next pass |
+| netlist BIST on 14 SRAMs | passes | RTL bench `bist` passes; netlist not simulated | | next pass |
+| DRC, LVS, GDS | clean | not routed | | next pass |
 
 ## Building and testing
 
