@@ -1,0 +1,43 @@
+# PARTITION VIEWS FOR THE TOP
+# One corner a session (VIEW_CORNER). The Liberty view is written from the partition's constraints
+# without their case analysis, so the scan and BIST arcs are in it, and without the driving cells,
+# which write_timing_model would count into every arc.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set corner_libs {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+  typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+}
+lassign [dict get $corner_libs $::env(VIEW_CORNER)] cell_lib sram_corner
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_liberty $platform/lib/$cell_lib.lib
+foreach sram {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
+  read_lef $sram_views/lef/$sram.lef
+  read_liberty $sram_views/lib/${sram}_$sram_corner.lib
+}
+read_db $::env(BEAM_DB)
+
+set sdc [open $::env(BEAM_SDC)]
+set constraints [regsub -all -line {^\s*set_driving_cell\s.*$} [read $sdc] ""]
+close $sdc
+eval $constraints
+
+# A placed database has wire estimates. A floorplan has none, and gives an early view only.
+set placed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
+    set placed 1
+    break
+  }
+}
+source $platform/setRC.tcl
+if {$placed} {
+  estimate_parasitics -placement
+}
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name prs_beam_$::env(VIEW_CORNER) $::env(VIEW_DIR)/prs_beam_$::env(VIEW_CORNER).lib
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/prs_beam.lef

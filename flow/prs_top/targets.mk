@@ -1,0 +1,56 @@
+TOP_CONFIG := $(CURDIR)/flow/prs_top/config.mk
+TOP_WORK := build/flow_top
+TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/prs_top/$(FLOW_VARIANT)
+TOP_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG)
+TOP_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/prs_top.json"))["files"]))')
+TOP_HOOKS := $(addprefix flow/prs_top/,floorplan_die.tcl floorplan.tcl pins.tcl tapcell.tcl pdn.tcl scan_stitch.tcl pins_north.tcl) \
+  $(wildcard flow/common/*.tcl) flow/pin_order/prs_top.txt
+TOP_SDC := $(wildcard flow/prs_top/*.sdc)
+
+.PHONY: top top-beam-views top-synth top-floorplan top-place top-pin-order top-image top-early
+
+top: top-place top-image top-early
+
+# PARTITION VIEWS
+# The top reads the partition as a LEF abstract and one Liberty view a corner, written on request from
+# its latest database (make top-beam-views), never rebuilding the partition itself. Each view is written
+# in a session of its own, since with several corners loaded every view gets the slow corner's
+# clock-to-output.
+TOP_BEAM_RESULTS := build/flow/results/ihp-sg13g2/prs_beam/$(FLOW_VARIANT)
+TOP_BEAM_VIEWS := $(TOP_WORK)/beam/prs_beam.lef $(foreach corner,slow fast typ,$(TOP_WORK)/beam/prs_beam_$(corner).lib)
+
+top-beam-views:
+	db=$$(for stage in 3_place 2_floorplan; do test -f $(TOP_BEAM_RESULTS)/$$stage.odb && echo $(TOP_BEAM_RESULTS)/$$stage.odb; done | head -1); \
+	test -n "$$db" || { echo "no placed or floorplanned prs_beam database in $(TOP_BEAM_RESULTS)"; exit 1; }; \
+	mkdir -p $(TOP_WORK)/beam; \
+	for corner in slow fast typ; do \
+	  BEAM_DB=$$db BEAM_SDC=flow/prs_beam/prs_beam.sdc VIEW_CORNER=$$corner VIEW_DIR=$(TOP_WORK)/beam \
+	    $(OPENROAD) -no_init -exit flow/prs_top/beam_views.tcl >$(TOP_WORK)/beam/views_$$corner.log 2>&1 || exit 1; \
+	done
+
+$(TOP_BEAM_VIEWS):
+	$(MAKE) --no-print-directory top-beam-views
+
+# TOP FLOW
+top-synth: $(TOP_RESULTS)/1_synth.odb
+$(TOP_RESULTS)/1_synth.odb: $(TOP_RTL) $(TOP_SDC) flow/prs_top/config.mk $(TOP_BEAM_VIEWS)
+	$(TOP_FLOW) do-yosys-canonicalize do-yosys do-1_synth
+
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_HOOKS)
+	$(TOP_FLOW) do-floorplan
+
+top-place: $(TOP_RESULTS)/3_place.odb
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+	$(TOP_FLOW) do-place
+
+top-pin-order:
+	$(PYTHON) flow/pin_order/spine_order.py rtl/prs_top.sv flow/pin_order/prs_top.txt
+
+top-image: $(TOP_RESULTS)/3_place.odb
+	IMAGE_DB=$< IMAGE_OUT=$(TOP_WORK)/prs_top_placed.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit -gui flow/prs_top/image.tcl
+
+# EARLY SIGN-OFF
+top-early: $(TOP_RESULTS)/3_place.odb
+	signoff run signoff/prs_top.toml --early $< --out $(TOP_WORK)/early

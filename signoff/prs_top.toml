@@ -1,0 +1,158 @@
+include = "signoff/prs_top.limits.toml"
+design = "designs/prs_top.json"
+patience = 3
+
+[files]
+synth = "build/flow_top/results/ihp-sg13g2/prs_top/base/1_2_yosys.v"
+odb = "build/flow_top/results/ihp-sg13g2/prs_top/base/6_final.odb"
+gds = "build/flow_top/results/ihp-sg13g2/prs_top/base/6_final.gds"
+
+# MACROS
+# The partition's views are the ones the top was built with: its abstract and one Liberty view a
+# corner, written from its database into the top's build folder.
+[[macro]]
+name = "prs_beam"
+lef = "build/flow_top/beam/prs_beam.lef"
+gds = "build/flow/results/ihp-sg13g2/prs_beam/base/6_final.gds"
+lib = { slow = "build/flow_top/beam/prs_beam_slow.lib", typical = "build/flow_top/beam/prs_beam_typ.lib", fast = "build/flow_top/beam/prs_beam_fast.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/prs_top/func.sdc", "flow/prs_top/prs_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/prs_top/shift.sdc", "flow/prs_top/prs_top.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["flow/prs_top/bist.sdc", "flow/prs_top/prs_top.sdc"]
+
+# PORT BUDGETS
+# The specification's budgets bind in func and bist. Shift keeps them, and the test and JTAG ports
+# take the shares of their own clocks that the SDC gives them.
+[[timing.port]]
+name = "rx*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "tx*"
+modes = ["shift"]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "tlm_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "tms"
+input_pct = [0.0, 30.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "tdi"
+input_pct = [0.0, 30.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "tdo"
+output_pct = [0.0, 30.0]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0.0, 20.0]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops become scan flops at the floorplan and chains 8 to 13 are stitched on the first placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_cfg.acknowledge"]
+reason = "APB request level into clk and its acknowledge back into pclk, two flops each"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.access_addr*", "u_apb.access_write", "u_apb.access_wdata*"]
+reason = "the access is held in pclk registers while the request is high, and the clk side reads it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.response_rdata*", "u_cfg.response_error"]
+reason = "the response is held in clk registers while the acknowledge is high, and the pclk side takes it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_start", "u_mbist.running", "u_mbist.done"]
+reason = "BIST start bit into clk, and running and done back into tck, two flops each"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.result*"]
+reason = "the BIST result is held in clk registers while done is high, and tck takes it once on the synchronized done"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en", "test_mode"]
+reason = "test controls, set before a test and held through it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "preset_n", "trst_n"]
+modes = ["shift"]
+reason = "in test mode each reset pin drives its domain directly, past the synchronizer, so a shifted 0 never resets it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "preset_n", "trst_n"]
+modes = ["func", "bist"]
+reason = "each reset is asserted at once and released through a two-flop synchronizer of its own domain"
