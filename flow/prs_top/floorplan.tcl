@@ -1,3 +1,4 @@
+# SCAN FLOPS
 source $::env(COMMON_FLOW)/scan_replace.tcl
 
 set block [ord::get_db_block]

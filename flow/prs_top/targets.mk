@@ -2,7 +2,8 @@ TOP_CONFIG := $(CURDIR)/flow/prs_top/config.mk
 TOP_WORK := build/flow_top
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/prs_top/$(FLOW_VARIANT)
 TOP_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG)
-TOP_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/prs_top.json"))["files"]))')
+TOP_RTL := $(filter-out rtl/prs_beam.sv rtl/beam_% rtl/prs_sram_2p_%,\
+  $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/prs_top.json"))["files"]))'))
 TOP_HOOKS := $(addprefix flow/prs_top/,floorplan_die.tcl floorplan.tcl pins.tcl tapcell.tcl pdn.tcl scan_stitch.tcl pins_north.tcl) \
   $(wildcard flow/common/*.tcl) flow/pin_order/prs_top.txt
 TOP_SDC := $(wildcard flow/prs_top/*.sdc)
