@@ -170,9 +170,25 @@ module top_cfg (
   logic        beams_answered;
   logic        complete;
   logic [31:0] response_next;
+  logic        answering;
+  logic        allowed_q;
 
   assign beams_answered = waiting_beam & ((cfg_req & ~cfg_ack) == 4'h0);
-  assign complete = (decoding & immediate) | (waiting_plan & plan_done) | (waiting_log & log_done) | beams_answered;
+  assign complete = answering | (waiting_plan & plan_done) | (waiting_log & log_done) | beams_answered;
+
+  // An access that needs no target answers in the cycle after decoding, from the registered
+  // window check, so the address decode and the read multiplexer fall in different cycles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answering <= 1'b0;
+      allowed_q <= 1'b0;
+    end else begin
+      answering <= decoding & immediate;
+      if (decoding) begin
+        allowed_q <= allowed;
+      end
+    end
+  end
 
   always_comb begin
     if (waiting_plan) begin
@@ -181,7 +197,7 @@ module top_cfg (
       response_next = log_rdata;
     end else if (waiting_beam & ~gathering) begin
       response_next = cfg_rdata[held_addr[12:11]];
-    end else if (!allowed) begin
+    end else if (!allowed_q) begin
       response_next = '0;
     end else begin
       response_next = top_value;
@@ -194,7 +210,7 @@ module top_cfg (
   always_ff @(posedge clk) begin
     if (complete) begin
       response_rdata <= response_next;
-      response_error <= decoding & ~allowed;
+      response_error <= ~allowed_q;
     end
   end
 
