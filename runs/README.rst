@@ -65,13 +65,33 @@ Liberty timing only (no layout of the macro clock branch yet).
    * - top-1
      - prs_top
      - worktree at ``7275102``, partitions as placed abstracts
-     - placed
+     - placed at density 0.35
      - -3.25
      - -118.66
      - not read
      - not routed
      - not run
-     - 6,162,643 incl. partitions, 84%
+     - 6,162,643 incl. partitions; 43% more wire than top-2
+   * - top-2
+     - prs_top
+     - ``7275102``, density 0.60
+     - placed; a trial global route of 3 iterations
+     - -0.57
+     - -6.12
+     - -0.69 (SRAM ``A_DIN``, finding B3)
+     - 12,851, mostly Metal3 and Metal5 in the north strip
+     - not run
+     - die 4,879.68 x 1,538.46
+   * - top-3
+     - prs_top
+     - ``TOP3_COMMIT``
+     - placed
+     - TOP3_WNS
+     - TOP3_TNS
+     - not read
+     - not routed
+     - not run
+     - die 4,879.68 x 1,538.46
 
 Records
 -------
@@ -79,5 +99,7 @@ Records
 * ``trial_synthesis.rst``: cell counts at 16, 32 and 48 carriers and the
   choice of 34.
 * ``beam_placement.rst``: the partition's long paths and what removed them.
-* ``images/``: placement pictures of both levels from runs beam-4 and
-  top-1.
+* ``top_placement.rst``: the top's placement, its worst paths and the
+  density trial.
+* ``images/``: placement pictures of the partition (run beam-4) and the top
+  (run top-2).
