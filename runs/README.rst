@@ -84,10 +84,10 @@ Liberty timing only (no layout of the macro clock branch yet).
      - die 4,879.68 x 1,538.46
    * - top-3
      - prs_top
-     - ``TOP3_COMMIT``
+     - ``6643718``, a clean rebuild of both levels
      - placed
-     - TOP3_WNS
-     - TOP3_TNS
+     - -1.23
+     - -9.81
      - not read
      - not routed
      - not run

@@ -30,7 +30,21 @@ Worst paths at 0.60
 
 The first is RTL: the decode of the held address and the read multiplexer
 fell in one cycle. ``top_cfg`` now answers an access with no target one
-cycle after decoding, from a registered window check (run top-3). The second
+cycle after decoding, from a registered window check. Run top-3, a clean
+rebuild of both levels with that change, still misses by 1.23 ns on the same
+endpoint, for another reason that its path shows:
+
+.. code-block:: text
+
+   u_cfg.held_addr[4]/Q   fanout 5, 0.40 pF, slew 1.22 ns, delay 1.06 ns
+   inv_1 0.79 ns, nand3_1 0.89 ns, inv_1 (fanout 8) 1.02 ns ...
+   arrival 8.09 ns, required 7.27 ns
+
+The held address drives the four partitions' ``cfg_addr`` ports across the
+4.9 mm die and the local decode from one net, so the placer's buffering
+leaves the decode behind a slow, heavily loaded net. The fix planned for the
+next pass is a register stage per partition for the configuration bus,
+placed beside each partition, so the local decode keeps a short net. The second
 is the specification's telemetry budget, 2.9 ns inside after uncertainty and
 OCV, spread over 34 data bits through buffers. It is left for repair after
 the clock tree, which places the skid registers against real clock

@@ -26,7 +26,7 @@ unit tests; full RTL at `N_CARRIERS` = 34; a self-checking top-level bench of
 10 runs that all pass, with the workload's figures; mutants of the top;
 the partition placed within the period.
 
-Open: the top's placed timing (-3.25 ns); the partition's mutant bar (23 of
+Open: the top's placed timing (-1.23 ns, `runs/top_placement.rst`); the partition's mutant bar (23 of
 30, listed in `signoff/pending` with its cause); every layout target below.
 Figures below come from the runs named in the table (`runs/README.rst`
 gives each run's commit); bench and mutant figures come from commit
@@ -36,7 +36,7 @@ Liberty models with no routed clock tree, so they are estimates.
 | Target | Specification | Measured | Where | Status |
 |---|---|---|---|---|
 | clk at the slow corner, partition | 7.518 ns | placed WNS +0.12 ns, TNS 0 (ideal clocks) | run beam-4 | met at placement |
-| clk at the slow corner, top | 7.518 ns | placed WNS -3.25 ns, TNS -118.66 ns | run top-1 | open |
+| clk at the slow corner, top | 7.518 ns | placed WNS -1.23 ns, TNS -9.81 ns (-0.57 ns in run top-2) | run top-3 | open |
 | hold, slow and fast | no negative slack | +0.140 / +0.080 ns after the tree, 466 delay cells | run beam-3 | partition only, not signed off |
 | throughput | 1 sample per cycle per beam | `samples_per_cycle` 1.0 | bench `workload` | met |
 | latency, input to output register | at most 8 cycles | `latency_cycles` 7 | bench `workload` | met |
