@@ -397,6 +397,15 @@ module prs_top_tb;
     end
   endfunction
 
+  // rst_n clears every pipeline register, and the partition stays in reset for cycles 0 to 2 after the
+  // release. Until the first sample taken after that reaches tx, every tx field must read 0, valid or not.
+  function automatic void check_cleared(int beam);
+    if (tx_valid[beam] !== 1'b0 || tx_sof[beam] !== 1'b0 || tx_bin[beam] !== '0 || tx_data[beam] !== '0)
+      rule_fail($sformatf("tx%0d fields not cleared by rst_n", beam),
+                $sformatf(" (valid %0d sof %0d bin %02h data %07h)", tx_valid[beam], tx_sof[beam], tx_bin[beam],
+                          tx_data[beam]));
+  endfunction
+
   // TELEMETRY CHECK
   logic [29:0] rpt_expect [4][$];
   bit rpt_check = 1'b0;                    // 0: only the carrier field is checked
@@ -454,6 +463,10 @@ module prs_top_tb;
     if (verbose && edge_count % 4000 == 0)
       note($sformatf("edge %0d stream_frame %0d drive_taken %0d apb %0d background %0d/%0d", edge_count, stream_frame,
                      drive_taken, apb_count, background_on, background_running));
+    if (clk_reset_acted && (!rst_n || edge_count <= rst_release_edge + 2 + LATENCY + 1)) begin
+      for (int b = 0; b < 4; b++)
+        check_cleared(b);
+    end
     if (rst_n && clk_reset_acted) begin
       for (int b = 0; b < 4; b++)
         check_outputs(b);
