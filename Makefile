@@ -6,18 +6,23 @@ export FLOW_VARIANT
 
 BEAM_CONFIG := $(CURDIR)/flow/prs_beam/config.mk
 BEAM_RESULTS := build/flow/results/ihp-sg13g2/prs_beam/$(FLOW_VARIANT)
+BEAM_ECO1_RESULTS := build/flow/results/ihp-sg13g2/prs_beam/$(FLOW_VARIANT)_eco
+BEAM_ECO_VARIANT := $(FLOW_VARIANT)_eco2
+BEAM_ECO_RESULTS := build/flow/results/ihp-sg13g2/prs_beam/$(BEAM_ECO_VARIANT)
+export BEAM_GDS := $(CURDIR)/$(BEAM_ECO_RESULTS)/6_final.gds
 BEAM_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BEAM_CONFIG)
 # The partition's design file lists the top's RTL too, for the bench: synthesis depends on its own files only.
 BEAM_RTL := $(filter rtl/prs_pkg.sv rtl/prs_sync.sv rtl/prs_clock_gate.sv rtl/prs_sram_2p_% rtl/beam_% rtl/prs_beam.sv,\
   $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/prs_beam.json"))["files"]))'))
 # Each stage reruns when a script that it sources changes.
 BEAM_FLOORPLAN_HOOKS := $(addprefix flow/prs_beam/,floorplan.tcl pins.tcl macros.tcl tapcell.tcl pdn.tcl pin_order.txt) \
-  flow/common/scan_replace.tcl flow/common/make_tracks.tcl
+  flow/common/scan_replace.tcl flow/common/make_tracks.tcl flow/common/layer_rc.tcl
 BEAM_PLACE_HOOKS := flow/prs_beam/scan_stitch.tcl $(addprefix flow/common/,scan_stitch.tcl fastroute.tcl place_repair.tcl supplies.tcl)
 BEAM_CTS_HOOKS := $(addprefix flow/common/,post_cts.tcl macro_clock_detach.tcl macro_clock_attach.tcl)
-BEAM_ROUTE_HOOKS := $(addprefix flow/common/,global_route_layers.tcl macro_route_blockage.tcl)
+BEAM_ROUTE_HOOKS := $(addprefix flow/common/,global_route_layers.tcl route_reserves.tcl macro_route_blockage.tcl)
 
-.PHONY: all ci signoff handoff beam beam-synth beam-floorplan beam-place beam-cts beam-route beam-final beam-pin-order \
+.PHONY: all ci signoff handoff beam beam-synth beam-floorplan beam-place beam-cts beam-route beam-routed beam-eco beam-final \
+	beam-pin-order \
 	check-flow check-floorplan beam-early beam-image
 
 all: beam-place check-flow check-floorplan beam-early
@@ -34,9 +39,9 @@ signoff: beam-final top-final
 HANDOFF := build/handoff
 handoff: beam-final top-final
 	mkdir -p $(HANDOFF)/prs_beam $(HANDOFF)/prs_top
-	cp $(BEAM_RESULTS)/6_final.gds $(BEAM_RESULTS)/6_final.v $(BEAM_RESULTS)/6_final.spef $(BEAM_RESULTS)/6_final.sdc \
+	cp $(BEAM_ECO_RESULTS)/6_final.gds $(BEAM_ECO_RESULTS)/6_final.v $(BEAM_ECO_RESULTS)/6_final.spef $(BEAM_ECO_RESULTS)/6_final.sdc \
 	  build/flow_top/beam/prs_beam.lef build/flow_top/beam/prs_beam_*.lib $(HANDOFF)/prs_beam/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc \
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.v $(TOP_ECO_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_final.sdc \
 	  flow/pin_order/prs_top.txt $(HANDOFF)/prs_top/
 
 # PARTITION FLOW
@@ -64,9 +69,35 @@ beam-route: $(BEAM_RESULTS)/5_route.odb
 $(BEAM_RESULTS)/5_route.odb: $(BEAM_RESULTS)/4_cts.odb $(BEAM_ROUTE_HOOKS)
 	$(BEAM_FLOW) do-route
 
-beam-final: $(BEAM_RESULTS)/6_final.odb
+beam-routed: $(BEAM_RESULTS)/6_final.odb
 $(BEAM_RESULTS)/6_final.odb: $(BEAM_RESULTS)/5_route.odb
 	$(BEAM_FLOW) do-finish do-gds
+
+# POST-ROUTE REPAIR
+# The routed partition is repaired against the kit's extraction in two rounds, each a variant of its own.
+# Each round routes every signal net again, which moves slack by up to about 0.15 ns (run beam-9), so the
+# second round repairs the first's result with a wider setup margin. A hold margin of 0.15 ns there took
+# 973 delay cells (5.3% of the area, run beam-9), so hold keeps the flow's 0.08 ns. The second round's 6_final is the hand-off.
+# Clock sinks are held to 0.16 ns of slew at the slow corner, which reads about 1.25 times the typical
+# corner's slew on these nets, against the specification's 150 ps there.
+ECO_ROUND1 := ECO_CLOCK_SLEW_NS=0.16 ECO_DRIVER_SLEW_NS=0.6 ECO_DESIGN_MARGIN_PCT=10 ECO_SETUP_MARGIN_NS=0.05 \
+  ECO_HOLD_MARGIN_NS=0.08
+ECO_ROUND2 := ECO_CLOCK_SLEW_NS=0.16 ECO_DRIVER_SLEW_NS=0.6 ECO_DESIGN_MARGIN_PCT=30 ECO_SETUP_MARGIN_NS=0.2 \
+  ECO_HOLD_MARGIN_NS=0.08
+ECO_RUN := RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco run
+
+beam-eco: $(BEAM_ECO1_RESULTS)/6_final.odb
+$(BEAM_ECO1_RESULTS)/6_1_fill.odb: $(BEAM_RESULTS)/6_final.odb flow/common/eco_repair.tcl
+	$(BEAM_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco ECO_SOURCE_DB=$(abspath $<) $(ECO_ROUND1) $(ECO_RUN)
+$(BEAM_ECO1_RESULTS)/6_final.odb: $(BEAM_ECO1_RESULTS)/6_1_fill.odb
+	$(BEAM_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco do-6_report
+$(BEAM_ECO_RESULTS)/6_1_fill.odb: $(BEAM_ECO1_RESULTS)/6_final.odb
+	$(BEAM_FLOW) FLOW_VARIANT=$(BEAM_ECO_VARIANT) ECO_SOURCE_DB=$(abspath $<) $(ECO_ROUND2) $(ECO_RUN)
+
+beam-final: $(BEAM_ECO_RESULTS)/6_final.odb
+$(BEAM_ECO_RESULTS)/6_final.odb: $(BEAM_ECO_RESULTS)/6_1_fill.odb
+	$(BEAM_FLOW) FLOW_VARIANT=$(BEAM_ECO_VARIANT) do-6_report do-gds
+	cp $(BEAM_ECO_RESULTS)/6_1_fill.sdc $(BEAM_ECO_RESULTS)/6_final.sdc
 
 beam-pin-order:
 	$(PYTHON) flow/common/pin_order.py doc/interface.rst 'Partition ``prs_beam`` ports' --centre clk \

@@ -152,6 +152,59 @@ Liberty timing only (no layout of the macro clock branch yet).
      - 0
      - 0
      - die 4,879.68 x 1,701
+   * - top-6
+     - prs_top
+     - ``58ad0c7``
+     - routed, final, on the routed views of run beam-8
+     - -0.537 at sign-off (func); shift -6.35 on ``scan_en``
+     - not read
+     - -0.072 (output hold, fast)
+     - 0
+     - 0 router violations; sign-off DRC clean (2,122 s)
+     - die 4,879.68 x 1,701
+   * - beam-9
+     - prs_beam
+     - RTL of ``58ad0c7``
+     - GDS; estimates at sign-off's capacitance, ``scan_en`` budget, 5%
+       reserves above Metal3
+     - +0.000 at global route; -0.30 (flow's extraction, nominal)
+     - -3.90 (flow's extraction)
+     - +0.081 margin met, 64 delay cells at global route
+     - 0 (3 at 10% reserves, which stopped the route)
+     - 0
+     - 778,387, 52%
+   * - beam-9 repair 1
+     - prs_beam
+     - RTL of ``58ad0c7``
+     - post-route repair, every net routed again
+     - -0.160 at sign-off (8 endpoints)
+     - -0.385 at sign-off
+     - +0.002 at sign-off
+     - 0
+     - 0
+     - 781,087, 52%
+   * - beam-9 repair 2
+     - prs_beam
+     - RTL of ``58ad0c7``
+     - second repair round; the partition's hand-off
+     - -0.041 (stage's extraction)
+     - -0.041
+     - +0.076
+     - 0
+     - 0
+     - see ``closure.rst``
+   * - top-7
+     - prs_top
+     - RTL of ``58ad0c7``
+     - routed on the views of run beam-8, ``scan_en`` timed from tck;
+       then repaired on run beam-9's final views
+     - -0.29 at global route (``u_beam3/scan_en``, beam-8 views);
+       -1.150 before repair, +0.110 after (stage's figures)
+     - -2.341 before repair
+     - -0.038 before repair
+     - 0
+     - 0 router violations
+     - die 4,879.68 x 1,701
 
 Records
 -------
@@ -170,5 +223,8 @@ Records
   check.
 * ``own_checks.rst``: the project's own checks and the bad inputs each was
   seen to fail on.
+* ``closure.rst``: runs top-6, beam-9 and top-7, the estimates against
+  sign-off's extraction, ``scan_en`` at both levels and the post-route
+  repair stage.
 * ``images/``: the placed partition (run beam-4) and top (run top-2), the
   routed partition (run beam-8) and top (run top-5).

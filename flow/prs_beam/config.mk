@@ -29,6 +29,10 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $
 # Synthesis maps against the slow corner, where the clock is signed off.
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# PARASITICS
+# Estimates read the slow and fast corners' capacitance as sign-off does.
+export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/layer_rc.tcl
+
 # SYNTHESIS
 # The default ABC script gave slow logic on this kit. The area script maps for delay at this period.
 export SYNTH_HDL_FRONTEND = slang

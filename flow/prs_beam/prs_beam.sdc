@@ -62,7 +62,11 @@ set_output_delay {*}$outside -max $half_period $north_out
 set_output_delay {*}$outside -min 0.0 $north_out
 
 # Test controls on the north edge, set well before a shift or capture and held by case analysis in every
-# sign-off mode. They get the whole period, so the flow, which leaves them free, builds no fast tree for them.
-set test_controls [get_ports {scan_en test_mode}]
-set_input_delay {*}$outside -max 0.0 $test_controls
-set_input_delay {*}$outside -min 0.0 $test_controls
+# sign-off mode here. test_mode gets the whole period. The top times scan_en in its shift mode, through
+# its own tree of up to about 2.5 ns and into this partition's, within the crossing bound of 7.5 ns: so
+# scan_en arrives 3.0 ns after the clock here (run top-6, where the partition's tree took 3.85 ns of
+# setup at its pin and the top missed by 3.7 ns).
+set_input_delay {*}$outside -max 3.0 [get_ports scan_en]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
+set_input_delay {*}$outside -max 0.0 [get_ports test_mode]
+set_input_delay {*}$outside -min 0.0 [get_ports test_mode]

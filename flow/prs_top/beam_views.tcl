@@ -41,9 +41,29 @@ foreach inst [[ord::get_db_block] getInsts] {
     break
   }
 }
-source $platform/setRC.tcl
+# Capacitance reads 12% high at the slow corner and 12% low at the fast one, as at sign-off.
+set capacitance_scale [dict get {slow 1.12 fast 0.88 typ 1} $::env(VIEW_CORNER)]
+set rc_file [open $platform/setRC.tcl]
+foreach line [split [read $rc_file] \n] {
+  if {[regexp {^set_(layer|wire)_rc (.*)-capacitance (\S+)(.*)$} $line -> kind head capacitance tail]} {
+    set_${kind}_rc {*}$head -capacitance [expr {$capacitance * $capacitance_scale}] {*}$tail
+  } elseif {[regexp {^set_} $line]} {
+    eval $line
+  }
+}
+close $rc_file
 if {$routed} {
-  read_spef $::env(BEAM_SPEF)
+  set spef_file [open $::env(BEAM_SPEF)]
+  set spef [read $spef_file]
+  close $spef_file
+  if {![regsub -line {^\*C_UNIT 1 PF$} $spef "*C_UNIT $capacitance_scale PF" spef]} {
+    error "$::env(BEAM_SPEF) has no capacitance unit of 1 PF"
+  }
+  set scaled $::env(VIEW_DIR)/prs_beam_$::env(VIEW_CORNER).spef
+  set spef_file [open $scaled w]
+  puts -nonewline $spef_file $spef
+  close $spef_file
+  read_spef $scaled
 } elseif {$placed} {
   estimate_parasitics -placement
 }

@@ -24,9 +24,10 @@ export CONSTRAINTS_SDC = $(SDC_FILE)
 SRAM_1P := RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 BEAM_VIEWS ?= $(PROJECT_ROOT)/build/flow_top/beam
+BEAM_GDS ?= $(PROJECT_ROOT)/build/flow/results/ihp-sg13g2/prs_beam/base_eco2/6_final.gds
 export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM_1P).lef $(BEAM_VIEWS)/prs_beam.lef
 export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM_1P).gds \
-  $(PROJECT_ROOT)/build/flow/results/ihp-sg13g2/prs_beam/$(FLOW_VARIANT)/6_final.gds
+  $(BEAM_GDS)
 export ADDITIONAL_LIBS = $(SRAM_VIEWS)/lib/$(SRAM_1P)_slow_1p08V_125C.lib $(BEAM_VIEWS)/prs_beam_slow.lib
 export ADDITIONAL_SLOW_LIBS = $(ADDITIONAL_LIBS)
 export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib $(BEAM_VIEWS)/prs_beam_fast.lib
@@ -35,6 +36,10 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 # Synthesis maps against the slow corner, where the clock is signed off.
 export LIB_FILES = $(SLOW_LIB_FILES)
+
+# PARASITICS
+# Estimates read the slow and fast corners' capacitance as sign-off does.
+export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/layer_rc.tcl
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang

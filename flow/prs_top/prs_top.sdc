@@ -66,19 +66,24 @@ foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13} {
   set_output_delay {*}$chain_outside -min 0.0 [get_ports "scan_out\[$chain\]"]
 }
 
-# scan_en and test_mode are static during shift and capture. Where no mode holds them they are
-# timed from clk, and their paths into pclk and tck registers take the crossing bound below.
-set_input_delay {*}$clk_outside -max 2.0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$clk_outside -min 0.0 [get_ports {scan_en test_mode}]
+# scan_en and test_mode are static during shift and capture. Where no mode holds them, test_mode is
+# timed from clk and scan_en from tck, and their paths into other domains take the crossing bounds
+# below. From the clk tree's mean arrival (about 4.1 ns) scan_en had under 1 ns left for the 2 mm to
+# the tck registers beside the JTAG pins (run top-6). From tck's, its tree into the clk registers
+# and the partitions has about 4 ns within the bound.
+set_input_delay {*}$tck_outside -max 2.0 [get_ports scan_en]
+set_input_delay {*}$tck_outside -min 0.0 [get_ports scan_en]
+set_input_delay {*}$clk_outside -max 2.0 [get_ports test_mode]
+set_input_delay {*}$clk_outside -min 0.0 [get_ports test_mode]
 
-# In the flow alone, where the clocks run at speed, the test controls get five clk cycles, about one
-# shift cycle: they change only between tests, and sign-off's shift mode times them at its period.
-# Their paths into pclk and tck registers get the same five cycles in place of the crossing bound,
-# which the input delay from the clk tree's mean arrival (about 4.3 ns) would otherwise use up.
+# In the flow alone, where the clocks run at speed, the test controls get five cycles of their
+# clock: they change only between tests, and sign-off's modes hold test_mode and time scan_en at the
+# shift period. test_mode's paths into pclk and tck registers get five clk cycles in place of the
+# crossing bound, since sign-off holds it in every mode.
 if {$flow_only} {
   set_multicycle_path -setup 5 -from [get_ports {scan_en test_mode}]
   set_multicycle_path -hold 4 -from [get_ports {scan_en test_mode}]
-  set_max_delay [expr {5 * $::clock_period(clk)}] -from [get_ports {scan_en test_mode}] -to [get_clocks {pclk tck}]
+  set_max_delay [expr {5 * $::clock_period(clk)}] -from [get_ports test_mode] -to [get_clocks {pclk tck}]
 }
 
 # CLOCK CROSSINGS

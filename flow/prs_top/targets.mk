@@ -1,19 +1,20 @@
 TOP_CONFIG := $(CURDIR)/flow/prs_top/config.mk
 TOP_WORK := build/flow_top
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/prs_top/$(FLOW_VARIANT)
+TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/prs_top/$(FLOW_VARIANT)_eco
 TOP_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG)
 TOP_RTL := $(filter-out rtl/prs_beam.sv rtl/beam_% rtl/prs_sram_2p_%,\
   $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/prs_top.json"))["files"]))'))
 # Each stage reruns when a script that it sources changes.
 TOP_FLOORPLAN_HOOKS := $(addprefix flow/prs_top/,floorplan_die.tcl floorplan.tcl pins.tcl tapcell.tcl pdn.tcl) \
-  flow/common/scan_replace.tcl flow/common/make_tracks.tcl flow/pin_order/prs_top.txt
+  flow/common/scan_replace.tcl flow/common/make_tracks.tcl flow/common/layer_rc.tcl flow/pin_order/prs_top.txt
 TOP_PLACE_HOOKS := flow/prs_top/scan_stitch.tcl flow/prs_top/pins_north.tcl \
   $(addprefix flow/common/,scan_stitch.tcl fastroute.tcl supplies.tcl)
 TOP_CTS_HOOKS := flow/prs_top/clock_trunk.tcl flow/common/post_cts.tcl
-TOP_ROUTE_HOOKS := $(addprefix flow/common/,global_route_layers.tcl macro_route_blockage.tcl)
+TOP_ROUTE_HOOKS := $(addprefix flow/common/,global_route_layers.tcl route_reserves.tcl macro_route_blockage.tcl)
 TOP_SDC := $(wildcard flow/prs_top/*.sdc)
 
-.PHONY: top top-beam-views top-synth top-floorplan top-place top-cts top-route top-final top-pin-order top-image top-early
+.PHONY: top top-beam-views top-synth top-floorplan top-place top-cts top-route top-routed top-eco top-final top-pin-order top-image top-early
 
 top: top-place top-image top-early
 
@@ -22,16 +23,17 @@ top: top-place top-image top-early
 # its latest database (make top-beam-views), never rebuilding the partition itself. Each view is written
 # in a session of its own, since with several corners loaded every view gets the slow corner's
 # clock-to-output.
-TOP_BEAM_RESULTS := build/flow/results/ihp-sg13g2/prs_beam/$(FLOW_VARIANT)
-# The latest stage of the partition that exists, unless named: BEAM_VIEW_STAGES=4_cts lets the top
-# start on the partition's built tree while the partition routes.
-BEAM_VIEW_STAGES ?= 6_final 4_cts 3_place 2_floorplan
+TOP_BEAM_RESULTS := $(BEAM_ECO_RESULTS)
+# The latest database of the partition that exists, unless named: the repaired partition, then its
+# tree, placement and floorplan. BEAM_VIEW_DBS=$(BEAM_RESULTS)/4_cts.odb lets the top start on the
+# partition's built tree while the partition routes.
+BEAM_VIEW_DBS ?= $(BEAM_ECO_RESULTS)/6_final.odb $(foreach stage,4_cts 3_place 2_floorplan,$(BEAM_RESULTS)/$(stage).odb)
 TOP_BEAM_VIEWS := $(TOP_WORK)/beam/prs_beam.lef $(foreach corner,slow fast typ,$(TOP_WORK)/beam/prs_beam_$(corner).lib)
 
 top-beam-views:
-	db=$$(for stage in $(BEAM_VIEW_STAGES); do test -f $(TOP_BEAM_RESULTS)/$$stage.odb && echo $(TOP_BEAM_RESULTS)/$$stage.odb; done | head -1); \
-	test -n "$$db" || { echo "no prs_beam database of stages $(BEAM_VIEW_STAGES) in $(TOP_BEAM_RESULTS)"; exit 1; }; \
-	spef=$$(test $$db = $(TOP_BEAM_RESULTS)/6_final.odb && echo $(TOP_BEAM_RESULTS)/6_final.spef); \
+	db=$$(for db in $(BEAM_VIEW_DBS); do test -f $$db && echo $$db; done | head -1); \
+	test -n "$$db" || { echo "no prs_beam database among $(BEAM_VIEW_DBS)"; exit 1; }; \
+	spef=$$(case $$db in *6_final.odb) echo $${db%.odb}.spef;; esac); \
 	tree=$$(case $$db in *6_final.odb|*4_cts.odb) echo 1;; *) echo 0;; esac); \
 	mkdir -p $(TOP_WORK)/beam; \
 	for corner in slow fast typ; do \
@@ -63,9 +65,20 @@ top-route: $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_ROUTE_HOOKS)
 	$(TOP_FLOW) do-route
 
-top-final: $(TOP_RESULTS)/6_final.odb
+top-routed: $(TOP_RESULTS)/6_final.odb
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(TOP_BEAM_RESULTS)/6_final.gds
 	$(TOP_FLOW) do-finish do-gds
+
+# POST-ROUTE REPAIR
+# The same repair as the partition's, in a variant of its own whose 6_final is the top's hand-off.
+top-eco: $(TOP_ECO_RESULTS)/6_1_fill.odb
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/common/eco_repair.tcl
+	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco ECO_SOURCE_DB=$(abspath $<) $(ECO_ROUND2) $(ECO_RUN)
+
+top-final: $(TOP_ECO_RESULTS)/6_final.odb
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_BEAM_RESULTS)/6_final.gds
+	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco do-6_report do-gds
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 
 top-pin-order:
 	$(PYTHON) flow/pin_order/spine_order.py rtl/prs_top.sv flow/pin_order/prs_top.txt

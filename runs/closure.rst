@@ -1,0 +1,202 @@
+Closure of both levels
+======================
+
+This record covers the second pass over both levels: the top laid out on
+the routed partition's views (run top-6), the fixes that its sign-off and
+the partition's called for, the partition rebuilt with them (run beam-9),
+the post-route repair stage on both levels, and the top rebuilt and repaired
+on the repaired partition's views (run top-7).
+
+Top on the routed partition (run top-6)
+---------------------------------------
+
+Run top-6 laid the top out again on the abstract and Liberty views of the
+routed partition of run beam-8, with the grid script's north taps on each
+bus's highest TopMetal2 piece. ``signoff run`` with the groups parasitics,
+slack, clocks, electrical, macros and structure gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run top-5
+     - Run top-6
+   * - macros
+     - ``lef/prs_beam`` differs (tree-stage abstract)
+     - pass
+   * - setup, func, slow
+     - -0.083 ns
+     - -0.537 ns, 18 endpoints, ``u_mbist.bist_ren`` into the partitions
+   * - output hold
+     - -0.216 ns on 77 spine outputs
+     - -0.072 ns on 2 outputs (``scan_out[5]``, fast)
+   * - hold, fast
+     - -0.017 ns
+     - -0.009 ns, 1 endpoint
+   * - setup, shift, slow
+     - -4.79 ns
+     - -6.35 ns, 165 endpoints, ``scan_en`` into the tck registers
+   * - clocks
+     - pass
+     - pass (port skew 0.472 ns, clock slew 75.5 ps)
+   * - electrical
+     - 24 drivers over 300 fF, a fanout of 16 in the tck tree
+     - 33 drivers over 300 fF, the same fanout of 16
+
+The shift-mode path shows the cause plainly::
+
+    clock network to u_event_log.g_drops[3].count[0]/CLK     4.0961
+    input external delay                          2.0000    6.0961
+    hold5787/X (sg13g2_dlygate4sd3_1)             0.6345    6.7448
+    input519/X (sg13g2_buf_1)                     0.5175    7.2623
+    ... 8 more sg13g2_buf_1 ...                             13.4253
+    u_tap.dr_shift[30]/SCE                                  13.4253
+    max_delay                                               7.5000
+    slack (VIOLATED)                                        -6.3488
+
+``scan_en`` was timed from the clk tree's mean arrival, 4.1 ns after the
+edge, and its paths into the tck and pclk registers, 2 mm away beside the
+JTAG pins, then took the crossing bound of 7.5 ns: under 1 ns was left for
+the wire, against about 0.7 ns for a buffered 2 mm run and the hold delay
+cell at the port. The flow had given these paths five clk cycles and built
+the tree from ``sg13g2_buf_1``.
+
+The top's constraints now time ``scan_en`` from the tck tree's mean arrival
+(0.83 ns at slow). Its paths into the clk registers and the partitions then
+take the crossing bound, with about 4 ns for the tree, and the flow times
+them so. ``sdc``, ``constrained``, ``exceptions`` and ``crossings`` pass with
+the change on run top-6 (``signoff run --only`` with those groups). The
+partition's ``scan_en`` pin then showed the next limit: its view asked for
+3.85 ns of setup, since the partition's own flow had given ``scan_en`` the
+whole period and built a slow tree::
+
+    Startpoint: scan_en (input port clocked by tck)
+    Endpoint: u_beam3 (rising edge-triggered flip-flop clocked by clk)
+    ...
+    u_beam3/scan_en (prs_beam)                    0.2202    7.3267
+    max_delay                                               7.5000
+    library setup time                           -3.8502    3.6498
+    slack (VIOLATED)                                        -3.6769
+
+The partition's constraints now give ``scan_en`` an input delay of 3.0 ns
+from its mean clock arrival, so its tree leaves about 2.5 ns to the top's.
+Sign-off holds ``scan_en`` by case analysis in every partition mode, so
+the partition's own sign-off is unchanged by it.
+
+Estimates against sign-off's extraction
+---------------------------------------
+
+Sign-off extracts each corner with the kit's rules and reads the slow
+corner's SPEF with a capacitance unit of 1.12 pF and the fast corner's with
+0.88 pF. The flow's estimates and its final report used the nominal
+capacitance at both, which is the gap between the flow's last slack on run
+beam-8 (-0.52 ns) and sign-off's (-0.91 ns). ``flow/common/layer_rc.tcl``
+now scales the platform's layer capacitances by the same factors for the
+slow and fast corners at both levels, the partition's timing views read the
+routed SPEF with the same units, and the post-route repair reads its own
+extraction so.
+
+Partition rebuilt (run beam-9)
+------------------------------
+
+Run beam-9 rebuilt the partition from synthesis with the scaled estimates
+and the new ``scan_en`` budget. With 10% reserves above Metal3, global
+routing kept an overflow of 3 (Metal4 2, Metal5 1) at the mask SRAM's east
+end, and the incremental global route after repair stopped on it::
+
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+With 5% reserves above Metal3 (``flow/common/route_reserves.tcl``, shared
+by both levels and the repair stage) the overflow was 0. The rest of the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - Hold
+     - Notes
+   * - tree built, estimates at sign-off's capacitance
+     - +0.000
+     - +0.080 margin met, 318 delay cells
+     - clock latency 2.33 ns to the registers, 0.40 ns to the SRAMs
+   * - global route, after repair
+     - +0.000
+     - +0.081, 64 delay cells
+     - overflow 0, 2.38 m of wire (run beam-8: 2.21 m)
+   * - detailed route
+     - -0.30 (flow's extraction, nominal capacitance)
+     - not read
+     - 0 violations, 778,387 um2 at 52%
+
+Post-route repair
+-----------------
+
+``flow/common/eco_repair.tcl`` runs on each level's routed ``6_final.odb``
+as a variant of its own (``base_eco``), whose ``6_final`` is the hand-off.
+It extracts the layout with the kit's rules at sign-off's capacitance units,
+then:
+
+- buffers each group of clock sinks whose slew at the slow corner is over
+  0.16 ns beside the group, since the clock nets that run from one SRAM
+  channel to the next are routed round the SRAM rows' ends (1.8 mm of wire
+  for 200 um on one BIST collar net of run beam-8, 0.64 ns of slew);
+- splits every clock net with more than 8 sinks into groups of at most 8
+  behind buffers of their own;
+- runs ``repair_design``, then puts a buffer beside the driver of each net
+  on a failing path whose driver slew is over 0.6 ns: on run beam-8 the
+  resizer's own rebuffering gave up on these (``RSZ-0075 makeBufferedNet
+  failed``), which left the ``avg_b_din`` paths at -0.68 ns;
+- runs ``repair_timing`` for setup and hold, legalizes only new, resized
+  and reconnected cells, routes every signal net again from the incremental
+  global routes, repairs antennas, and fills.
+
+Three trials on run beam-8 found the stage's own faults, each fixed in the
+script: the resizer's buffer insertion crashed in the placer until its grid
+was built (``Opendp::pointOffMacro``, signal 8); pin swaps left wires ending
+at the old pins (``DRT-1010 Unsupported non-orthogonal wire``); and with the
+unchanged wires kept, the router read 313,836 violations after its first
+pass, so every signal net is now routed again.
+
+Repair of run beam-9 (rounds 1 and 2)
+-------------------------------------
+
+Each round's figures, the stage's own (its extraction at sign-off's units)
+and sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Before repair
+     - After repair (estimates)
+     - After routing again
+     - Added cells
+     - Sign-off
+   * - 1 (setup margin 0.05 ns)
+     - setup -0.677 ns, TNS -14.4 ns; hold -0.036 ns
+     - setup +0.018 ns; 19 clock buffers, 15 driver buffers, 52 delay
+       cells
+     - setup -0.133 ns; hold -0.016 ns; 3 SRAM pin slews and 6 SRAM
+       output loads over
+     - 402 new, resized or reconnected
+     - setup -0.160 ns on 8 endpoints (``rpt_ready`` into a clock
+       gate's enable); hold +0.002 ns; clocks pass; 2 slews and 6 loads
+       over, all at SRAM pins
+   * - 2 (setup margin 0.2 ns, design margins 30%)
+     - setup -0.262 ns; hold +0.013 ns
+     - setup +0.145 ns; 11 driver buffers, 13 delay cells
+     - setup -0.041 ns; hold +0.076 ns; ``B_BIST_BM[13]`` and
+       ``B_BM[13]`` of the mask SRAM and ``B_DIN[10]`` over their slew
+       limit
+     - 174
+     - see below
+
+Routing every net again moves slack by up to 0.15 ns either way, which is
+why the second round exists. A hold margin of 0.15 ns in the second round
+took 973 delay cells (5.3% of the area, which would break the 53% ceiling
+of ``make check-layout``), so that trial was stopped and the round kept the
+flow's 0.08 ns. The first round was made while the stage still estimated
+changed nets from the global routes; the second stopped on that
+(``RSZ-0074 Failed to build tree from global routes``), and the stage now
+estimates them from their placement, as a clean ``make`` runs both rounds.
