@@ -227,4 +227,5 @@ Records
   sign-off's extraction, ``scan_en`` at both levels and the post-route
   repair stage.
 * ``images/``: the placed partition (run beam-4) and top (run top-2), the
-  routed partition (run beam-8) and top (run top-5).
+  routed partition (run beam-9 after its second repair round) and top (run
+  top-7 after repair).

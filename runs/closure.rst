@@ -156,7 +156,11 @@ script: the resizer's buffer insertion crashed in the placer until its grid
 was built (``Opendp::pointOffMacro``, signal 8); pin swaps left wires ending
 at the old pins (``DRT-1010 Unsupported non-orthogonal wire``); and with the
 unchanged wires kept, the router read 313,836 violations after its first
-pass, so every signal net is now routed again.
+pass, so every signal net is now routed again. The stage extracts the
+layout before it repairs, and a database written after extraction was later
+found to lack the router's minimum-area patches (see below), which may be
+what the kept wires lacked too. That was not tried: with the extraction
+read from a copy, only the changed nets would need routing again.
 
 Repair of run beam-9 (rounds 1 and 2)
 -------------------------------------
@@ -200,3 +204,79 @@ flow's 0.08 ns. The first round was made while the stage still estimated
 changed nets from the global routes; the second stopped on that
 (``RSZ-0074 Failed to build tree from global routes``), and the stage now
 estimates them from their placement, as a clean ``make`` runs both rounds.
+
+Top repaired (run top-7)
+------------------------
+
+Run top-7 rebuilt the top with ``scan_en`` timed from tck, the scaled
+estimates and the 5% reserves, on the views of run beam-8 (run beam-9's were
+not yet routed), with 0 router violations. Global routing's repair left
+-0.29 ns on ``u_beam3/scan_en``, whose view then still asked for beam-8's
+3.85 ns of setup. The repair stage then ran once on it with the second
+round's settings, on the views of run beam-9's second round: setup -1.150
+ns and hold -0.038 ns before, -0.008 ns and +0.055 ns after, 4 clock buffers
+(the tck root's fanout of 16 and an event log capture branch each split in
+two), 343 new, resized or reconnected cells, and 0 router violations.
+
+Sign-off of runs beam-9 and top-7
+---------------------------------
+
+``signoff run`` with every group, on the partition after its second repair
+round and on the repaired top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - prs_beam (run beam-9)
+     - prs_top (run top-7)
+   * - lock, design, size, structure, placement, crossings, antenna, equiv,
+       bench, grid, parasitics, corners, coverage, exceptions, constrained,
+       sdc, gatesim, power, ir, rtl, mutants
+     - pass
+     - pass
+   * - routing
+     - pass, after the fix to the repair stage's write order
+     - every item passes; the check fails only on the pending row for run
+       top-5's tap short, which the run read at its start
+   * - lvs
+     - pass
+     - the partition must be signed off first (listed)
+   * - macros
+     - pass
+     - the abstract the layout was made with differs from the final one
+       by 0.48 um of obstruction at two edges (listed)
+   * - slack
+     - every item passes; the check fails only on the pending row of run
+       beam-8, which the run read at its start
+     - setup -0.008 ns on 2 endpoints (listed); shift, hold and output
+       hold pass
+   * - clocks
+     - port skew 0.502 ns against 0.5 ns (listed); clock slew passes
+     - pass
+   * - electrical
+     - 3 SRAM pin slews and 1 SRAM output load (listed)
+     - 3 drivers at 647 to 649 fF against 600 fF (listed)
+   * - drc
+     - pass (862 rules, 4,611 s; density not checked)
+     - not finished after 85 minutes when this was written (run top-6:
+       pass, 2,122 s)
+
+The partition's run ended SIGNOFF FAIL with 26 checks passed, ``clocks``
+and ``electrical`` open, and ``slack`` and ``record`` failed: ``record``
+compared the new setup slack (+0.050 ns) with run beam-8's recorded figure,
+and ``runs/signoff.csv`` has since been renewed with ``--only
+parasitics,slack --record`` (setup +0.050 ns, hold +0.076 ns).
+
+Sign-off reads the pending list when it starts. Both runs had rows that
+this pass closed while they ran (partition slack, top routing), and so
+failed those checks on the rows alone. The list now holds only what fails,
+and the top's unfinished DRC. A run on the same layouts with it is the next
+step. It was not made in this pass.
+
+The repair stage's first complete second round gave a partition whose
+``routing`` check found 9,692 minimum-area violations (Metal2 8,514, Metal3
+883, Metal4 295) and 9 Metal2 spacing violations, although the router had
+reported 0. The stage wrote its database after its final extraction. That
+sign-off was stopped, the stage now writes the database first, and the
+second round was run again: the same routing then passes.

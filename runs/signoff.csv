@@ -9,10 +9,10 @@ prs_beam,core_area_um2,1.50354e+06
 prs_beam,die_area_um2,1.55644e+06
 prs_beam,excepted_endpoints,0
 prs_beam,exceptions,4
-prs_beam,hold_slack_ns,0.051925
+prs_beam,hold_slack_ns,0.075712
 prs_beam,period_ns,7.518
 prs_beam,power_mw,20.9466
-prs_beam,setup_slack_ns,-0.908613
+prs_beam,setup_slack_ns,0.050058
 prs_beam,synth_cells,19278
 prs_beam,timed_endpoints,46296
 prs_beam,wire_length_um,1.73941e+06
