@@ -26,7 +26,7 @@ what still fails stands in `signoff/pending` with its figure and cause.
 Figures come from runs beam-9 (partition, after its second repair round)
 and top-7 (top, after repair on the views of that partition), whose records
 are in `runs/closure.rst`, and from `signoff run` on both at commit
-`@COMMIT@`. Slacks and power rest on the kit's SRAM Liberty and Verilog
+`c8141eb` (flow and RTL as there). Slacks and power rest on the kit's SRAM Liberty and Verilog
 models; the top is timed through the partition's Liberty views, so its
 figures are estimates where they cross a partition's edge.
 
