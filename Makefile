@@ -7,7 +7,9 @@ export FLOW_VARIANT
 BEAM_CONFIG := $(CURDIR)/flow/prs_beam/config.mk
 BEAM_RESULTS := build/flow/results/ihp-sg13g2/prs_beam/$(FLOW_VARIANT)
 BEAM_ECO1_RESULTS := build/flow/results/ihp-sg13g2/prs_beam/$(FLOW_VARIANT)_eco
-BEAM_ECO_VARIANT := $(FLOW_VARIANT)_eco2
+BEAM_ECO2_RESULTS := build/flow/results/ihp-sg13g2/prs_beam/$(FLOW_VARIANT)_eco2
+BEAM_ECO2_OBJECTS := build/flow/objects/ihp-sg13g2/prs_beam/$(FLOW_VARIANT)_eco2
+BEAM_ECO_VARIANT := $(FLOW_VARIANT)_eco3
 BEAM_ECO_RESULTS := build/flow/results/ihp-sg13g2/prs_beam/$(BEAM_ECO_VARIANT)
 export BEAM_GDS := $(CURDIR)/$(BEAM_ECO_RESULTS)/6_final.gds
 BEAM_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BEAM_CONFIG)
@@ -41,7 +43,7 @@ handoff: beam-final top-final
 	mkdir -p $(HANDOFF)/prs_beam $(HANDOFF)/prs_top
 	cp $(BEAM_ECO_RESULTS)/6_final.gds $(BEAM_ECO_RESULTS)/6_final.v $(BEAM_ECO_RESULTS)/6_final.spef $(BEAM_ECO_RESULTS)/6_final.sdc \
 	  build/flow_top/beam/prs_beam.lef build/flow_top/beam/prs_beam_*.lib $(HANDOFF)/prs_beam/
-	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.v $(TOP_ECO_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_final.sdc \
+	cp $(TOP_PATCH_RESULTS)/6_final.gds $(TOP_PATCH_RESULTS)/6_final.v $(TOP_PATCH_RESULTS)/6_final.spef $(TOP_PATCH_RESULTS)/6_final.sdc \
 	  flow/pin_order/prs_top.txt $(HANDOFF)/prs_top/
 
 # PARTITION FLOW
@@ -77,7 +79,7 @@ $(BEAM_RESULTS)/6_final.odb: $(BEAM_RESULTS)/5_route.odb
 # The routed partition is repaired against the kit's extraction in two rounds, each a variant of its own.
 # Each round routes every signal net again, which moves slack by up to about 0.15 ns (run beam-9), so the
 # second round repairs the first's result with a wider setup margin. A hold margin of 0.15 ns there took
-# 973 delay cells (5.3% of the area, run beam-9), so hold keeps the flow's 0.08 ns. The second round's 6_final is the hand-off.
+# 973 delay cells (5.3% of the area, run beam-9), so hold keeps the flow's 0.08 ns.
 # Clock sinks are held to 0.16 ns of slew at the slow corner, which reads about 1.25 times the typical
 # corner's slew on these nets, against the specification's 150 ps there.
 ECO_ROUND1 := ECO_CLOCK_SLEW_NS=0.16 ECO_DRIVER_SLEW_NS=0.6 ECO_DESIGN_MARGIN_PCT=10 ECO_SETUP_MARGIN_NS=0.05 \
@@ -86,13 +88,33 @@ ECO_ROUND2 := ECO_CLOCK_SLEW_NS=0.16 ECO_DRIVER_SLEW_NS=0.6 ECO_DESIGN_MARGIN_PC
   ECO_HOLD_MARGIN_NS=0.08
 ECO_RUN := RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco run
 
-beam-eco: $(BEAM_ECO1_RESULTS)/6_final.odb
+beam-eco: $(BEAM_ECO2_RESULTS)/6_final.odb
 $(BEAM_ECO1_RESULTS)/6_1_fill.odb: $(BEAM_RESULTS)/6_final.odb flow/common/eco_repair.tcl
 	$(BEAM_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco ECO_SOURCE_DB=$(abspath $<) $(ECO_ROUND1) $(ECO_RUN)
 $(BEAM_ECO1_RESULTS)/6_final.odb: $(BEAM_ECO1_RESULTS)/6_1_fill.odb
 	$(BEAM_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco do-6_report
-$(BEAM_ECO_RESULTS)/6_1_fill.odb: $(BEAM_ECO1_RESULTS)/6_final.odb
-	$(BEAM_FLOW) FLOW_VARIANT=$(BEAM_ECO_VARIANT) ECO_SOURCE_DB=$(abspath $<) $(ECO_ROUND2) $(ECO_RUN)
+$(BEAM_ECO2_RESULTS)/6_1_fill.odb: $(BEAM_ECO1_RESULTS)/6_final.odb
+	$(BEAM_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco2 ECO_SOURCE_DB=$(abspath $<) $(ECO_ROUND2) $(ECO_RUN)
+$(BEAM_ECO2_RESULTS)/6_final.odb: $(BEAM_ECO2_RESULTS)/6_1_fill.odb
+	$(BEAM_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco2 do-6_report
+
+# TARGETED REPAIR
+# A third round edits only what sign-off of the second round's layout failed, and routes only the nets
+# it changes, so the rest of the layout and its slack stay as they were.
+# - SRAM pins over their slew or load limit get a driver beside the pin (eco_patch.tcl).
+# - The second round split clknet_5_30_0_clk_regs behind five buffers, so leaves 128 to 130 sat one
+#   stage (0.17 ns) late, and 7 port registers were 0.502 ns after the mean against 0.5 ns. The net
+#   takes them back at a fanout of 7, within the library's 8.
+# - Leaf 60 and its neighbours hang on a 0.26 pF net behind clkbuf_5_23_0 and were 7 ps short of the
+#   same limit. A buf_16 drives that net.
+# Setup and hold are repaired with small margins, since both are met and each repaired path is routed
+# again.
+ECO_PATCH := ECO_SOURCE_SPEF=$(CURDIR)/$(BEAM_ECO2_OBJECTS)/6_1_fill \
+  ECO_CLOCK_BYPASS="eco_clkbuf13282 eco_clkbuf13283" ECO_CLOCK_RESIZE="clkbuf_5_23_0_clk_regs sg13g2_buf_16" \
+  ECO_SETUP_MARGIN_NS=0.02 ECO_HOLD_MARGIN_NS=0.05 \
+  RUN_SCRIPT=$(CURDIR)/flow/common/eco_patch.tcl RUN_LOG_NAME_STEM=6_0_eco run
+$(BEAM_ECO_RESULTS)/6_1_fill.odb: $(BEAM_ECO2_RESULTS)/6_final.odb flow/common/eco_patch.tcl
+	$(BEAM_FLOW) FLOW_VARIANT=$(BEAM_ECO_VARIANT) ECO_SOURCE_DB=$(abspath $<) $(ECO_PATCH)
 
 beam-final: $(BEAM_ECO_RESULTS)/6_final.odb
 $(BEAM_ECO_RESULTS)/6_final.odb: $(BEAM_ECO_RESULTS)/6_1_fill.odb

@@ -280,3 +280,79 @@ The repair stage's first complete second round gave a partition whose
 reported 0. The stage wrote its database after its final extraction. That
 sign-off was stopped, the stage now writes the database first, and the
 second round was run again: the same routing then passes.
+
+Targeted repair (partition round 3, top round 2)
+------------------------------------------------
+
+The sign-off of runs beam-9 and top-7 left a short list of misses, each at
+a few places. ``flow/common/eco_patch.tcl`` edits only those places on the
+routed database and routes again only the nets whose pins changed. It reads
+the parasitics that the source stage extracted and wrote, not an extraction
+of its own, and the kept wires then needed no repair: the partition's first
+router pass read 62 violations (0 after five passes), against 313,836 when
+the repair stage of run beam-8 kept the wires of a database it had
+extracted.
+
+The partition's misses and their causes, from the stage's extraction of
+round 2:
+
+- ``u_mask_ram`` ``B_BIST_BM[13]`` and ``B_BM[13]`` are tied high by tie
+  cells on the SRAM row's far side, at (253, 1128) and (220, 1118) for pins
+  at y = 970, so each net runs round the row's end (0.33 pF; 0.628 ns of
+  slew at slow, 0.497 ns against 0.38 ns at fast). ``B_DIN[10]`` has the
+  same detour from a ``buf_8`` at (420, 1124). Each now has a tie cell or a
+  ``buf_4`` of its own 12 um out from the pin's edge, past the SRAM's halo.
+- ``u_weight_ram`` ``B_DOUT[3]`` drives 180 um of wire (66 fF against
+  64 fF). A ``buf_4`` beside the pin now drives it. The read path through
+  it had 2.17 ns of slack.
+- Port skew: round 2's fanout split put five buffers under
+  ``clkbuf_5_30_0_clk_regs``, so leaves 128 to 130 sat one stage late
+  (2.722 ns against a mean of 2.18 ns over the port registers, stage's
+  extraction). Two of the five are bypassed, which takes those leaves back
+  onto the net at a fanout of 7, and their registers now arrive at 2.54 to
+  2.55 ns. The next group, behind ``clkbuf_5_23_0_clk_regs`` on a 0.26 pF
+  net, was 7 ps short of the limit; a ``buf_16`` there took 14 ps off it.
+- ``repair_timing`` with margins of 0.02 ns (setup) and 0.05 ns (hold)
+  resized one cell.
+
+The top's misses were three buffers at 604 to 649 fF, each with two loads
+of which the farther is a partition pin on the north edge, and setup -0.008 ns on two telemetry endpoints. The
+stage gives each such driver's farther load a ``buf_8`` of its own, and
+``repair_timing`` with 0.05 ns margins resized two cells and swapped one
+cell's pins. ``repair_design`` was tried first. It also split two nets that
+count antenna diodes over the fanout limit of 8, which sign-off does not
+count, and its buffer on ``rst_n`` left -0.88 ns there, so the stage now
+handles loads itself. The top also takes the final partition's abstract in
+place of run beam-8's: the new LEF is read as a library of its own, the four
+instances swap to it, and the old library is removed. A first trial read
+the top from its DEF over the new LEF instead. Its router started at 352
+violations and ended, after 64 passes, at 53 shorts and spacing
+violations on Metal2, Metal3 and Metal5 in the north strip, between nets
+that the stage had not touched, so that trial was stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Before (stage's figures)
+     - Edits
+     - Nets routed again
+     - Router passes
+     - After (stage's figures)
+   * - prs_beam
+     - setup -0.041 ns, hold +0.076 ns; 3 SRAM pin slews, 1 SRAM output
+       load
+     - 2 tie cells, 2 buffers, 2 clock buffers bypassed, 1 clock buffer
+       resized, 1 cell resized
+     - 11
+     - 62, 9, 10, 1, 1, 0; one antenna repair, 0
+     - setup +0.116 ns, hold +0.058 ns (sign-off's figures); no slew,
+       load or fanout violation
+   * - prs_top
+     - setup -0.008 ns, TNS -0.011 ns, hold +0.052 ns; 3 loads over
+       (647, 647 and 604 fF)
+     - 3 buffers, 2 cells resized, 1 pin swap
+     - 17
+     - 419, 25, 24, 0; antenna repairs, 0
+     - setup +0.101 ns, hold +0.051 ns; no load over; fanout over 8 only
+       where antenna diodes count

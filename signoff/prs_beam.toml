@@ -3,8 +3,8 @@ design = "designs/prs_beam.json"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/prs_beam/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/prs_beam/base_eco2/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/prs_beam/base_eco2/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/prs_beam/base_eco3/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/prs_beam/base_eco3/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

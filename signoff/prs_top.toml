@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/flow_top/results/ihp-sg13g2/prs_top/base/1_2_yosys.v"
-odb = "build/flow_top/results/ihp-sg13g2/prs_top/base_eco/6_final.odb"
-gds = "build/flow_top/results/ihp-sg13g2/prs_top/base_eco/6_final.gds"
+odb = "build/flow_top/results/ihp-sg13g2/prs_top/base_eco2/6_final.odb"
+gds = "build/flow_top/results/ihp-sg13g2/prs_top/base_eco2/6_final.gds"
 
 # MACROS
 # The partition's views are the ones the top was built with: its abstract and one Liberty view a
@@ -13,7 +13,7 @@ gds = "build/flow_top/results/ihp-sg13g2/prs_top/base_eco/6_final.gds"
 [[macro]]
 name = "prs_beam"
 lef = "build/flow_top/beam/prs_beam.lef"
-gds = "build/flow/results/ihp-sg13g2/prs_beam/base_eco2/6_final.gds"
+gds = "build/flow/results/ihp-sg13g2/prs_beam/base_eco3/6_final.gds"
 lib = { slow = "build/flow_top/beam/prs_beam_slow.lib", typical = "build/flow_top/beam/prs_beam_typ.lib", fast = "build/flow_top/beam/prs_beam_fast.lib" }
 
 [[macro]]

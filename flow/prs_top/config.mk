@@ -24,7 +24,7 @@ export CONSTRAINTS_SDC = $(SDC_FILE)
 SRAM_1P := RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 BEAM_VIEWS ?= $(PROJECT_ROOT)/build/flow_top/beam
-BEAM_GDS ?= $(PROJECT_ROOT)/build/flow/results/ihp-sg13g2/prs_beam/base_eco2/6_final.gds
+BEAM_GDS ?= $(PROJECT_ROOT)/build/flow/results/ihp-sg13g2/prs_beam/base_eco3/6_final.gds
 export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(SRAM_1P).lef $(BEAM_VIEWS)/prs_beam.lef
 export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(SRAM_1P).gds \
   $(BEAM_GDS)

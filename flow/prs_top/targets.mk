@@ -2,6 +2,8 @@ TOP_CONFIG := $(CURDIR)/flow/prs_top/config.mk
 TOP_WORK := build/flow_top
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/prs_top/$(FLOW_VARIANT)
 TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/prs_top/$(FLOW_VARIANT)_eco
+TOP_ECO_OBJECTS := $(TOP_WORK)/objects/ihp-sg13g2/prs_top/$(FLOW_VARIANT)_eco
+TOP_PATCH_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/prs_top/$(FLOW_VARIANT)_eco2
 TOP_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG)
 TOP_RTL := $(filter-out rtl/prs_beam.sv rtl/beam_% rtl/prs_sram_2p_%,\
   $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/prs_top.json"))["files"]))'))
@@ -75,10 +77,25 @@ top-eco: $(TOP_ECO_RESULTS)/6_1_fill.odb
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/common/eco_repair.tcl
 	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco ECO_SOURCE_DB=$(abspath $<) $(ECO_ROUND2) $(ECO_RUN)
 
-top-final: $(TOP_ECO_RESULTS)/6_final.odb
-$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_BEAM_RESULTS)/6_final.gds
-	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco do-6_report do-gds
-	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco do-6_report
+
+# TARGETED REPAIR
+# The repaired top takes the final partition's abstract, whose obstructions moved by 0.48 um from those
+# of the partition it was routed on (run top-7). Loads over their limits, setup within 0.05 ns and hold
+# within 0.05 ns are repaired, and only the nets that change are routed again. Its 6_final is the top's
+# hand-off.
+TOP_PATCH := ECO_SOURCE_DB=$(CURDIR)/$(TOP_ECO_RESULTS)/6_final.odb ECO_ABSTRACTS=$(CURDIR)/$(TOP_WORK)/beam/prs_beam.lef \
+  ECO_SOURCE_SPEF=$(CURDIR)/$(TOP_ECO_OBJECTS)/6_1_fill \
+  ECO_SETUP_MARGIN_NS=0.05 ECO_HOLD_MARGIN_NS=0.05 \
+  RUN_SCRIPT=$(CURDIR)/flow/common/eco_patch.tcl RUN_LOG_NAME_STEM=6_0_eco run
+$(TOP_PATCH_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_final.odb flow/common/eco_patch.tcl $(TOP_BEAM_VIEWS)
+	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco2 $(TOP_PATCH)
+
+top-final: $(TOP_PATCH_RESULTS)/6_final.odb
+$(TOP_PATCH_RESULTS)/6_final.odb: $(TOP_PATCH_RESULTS)/6_1_fill.odb $(TOP_BEAM_RESULTS)/6_final.gds
+	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco2 do-6_report do-gds
+	cp $(TOP_PATCH_RESULTS)/6_1_fill.sdc $(TOP_PATCH_RESULTS)/6_final.sdc
 
 top-pin-order:
 	$(PYTHON) flow/pin_order/spine_order.py rtl/prs_top.sv flow/pin_order/prs_top.txt
