@@ -43,7 +43,7 @@ handoff: beam-final top-final
 	mkdir -p $(HANDOFF)/prs_beam $(HANDOFF)/prs_top
 	cp $(BEAM_ECO_RESULTS)/6_final.gds $(BEAM_ECO_RESULTS)/6_final.v $(BEAM_ECO_RESULTS)/6_final.spef $(BEAM_ECO_RESULTS)/6_final.sdc \
 	  build/flow_top/beam/prs_beam.lef build/flow_top/beam/prs_beam_*.lib $(HANDOFF)/prs_beam/
-	cp $(TOP_PATCH_RESULTS)/6_final.gds $(TOP_PATCH_RESULTS)/6_final.v $(TOP_PATCH_RESULTS)/6_final.spef $(TOP_PATCH_RESULTS)/6_final.sdc \
+	cp $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_FINAL_RESULTS)/6_final.v $(TOP_FINAL_RESULTS)/6_final.spef $(TOP_FINAL_RESULTS)/6_final.sdc \
 	  flow/pin_order/prs_top.txt $(HANDOFF)/prs_top/
 
 # PARTITION FLOW

@@ -205,6 +205,37 @@ Liberty timing only (no layout of the macro clock branch yet).
      - 0
      - 0 router violations
      - die 4,879.68 x 1,701
+   * - beam-9 repair 3
+     - prs_beam
+     - RTL of ``58ad0c7``
+     - targeted repair, 11 nets routed again; the partition's hand-off
+     - +0.116 at sign-off
+     - 0
+     - +0.058 at sign-off
+     - 0
+     - 0; sign-off DRC clean (4,282 s)
+     - 782,444 (cells 532,390, SRAMs 250,054), 52.0%
+   * - top-7 repair 2
+     - prs_top
+     - RTL of ``58ad0c7``
+     - targeted repair on run beam-9's final abstract, 17 nets routed
+       again
+     - +0.101 (stage's figures); sign-off slack passes
+     - 0
+     - +0.051 (stage's figures)
+     - 0
+     - 0 router violations; sign-off LVS found ``clknet_leaf_9_clk`` open
+     - die 4,879.68 x 1,701
+   * - top-7 trunk
+     - prs_top
+     - RTL of ``58ad0c7``
+     - the 18 clock trunk nets routed again; the top's hand-off
+     - TRUNK_SETUP
+     - 0
+     - TRUNK_HOLD
+     - 0
+     - TRUNK_DRC
+     - die 4,879.68 x 1,701
 
 Records
 -------
@@ -224,8 +255,9 @@ Records
 * ``own_checks.rst``: the project's own checks and the bad inputs each was
   seen to fail on.
 * ``closure.rst``: runs top-6, beam-9 and top-7, the estimates against
-  sign-off's extraction, ``scan_en`` at both levels and the post-route
-  repair stage.
+  sign-off's extraction, ``scan_en`` at both levels, the post-route repair
+  stage, the targeted repair that signed the partition off, and the top's
+  trunk routed again.
 * ``images/``: the placed partition (run beam-4) and top (run top-2), the
-  routed partition (run beam-9 after its second repair round) and top (run
-  top-7 after repair).
+  routed partition (run beam-9 after its third repair round) and top (run
+  top-7 after its trunk was routed again).

@@ -13,13 +13,13 @@ FLAT_ARGS ?=
 flat-sta:
 	$(PYTHON) scripts/flat_sta.py --top $(FLAT_TOP) --beam $(FLAT_BEAM) $(FLAT_ARGS)
 
-TRUNK_ODB ?= $(TOP_PATCH_RESULTS)/6_final.odb
+TRUNK_ODB ?= $(TOP_FINAL_RESULTS)/6_final.odb
 
 trunk-width:
 	CHECK_ODB=$(TRUNK_ODB) $(OPENROAD) -no_init -exit scripts/trunk_width.tcl
 
 LAYOUT_BEAM_ODB ?= $(BEAM_ECO_RESULTS)/6_final.odb
-LAYOUT_TOP_ODB ?= $(TOP_PATCH_RESULTS)/6_final.odb
+LAYOUT_TOP_ODB ?= $(TOP_FINAL_RESULTS)/6_final.odb
 
 check-layout:
 	status=0; \
