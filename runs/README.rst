@@ -230,11 +230,11 @@ Liberty timing only (no layout of the macro clock branch yet).
      - prs_top
      - RTL of ``58ad0c7``
      - the 18 clock trunk nets routed again; the top's hand-off
-     - TRUNK_SETUP
+     - +0.093 at sign-off
      - 0
-     - TRUNK_HOLD
+     - +0.038 at sign-off
      - 0
-     - TRUNK_DRC
+     - 0; sign-off DRC clean (1,806 s), LVS clean
      - die 4,879.68 x 1,701
 
 Records

@@ -356,3 +356,108 @@ that the stage had not touched, so that trial was stopped.
      - 419, 25, 24, 0; antenna repairs, 0
      - setup +0.101 ns, hold +0.051 ns; no load over; fanout over 8 only
        where antenna diodes count
+
+The partition's round ran with the stage before three later changes, none
+of which acts on it: the abstract swap, the load splitting (its only load
+over the limit was an SRAM pin, which the SRAM section handles), and the
+process corner declared at the start, since declared just before the last
+extraction it stopped the stage's closing report (``STA-0161``) after the
+database and SPEF had been written.
+
+Top trunk routed again
+----------------------
+
+Sign-off of the top after its second round found one open net::
+
+    fail opens: 1 opens: clknet_leaf_9_clk is in 2 pieces, the smallest with delaybuf_53_clk/A (1452.72, 1377.81)
+
+and the parasitics check found the same net partly extracted. The round's
+router passes had redrawn parts of the clock trunk, whose nets carry the
+double-width rule, and dropped the Metal2 piece between (1457.28, 1374.24)
+and (1457.28, 1376.34). ``flow/common/eco_reroute.tcl`` routes named nets
+again from their global routes. With ``clknet_leaf_9_clk`` alone, the router
+started at 25 violations, ended at 0, and left ``delaynet_21_clk`` open the
+same way. With all 18 trunk nets destroyed and routed in one pass, it
+started at 58 violations, ended at 0, and the parasitics check finds every
+net whole. The trunk's pin-access stubs are now tapered to the default
+width again (15 of them, see the pending list), as the first full routing
+left them.
+
+Sign-off of the final layouts
+-----------------------------
+
+``signoff run`` with every group, on the partition after its third round
+and on the top after its trunk was routed again (the top's run with
+``--record``, since ``runs/signoff.csv`` held no figures of the top yet):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - prs_beam (run beam-9, round 3)
+     - prs_top (run top-7, trunk routed again)
+   * - verdict
+     - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF OPEN, 29 passed, ``ir`` open
+   * - slack
+     - setup +0.116 ns, hold +0.058 ns
+     - setup +0.093 ns, hold +0.038 ns
+   * - clocks
+     - port skew 0.483 ns (limit 0.5), clock slew 95 ps at typical
+     - port skew 0.170 ns, clock slew 103 ps at typical
+   * - electrical
+     - pass (was 3 SRAM pin slews and 1 load)
+     - pass (was 3 loads)
+   * - drc
+     - pass, 4,282 s (density not checked)
+     - pass, 1,806 s, partition and SRAMs as black boxes (density not
+       checked)
+   * - lvs, routing, macros, levels
+     - pass (levels not applicable)
+     - pass; LVS and DRC take the partition as signed off by its run
+   * - ir
+     - 0.096% (VSS) at 1.0 x peak
+     - VSS 0.985% against the top's share of 0.9% (listed); VDD passes
+   * - power
+     - 20.9 mW
+     - 103.2 mW, each partition counted with its own run's 20.9 mW
+
+With the partition signed off, the top counts each copy with that run's
+power, where it counted none before, and its VSS drop rose over its share.
+The worst point is in the north strip between beams 1 and 2. Both levels
+together stay within the specification's 2% at 1.25 x peak (``make
+ir-em``: VDD 0.789%, VSS 1.349%), but electromigration at 1.25 x now fails
+at the top's west VSS tap (8.39 mA/um against 8.0) and on one Metal1 rail
+piece. Both need more supply metal at the top, a floorplan change that
+this pass did not make.
+
+The project's own checks on these layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make scan-sim``
+     - pass, 8 partition chains and 14 top chains
+   * - ``make netlist-xcheck``
+     - pass at both levels
+   * - ``make netlist-bist``
+     - all 14 SRAMs pass; the planted fault in beam 2's mask SRAM fails
+       that SRAM alone
+   * - ``make tm2-spacing``
+     - pass, closest wide parallel run 5.000 um
+   * - ``make check-layout``
+     - pass: partition at 52.0%, channels 39.84 um, macros R0, pins placed
+   * - ``make trunk-width``
+     - fail: 15 Metal2 pin-access tapers at 0.2 um (listed)
+   * - ``make flat-sta``
+     - fail: setup -0.130 ns at slow, hold -0.229 ns at slow and -0.258 ns
+       at fast (listed)
+   * - ``make ir-em``
+     - IR passes over both levels; EM fails at two places of the top's VSS
+       (listed)
+
+``make ir-em`` first stopped on the top's report, since it accepted an
+``ir`` check only as passed or failed. It now also reads an open one, which
+ran and missed its limit with the miss listed: its figures are the same.

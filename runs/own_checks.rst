@@ -257,8 +257,8 @@ without shielding, and sign-off's drc cannot stand in for it.
      - the final GDS not yet written; a GDS without ``prs_top``
      - "no such file"; "has no cell prs_top"; exit 1
 
-Both checks still have to be run on the final layouts and sign-off's
-results for them.
+Both checks have since run on the final layouts; their results are in
+``closure.rst`` (Sign-off of the final layouts).
 
 Gate-level simulation
 ---------------------

@@ -206,7 +206,8 @@ def read_drop(folder, net, level):
     check = report.get("checks", {}).get("ir")
     if check is None:
         raise CheckError(f"{path} has no ir check")
-    if check.get("status") not in ("pass", "fail"):
+    # An open check ran and missed its limit, with the miss on the pending list: its figures stand.
+    if check.get("status") not in ("pass", "fail", "open"):
         raise CheckError(f"{path}: ir check is {check.get('status')}")
     items = [item for item in check.get("items", []) if item.get("name") == f"drop/{net}"]
     if len(items) != 1:
