@@ -461,3 +461,10 @@ The project's own checks on these layouts:
 ``make ir-em`` first stopped on the top's report, since it accepted an
 ``ir`` check only as passed or failed. It now also reads an open one, which
 ran and missed its limit with the miss listed: its figures are the same.
+
+Note that the partition's third round and the top's two last stages ran
+at 4 threads, while the configuration sets 8, and that the third round
+names two clock buffers of round 2's result. A clean ``make`` runs every
+stage at 8 threads; where its round 2 gives other names, the third round
+stops with ``FLW-0951`` rather than passing over them. A clean rebuild to
+GDS was not made in this pass.
