@@ -236,6 +236,17 @@ Liberty timing only (no layout of the macro clock branch yet).
      - 0
      - 0; sign-off DRC clean (1,806 s), LVS clean
      - die 4,879.68 x 1,701
+   * - top-7 taps
+     - prs_top
+     - RTL of ``58ad0c7``
+     - the three north VSS taps moved to the north edge by a metal-only
+       stage; the top's hand-off
+     - +0.093 at sign-off
+     - 0
+     - +0.038 at sign-off
+     - 0
+     - 0; sign-off DRC clean (2,222 s), LVS clean; SIGNOFF PASS
+     - die 4,879.68 x 1,701
 
 Records
 -------
@@ -256,8 +267,9 @@ Records
   seen to fail on.
 * ``closure.rst``: runs top-6, beam-9 and top-7, the estimates against
   sign-off's extraction, ``scan_en`` at both levels, the post-route repair
-  stage, the targeted repair that signed the partition off, and the top's
-  trunk routed again.
+  stage, the targeted repair that signed the partition off, the top's
+  trunk routed again, and the north VSS taps moved to the edge, which
+  signed the top off.
 * ``images/``: the placed partition (run beam-4) and top (run top-2), the
   routed partition (run beam-9 after its third repair round) and top (run
-  top-7 after its trunk was routed again).
+  top-7 taps).

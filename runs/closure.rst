@@ -428,8 +428,8 @@ The worst point is in the north strip between beams 1 and 2. Both levels
 together stay within the specification's 2% at 1.25 x peak (``make
 ir-em``: VDD 0.789%, VSS 1.349%), but electromigration at 1.25 x now fails
 at the top's west VSS tap (8.39 mA/um against 8.0) and on one Metal1 rail
-piece. Both need more supply metal at the top, a floorplan change that
-this pass did not make.
+piece. They were first put down to too little supply metal at the top;
+the next section finds the cause in the north VSS taps and removes it.
 
 The project's own checks on these layouts:
 
@@ -468,3 +468,100 @@ names two clock buffers of round 2's result. A clean ``make`` runs every
 stage at 8 threads; where its round 2 gives other names, the third round
 stops with ``FLW-0951`` rather than passing over them. A clean rebuild to
 GDS was not made in this pass.
+
+North supply taps at the edge (run top-7 taps)
+----------------------------------------------
+
+The top's own VSS drop was 0.985% against its 0.9% share. Sign-off's
+current file showed why: the three north VSS taps carried no current at
+all (under 0.11 mA in each channel's TopMetal1 bus at y 1660), while the
+west tap carried 40.3 mA and the east tap 22.6 mA of VSS; the north VDD
+taps carried 5 to 6.6 mA each. The grid script (``pdn.tcl``) ends each
+channel's VSS bus under the topmost VDD strap (y 1692.78 to 1698.78), so
+each north VSS tap had been drawn on the bus's last TopMetal2 piece, 15 x
+2 um at y 1687.78 to 1689.78, 11.2 um inside the die and not on its north
+edge as the specification's floorplan has it. Sign-off's analysis feeds a
+net at the nodes inside its pin shapes, and no node fell inside those
+three, so VSS was fed from the east and west taps alone.
+
+A metal-only stage (``flow/prs_top/north_taps.tcl``, ``make top-final``,
+variant ``base_eco4``) on the routed top:
+
+- cuts the topmost VDD strap 3 um either side of each channel's VSS bus, as
+  the buses are cut for the other rail's straps elsewhere (no VDD via stood
+  in the cuts; the stage stops if one does);
+- runs the VSS bus's TopMetal2 from its last piece to the north edge over
+  its TopMetal1 bus, and joins the two there (one 5 x 7 TopVia2 array a
+  tap, 3 in all, counted by the stage);
+- moves each north VSS tap to the top 10 um of the bus at the edge, 15 x
+  10 um, beside the north VDD taps.
+
+No cell moved and no signal wire changed; in run top-7's final DEF no
+signal wire lay on TopMetal1 or TopMetal2 within 40 um of the three buses'
+north ends. The stage, its report and GDS took about 8 minutes at 4
+threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (run top-7 trunk)
+     - After (run top-7 taps)
+   * - sign-off ``ir``, VSS at 1.0 x peak
+     - 0.985%, 11.8 mV at ``clkbuf_4_0__f_clk_regs`` (open)
+     - 0.541%, 6.5 mV at ``u_beam1`` (pass)
+   * - sign-off ``ir``, VDD at 1.0 x peak
+     - 0.546%, 6.55 mV
+     - 0.567%, 6.8 mV (the cut VDD strap)
+   * - ``make ir-em``, both levels at 1.25 x
+     - VDD 0.789%, VSS 1.349%
+     - VDD 0.815%, VSS 0.797%
+   * - ``make ir-em``, electromigration at 1.25 x
+     - VSS over at the west tap (8.39 mA/um against 8.0) and one Metal1
+       rail piece (0.556 against 0.5 mA/um)
+     - pass on every wire and via of both rails; the highest load is 63%
+       of the bar, on a Metal1 rail of the top's VSS (0.315 against
+       0.5 mA/um); on TopMetal2, 57% at the east VDD tap (4.58 against
+       8.0 mA/um)
+   * - sign-off verdict of ``prs_top``
+     - SIGNOFF OPEN, ``ir`` open
+     - SIGNOFF PASS, 30 checks passed
+
+``signoff run signoff/prs_top.toml --record`` on the new layout passed
+every check: setup +0.093 ns and hold +0.038 ns as before, DRC clean in
+2,222 s (862 rules; partition and SRAM as black boxes; density not
+checked), LVS clean (941 s), routing clean (2,000 s), clocks with port skew
+0.170 ns, 103.2 mW. The recorded figures in ``runs/signoff.csv`` did not
+change. Figures rest on the SRAMs' Liberty power and timing, and are
+estimates to that extent.
+
+The next full pass should draw the north VSS taps at the edge in
+``pdn.tcl`` itself; this stage leaves the floorplan script as it was so that
+``make`` rebuilds the signed layout's chain of stages.
+
+The project's own checks on this layout (the partition's as before):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make scan-sim``, ``make netlist-xcheck``, ``make netlist-bist``
+     - pass; the planted fault in beam 2's mask SRAM fails that SRAM alone
+   * - ``make check-layout``
+     - pass
+   * - ``make tm2-spacing``
+     - pass, closest wide parallel run 5.000 um (144 places)
+   * - ``make ir-em``
+     - pass: IR VDD 0.815%, VSS 0.797% at 1.25 x over both levels; EM on
+       every supply wire and via
+   * - ``make trunk-width``
+     - fail: the same 15 Metal2 pin-access tapers at 0.2 um (listed). The
+       installed OpenROAD tapers every non-default-rule net to the minimum
+       width at its pins by a compile-time setting of its detailed router;
+       a per-net switch (``set_routing_disable_auto_taper``) came in later
+       releases and is not in this build.
+   * - ``make flat-sta``
+     - fail, unchanged by the stage: setup -0.130 ns at slow (TNS -0.489),
+       hold -0.229 ns at slow and -0.258 ns at fast (TNS -5.470), in func
+       and bist (listed)

@@ -4,7 +4,8 @@ TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/prs_top/$(FLOW_VARIANT)
 TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/prs_top/$(FLOW_VARIANT)_eco
 TOP_ECO_OBJECTS := $(TOP_WORK)/objects/ihp-sg13g2/prs_top/$(FLOW_VARIANT)_eco
 TOP_PATCH_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/prs_top/$(FLOW_VARIANT)_eco2
-TOP_FINAL_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/prs_top/$(FLOW_VARIANT)_eco3
+TOP_TRUNK_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/prs_top/$(FLOW_VARIANT)_eco3
+TOP_FINAL_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/prs_top/$(FLOW_VARIANT)_eco4
 TOP_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG)
 TOP_RTL := $(filter-out rtl/prs_beam.sv rtl/beam_% rtl/prs_sram_2p_%,\
   $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/prs_top.json"))["files"]))'))
@@ -101,14 +102,27 @@ $(TOP_PATCH_RESULTS)/6_final.odb: $(TOP_PATCH_RESULTS)/6_1_fill.odb
 # rule, and left clknet_leaf_9_clk open between (1457.28, 1374.24) and (1457.28, 1376.34), at its drop
 # to delaybuf_53_clk: sign-off's parasitics and LVS checks found it. Routing that net alone again left
 # delaynet_21_clk open the same way. Every trunk net is therefore routed again, in one pass, from its
-# global route. Its 6_final is the top's hand-off.
-$(TOP_FINAL_RESULTS)/6_1_fill.odb: $(TOP_PATCH_RESULTS)/6_final.odb flow/common/eco_reroute.tcl
+# global route.
+$(TOP_TRUNK_RESULTS)/6_1_fill.odb: $(TOP_PATCH_RESULTS)/6_final.odb flow/common/eco_reroute.tcl
 	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco3 ECO_SOURCE_DB=$(abspath $<) ECO_REROUTE_RULE=clock_trunk \
 	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_reroute.tcl RUN_LOG_NAME_STEM=6_0_eco run
 
+$(TOP_TRUNK_RESULTS)/6_final.odb: $(TOP_TRUNK_RESULTS)/6_1_fill.odb $(TOP_BEAM_RESULTS)/6_final.gds
+	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco3 do-6_report
+	cp $(TOP_TRUNK_RESULTS)/6_1_fill.sdc $(TOP_TRUNK_RESULTS)/6_final.sdc
+
+# NORTH SUPPLY TAPS
+# The floorplan's grid left the three north VSS taps 11.2 um inside the die, where sign-off's drop
+# analysis found no node and fed VSS from the east and west taps alone (run top-7). A metal-only stage
+# cuts the topmost VDD strap beside each channel's VSS bus, runs that bus's TopMetal2 to the north edge
+# and moves the taps there (flow/prs_top/north_taps.tcl). Its 6_final is the top's hand-off.
+$(TOP_FINAL_RESULTS)/6_1_fill.odb: $(TOP_TRUNK_RESULTS)/6_final.odb flow/prs_top/north_taps.tcl
+	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco4 ECO_SOURCE_DB=$(abspath $<) \
+	  RUN_SCRIPT=$(CURDIR)/flow/prs_top/north_taps.tcl RUN_LOG_NAME_STEM=6_0_eco run
+
 top-final: $(TOP_FINAL_RESULTS)/6_final.odb
 $(TOP_FINAL_RESULTS)/6_final.odb: $(TOP_FINAL_RESULTS)/6_1_fill.odb $(TOP_BEAM_RESULTS)/6_final.gds
-	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco3 do-6_report do-gds
+	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco4 do-6_report do-gds
 	cp $(TOP_FINAL_RESULTS)/6_1_fill.sdc $(TOP_FINAL_RESULTS)/6_final.sdc
 
 top-pin-order:
