@@ -36,7 +36,7 @@ Figures come from runs beam-9 (partition, third repair round) and top-7
 (top, second repair round, its trunk routed again and its north taps
 moved), whose records are in `runs/closure.rst`: the partition's from
 `signoff run` with the flow and RTL of commit `be4f39e`, the top's and the
-own checks' from the flow committed with this README. Slacks and power rest on the kit's
+own checks' with the flow of commit `5e07a96` (same RTL). Slacks and power rest on the kit's
 SRAM Liberty and Verilog models; the top is timed through the partition's
 Liberty views, so its figures are estimates where they cross a partition's
 edge.
