@@ -240,12 +240,34 @@ Liberty timing only (no layout of the macro clock branch yet).
      - prs_top
      - RTL of ``58ad0c7``
      - the three north VSS taps moved to the north edge by a metal-only
-       stage; the top's hand-off
+       stage
      - +0.093 at sign-off
      - 0
      - +0.038 at sign-off
      - 0
      - 0; sign-off DRC clean (2,222 s), LVS clean; SIGNOFF PASS
+     - die 4,879.68 x 1,701
+   * - top-7 bist
+     - prs_top
+     - RTL of ``58ad0c7``
+     - ``place4872`` (BIST data to the four partitions) resized to
+       ``sg13g2_buf_4``, 2 nets routed again
+     - +0.090 at sign-off
+     - 0
+     - +0.035 at sign-off
+     - 0
+     - 0 router violations; sign-off routing found 8 Metal2 shorts of the
+       trunk's drops with the partitions' obstructions
+     - die 4,879.68 x 1,701
+   * - top-7 final
+     - prs_top
+     - RTL of ``58ad0c7``
+     - the 18 trunk nets routed again; the top's hand-off
+     - +0.093 at sign-off
+     - 0
+     - +0.038 at sign-off
+     - 0
+     - 0; sign-off DRC clean (2,382 s), LVS and routing clean; SIGNOFF PASS
      - die 4,879.68 x 1,701
 
 Records
@@ -268,8 +290,8 @@ Records
 * ``closure.rst``: runs top-6, beam-9 and top-7, the estimates against
   sign-off's extraction, ``scan_en`` at both levels, the post-route repair
   stage, the targeted repair that signed the partition off, the top's
-  trunk routed again, and the north VSS taps moved to the edge, which
-  signed the top off.
+  trunk routed again, the north VSS taps moved to the edge, which signed
+  the top off, and the BIST data driver resized for flat timing.
 * ``images/``: the placed partition (run beam-4) and top (run top-2), the
   routed partition (run beam-9 after its third repair round) and top (run
-  top-7 taps).
+  top-7 final).

@@ -537,7 +537,9 @@ estimates to that extent.
 
 The next full pass should draw the north VSS taps at the edge in
 ``pdn.tcl`` itself; this stage leaves the floorplan script as it was so that
-``make`` rebuilds the signed layout's chain of stages.
+``make`` rebuilds the signed layout's chain of stages. Two more stages
+followed on the top (next section), and the figures of the top's hand-off
+are those of run top-7 final.
 
 The project's own checks on this layout (the partition's as before):
 
@@ -565,3 +567,114 @@ The project's own checks on this layout (the partition's as before):
      - fail, unchanged by the stage: setup -0.130 ns at slow (TNS -0.489),
        hold -0.229 ns at slow and -0.258 ns at fast (TNS -5.470), in func
        and bist (listed)
+
+BIST data driver and flat timing (run top-7 bist)
+-------------------------------------------------
+
+Flat timing read a partition path at -0.064 ns that the partition signs off
+at +0.116 ns, with the same wires. The cause was the check itself: it read
+the kit's own standard-cell Liberty (revision 0.1.4), while the flow and
+sign-off read the flow platform's (revision 0.1.3), and the cells on that
+path were 2 to 4% slower in the later one. With the platform's Liberty
+(``own_checks.rst``) flat timing on runs beam-9 and top-7 taps read:
+
+- setup -0.045 ns at slow, one endpoint: ``u_mbist.bist_data`` into beam 0's
+  BIST collar (``ram_bist_data[1]``), which the partition's Liberty view
+  passes at the top;
+- hold -0.131 ns at slow and -0.202 ns at fast, from the ``tlm_ready`` and
+  ``scan_in`` ports into top registers, whose input budgets count from the
+  mean clk arrival, which a flat run takes over the partitions' registers
+  too.
+
+The setup path runs through ``place4872``, a ``sg13g2_buf_2`` that drives the
+0.54 pF net to the four partitions' ``bist_data`` pins (1.45 ns of delay at
+slow). The same flat session with the cell replaced in the timer gave, for
+the worst setup endpoint of the whole design and for hold through the cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``place4872``
+     - Setup through it (slow)
+     - Worst setup, flat (slow)
+     - Hold through it (fast)
+   * - ``sg13g2_buf_2`` (as routed)
+     - -0.045 ns
+     - -0.045 ns
+     - not read
+   * - ``sg13g2_buf_4``
+     - +0.621 ns
+     - +0.016 ns
+     - +1.240 ns
+   * - ``sg13g2_buf_8``
+     - +1.047 ns
+     - +0.003 ns
+     - +1.184 ns
+   * - ``sg13g2_buf_16``
+     - +1.194 ns
+     - -0.020 ns
+     - +1.165 ns
+
+A larger cell loads ``u_mbist.bist_data``'s other paths more, so
+``sg13g2_buf_4`` was taken. The targeted repair stage (``eco_patch.tcl``,
+which now also takes ``ECO_RESIZE`` pairs for any cell) made only that
+change on the top of run top-7 taps, with both margins at 0 so that
+``repair_timing`` acted on no path ("No setup violations found", "No hold
+violations found"), and no cell moved. It routed 2 nets again; the router
+started at 54 violations among their neighbours and ended at 0 after three
+passes. Its passes also redrew the clock trunk's pin-access tapers at the
+rule's double width: ``make trunk-width`` passes on this layout for the first
+time.
+
+Sign-off of that layout (run top-7 bist) failed one check::
+
+    fail rules/Short/Metal2: 8 in .../routing/violations.txt: clknet_leaf_5_clk and inst:u_beam3 at 4605.450 1356.670 um, ...
+
+The trunk's drops onto the four partitions' ``clk`` pins, now drawn at
+0.4 um, overlap each partition's Metal2 obstruction beside the pin by
+0.1 um; the router's own check had passed them. Every other check passed
+(setup +0.090 ns, hold +0.035 ns, DRC clean in 2,165 s, LVS clean). So the
+drops onto a partition pin must stay tapered with this abstract. A last
+stage (``eco_reroute.tcl``, variant ``base_eco6``) routed the 18 trunk nets
+again in one pass, as after round 2: the router started at 58 violations
+and ended at 0, and the 15 tapers are back (``make trunk-width``).
+
+``signoff run signoff/prs_top.toml --record`` on that layout (run top-7
+final, the top's hand-off) passed every check: setup +0.093 ns and hold
++0.038 ns, as before the resize, port skew 0.170 ns, IR drop 0.541% (VSS)
+and 0.567% (VDD), DRC clean in 2,382 s, LVS clean (1,130 s), routing clean
+(2,093 s), 103.2 mW. ``runs/signoff.csv`` took its figures (cell area
+180,551 um2, four more than before the resize).
+
+The project's own checks on run top-7 final (the partition's as before):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make scan-sim``, ``make netlist-xcheck``, ``make netlist-bist``
+     - pass; the planted fault in beam 2's mask SRAM fails that SRAM alone
+   * - ``make check-layout``, ``make tm2-spacing``
+     - pass; closest wide TopMetal2 parallel run 5.000 um
+   * - ``make ir-em``
+     - pass: IR VDD 0.815%, VSS 0.797% at 1.25 x over both levels; the
+       highest EM load 63% of its bar (a Metal1 rail of the top's VSS)
+   * - ``make trunk-width``
+     - fail: 15 Metal2 pin-access tapers of 0.42 to 2.52 um at 0.2 um
+       (listed)
+   * - ``make flat-sta``
+     - setup met in func and bist: +0.032 ns at slow (``u_mbist.bist_data``
+       into beam 3's collar); hold fails: -0.131 ns at slow and -0.202 ns
+       at fast (TNS -3.314 ns), every miss from ``tlm_ready`` or a
+       ``scan_in`` port into a top register (listed). No partition-internal
+       path misses.
+
+The hold misses at the ports rest on the port budgets: the top's SDC counts
+them from the mean clk arrival, which the top's sign-off takes over its own
+registers and a flat run over the partitions' registers and SRAM clock pins
+too. They were not repaired, since the top's own sign-off meets them and a
+delay cell at these ports would only move them against that budget.
+
+The north-tap stage ran at 4 threads, the resize and the last trunk routing
+at 8, as the configuration sets.

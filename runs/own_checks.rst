@@ -177,6 +177,21 @@ Note that in a flat run the mean clock arrival that the top's SDC asks for
 is taken over the partitions' registers and the SRAM clock pins too, so
 port budgets can sit a little apart from where sign-off puts them.
 
+Until commit ``5e07a96`` the flat check read the standard cells' Liberty from
+the kit's ``libs.ref`` (revision 0.1.4), while the flow and sign-off read the
+flow platform's copy (revision 0.1.3), whose delays and pin loads differ. A
+partition path that signs off at +0.116 ns read -0.064 ns flat: the cells
+on it were 2 to 4% slower and the pin loads up to 9% higher than in the
+partition's own timing, with the same wires. The check now reads the
+platform's copy, as the flow and sign-off do; the SRAMs' views stay the
+kit's, as in the flow. On the final layouts (runs beam-9 and top-7 taps) its
+figures moved from setup -0.130 ns, hold -0.229 ns (slow) and -0.258 ns
+(fast) to setup -0.045 ns, hold -0.131 ns and -0.202 ns. A session with
+sign-off's own effective SDC of the top in place of the project's was also
+tried and dropped: its ``current_design`` line made the partition SPEFs,
+read again after the constraints, count every partition net twice, and its
+loads are written in other units.
+
 Power checks
 ------------
 

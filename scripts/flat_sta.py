@@ -84,8 +84,12 @@ def main():
     if unknown:
         sys.exit(f"flat_sta: no mode {unknown[0]} in {args.config}")
 
+    # The standard cells' Liberty is the flow platform's, as the flow and sign-off read it: the kit's own
+    # copy is a later characterization (revision 0.1.4 against 0.1.3), with other delays and pin loads.
+    # The SRAMs' views are the kit's, as in the flow.
     kit = Path(os.environ.get("PDK_ROOT", "/nonexistent")) / "ihp-sg13g2" / "libs.ref"
-    liberty = {corner: [kit / "sg13g2_stdcell" / "lib" / f"sg13g2_stdcell_{names['cells']}.lib"]
+    platform = Path(os.environ.get("FLOW_HOME", "/nonexistent")) / "platforms" / "ihp-sg13g2" / "lib"
+    liberty = {corner: [platform / f"sg13g2_stdcell_{names['cells']}.lib"]
                + [kit / "sg13g2_sram" / "lib" / f"{sram}_{names['srams']}.lib" for sram in SRAMS]
                for corner, names in CORNERS.items()}
 

@@ -228,6 +228,19 @@ foreach {name master} [env_var_or_empty ECO_CLOCK_RESIZE] {
   $inst swapMaster [[ord::get_db] findMaster $master]
   puts "ECO clock buffer $name now $master"
 }
+
+# ECO_RESIZE pairs of cell and master, for any cell. Their reasons are given where they are set.
+foreach {name master} [env_var_or_empty ECO_RESIZE] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 956 "no cell $name"
+  }
+  set new_master [[ord::get_db] findMaster $master]
+  if {$new_master eq "NULL" || ![$inst swapMaster $new_master]} {
+    utl::error FLW 957 "$name cannot take $master"
+  }
+  puts "ECO cell $name now $master"
+}
 estimate_parasitics -placement
 eco_read_parasitics $::env(ECO_SOURCE_SPEF)
 

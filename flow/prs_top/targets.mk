@@ -5,7 +5,10 @@ TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/prs_top/$(FLOW_VARIANT)_eco
 TOP_ECO_OBJECTS := $(TOP_WORK)/objects/ihp-sg13g2/prs_top/$(FLOW_VARIANT)_eco
 TOP_PATCH_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/prs_top/$(FLOW_VARIANT)_eco2
 TOP_TRUNK_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/prs_top/$(FLOW_VARIANT)_eco3
-TOP_FINAL_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/prs_top/$(FLOW_VARIANT)_eco4
+TOP_TAPS_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/prs_top/$(FLOW_VARIANT)_eco4
+TOP_BIST_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/prs_top/$(FLOW_VARIANT)_eco5
+TOP_FINAL_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/prs_top/$(FLOW_VARIANT)_eco6
+TOP_PATCH_OBJECTS := $(TOP_WORK)/objects/ihp-sg13g2/prs_top/$(FLOW_VARIANT)_eco2
 TOP_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG)
 TOP_RTL := $(filter-out rtl/prs_beam.sv rtl/beam_% rtl/prs_sram_2p_%,\
   $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/prs_top.json"))["files"]))'))
@@ -115,14 +118,45 @@ $(TOP_TRUNK_RESULTS)/6_final.odb: $(TOP_TRUNK_RESULTS)/6_1_fill.odb $(TOP_BEAM_R
 # The floorplan's grid left the three north VSS taps 11.2 um inside the die, where sign-off's drop
 # analysis found no node and fed VSS from the east and west taps alone (run top-7). A metal-only stage
 # cuts the topmost VDD strap beside each channel's VSS bus, runs that bus's TopMetal2 to the north edge
-# and moves the taps there (flow/prs_top/north_taps.tcl). Its 6_final is the top's hand-off.
-$(TOP_FINAL_RESULTS)/6_1_fill.odb: $(TOP_TRUNK_RESULTS)/6_final.odb flow/prs_top/north_taps.tcl
+# and moves the taps there (flow/prs_top/north_taps.tcl).
+$(TOP_TAPS_RESULTS)/6_1_fill.odb: $(TOP_TRUNK_RESULTS)/6_final.odb flow/prs_top/north_taps.tcl
 	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco4 ECO_SOURCE_DB=$(abspath $<) \
 	  RUN_SCRIPT=$(CURDIR)/flow/prs_top/north_taps.tcl RUN_LOG_NAME_STEM=6_0_eco run
 
+$(TOP_TAPS_RESULTS)/6_final.odb: $(TOP_TAPS_RESULTS)/6_1_fill.odb $(TOP_BEAM_RESULTS)/6_final.gds
+	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco4 do-6_report do-gds
+	cp $(TOP_TAPS_RESULTS)/6_1_fill.sdc $(TOP_TAPS_RESULTS)/6_final.sdc
+
+# BIST DATA DRIVER
+# Flat timing of both levels (make flat-sta) read -0.045 ns of setup at slow from u_mbist.bist_data into
+# beam 0's BIST collar, which the partition's Liberty view passes: place4872, a buf_2, drives the
+# 0.54 pF net to all four partitions' bist_data pins. As a buf_4 the path gains 0.6 ns, and a
+# buf_8 or buf_16 would load u_mbist.bist_data's other paths more (the same flat session with the cell
+# replaced). The targeted repair stage makes only that change: its margins are 0, so repair_timing acts
+# only on a violation of the top's own timing. It reads round 2's parasitics, whose wires differ from this
+# layout's only on the trunk nets and the supplies.
+$(TOP_BIST_RESULTS)/6_1_fill.odb: $(TOP_TAPS_RESULTS)/6_final.odb flow/common/eco_patch.tcl
+	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco5 ECO_SOURCE_DB=$(abspath $<) \
+	  ECO_SOURCE_SPEF=$(CURDIR)/$(TOP_PATCH_OBJECTS)/6_1_fill ECO_RESIZE="place4872 sg13g2_buf_4" \
+	  ECO_SETUP_MARGIN_NS=0 ECO_HOLD_MARGIN_NS=0 \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_patch.tcl RUN_LOG_NAME_STEM=6_0_eco run
+
+$(TOP_BIST_RESULTS)/6_final.odb: $(TOP_BIST_RESULTS)/6_1_fill.odb $(TOP_BEAM_RESULTS)/6_final.gds
+	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco5 do-6_report
+	cp $(TOP_BIST_RESULTS)/6_1_fill.sdc $(TOP_BIST_RESULTS)/6_final.sdc
+
+# TRUNK ROUTED AGAIN AFTER THE DRIVER
+# The resize's router passes redrew the trunk's drops onto the four partitions' clk pins at the rule's
+# double width, which shorts into each partition's Metal2 obstruction beside the pin (sign-off's
+# routing check, run top-7 bist). Every trunk net is routed again in one pass, as after round 2, which
+# tapers those drops to the pins. Its 6_final is the top's hand-off.
+$(TOP_FINAL_RESULTS)/6_1_fill.odb: $(TOP_BIST_RESULTS)/6_final.odb flow/common/eco_reroute.tcl
+	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco6 ECO_SOURCE_DB=$(abspath $<) ECO_REROUTE_RULE=clock_trunk \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_reroute.tcl RUN_LOG_NAME_STEM=6_0_eco run
+
 top-final: $(TOP_FINAL_RESULTS)/6_final.odb
 $(TOP_FINAL_RESULTS)/6_final.odb: $(TOP_FINAL_RESULTS)/6_1_fill.odb $(TOP_BEAM_RESULTS)/6_final.gds
-	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco4 do-6_report do-gds
+	$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco6 do-6_report do-gds
 	cp $(TOP_FINAL_RESULTS)/6_1_fill.sdc $(TOP_FINAL_RESULTS)/6_final.sdc
 
 top-pin-order:
