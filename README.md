@@ -36,8 +36,8 @@ ECO stages and signed off with every group.
 Figures come from runs beam-9 (partition, third repair round) and top-7
 (top, run top-7 final), whose records are in `runs/closure.rst`: the
 partition's from `signoff run` with the flow and RTL of commit `be4f39e`,
-the top's and the own checks' with the flow committed with this README
-(same RTL). Slacks and power rest on the kit's
+the top's and the own checks' with the flow of commit `3156d29` (same
+RTL). Slacks and power rest on the kit's
 SRAM Liberty and Verilog models; the top is timed through the partition's
 Liberty views, so its figures are estimates where they cross a partition's
 edge.
