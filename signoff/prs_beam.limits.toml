@@ -35,3 +35,7 @@ max = 8
 [[goal]]
 figure = "bench_weight_refresh_cycles"
 max = 256
+
+[[goal]]
+figure = "die_area_um2"
+max = 1560000                  # RTL freeze outline at 52%: die 1,169.76 x 1,330.56 um

@@ -77,3 +77,7 @@ max = 8
 [[goal]]
 figure = "bench_weight_refresh_cycles"
 max = 256
+
+[[goal]]
+figure = "die_area_um2"
+max = 8320000                  # RTL freeze outline: die 4,879.68 x 1,701.00 um, channels of at most 40 um
