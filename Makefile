@@ -23,7 +23,7 @@ BEAM_PLACE_HOOKS := flow/prs_beam/scan_stitch.tcl $(addprefix flow/common/,scan_
 BEAM_CTS_HOOKS := $(addprefix flow/common/,post_cts.tcl macro_clock_detach.tcl macro_clock_attach.tcl)
 BEAM_ROUTE_HOOKS := $(addprefix flow/common/,global_route_layers.tcl route_reserves.tcl macro_route_blockage.tcl)
 
-.PHONY: all ci signoff handoff beam beam-synth beam-floorplan beam-place beam-cts beam-route beam-routed beam-eco beam-final \
+.PHONY: all ci signoff handoff beam beam-synth beam-floorplan beam-place beam-cts beam-route beam-routed beam-eco1 beam-eco beam-final \
 	beam-pin-order \
 	check-flow check-floorplan beam-early beam-image
 
@@ -47,33 +47,36 @@ handoff: beam-final top-final
 	  flow/pin_order/prs_top.txt $(HANDOFF)/prs_top/
 
 # PARTITION FLOW
-# Each stage reruns when its inputs or the scripts it sources change, and starts from the database of the
-# stage before.
+# Each stage runs again only when the content of its inputs, its settings or the stage before changes
+# (scripts/stage.sh keeps the keys in build/keys), and starts from the database of the stage before.
+STAGE := scripts/stage.sh
+BEAM_STAGE_FILES := flow/prs_beam/config.mk
 beam: beam-final
 
-beam-synth: $(BEAM_RESULTS)/1_synth.odb
-$(BEAM_RESULTS)/1_synth.odb: $(or $(VERILOG_FILES),$(BEAM_RTL)) flow/prs_beam/prs_beam.sdc flow/prs_beam/config.mk
-	$(BEAM_FLOW) do-yosys-canonicalize do-yosys do-1_synth
+beam-synth:
+	$(STAGE) $@ --inputs "$(or $(VERILOG_FILES),$(BEAM_RTL)) flow/prs_beam/prs_beam.sdc $(BEAM_STAGE_FILES)" \
+	  --settings "$(VERILOG_FILES)" --outputs $(BEAM_RESULTS)/1_synth.odb -- \
+	  $(BEAM_FLOW) do-yosys-canonicalize do-yosys do-1_synth
 
-beam-floorplan: $(BEAM_RESULTS)/2_floorplan.odb
-$(BEAM_RESULTS)/2_floorplan.odb: $(BEAM_RESULTS)/1_synth.odb $(BEAM_FLOORPLAN_HOOKS)
-	$(BEAM_FLOW) do-floorplan
+beam-floorplan: beam-synth
+	$(STAGE) $@ --after "$^" --inputs "$(BEAM_FLOORPLAN_HOOKS)" --outputs $(BEAM_RESULTS)/2_floorplan.odb -- \
+	  $(BEAM_FLOW) do-floorplan
 
-beam-place: $(BEAM_RESULTS)/3_place.odb
-$(BEAM_RESULTS)/3_place.odb: $(BEAM_RESULTS)/2_floorplan.odb $(BEAM_PLACE_HOOKS)
-	$(BEAM_FLOW) do-place
+beam-place: beam-floorplan
+	$(STAGE) $@ --after "$^" --inputs "$(BEAM_PLACE_HOOKS)" --outputs $(BEAM_RESULTS)/3_place.odb -- \
+	  $(BEAM_FLOW) do-place
 
-beam-cts: $(BEAM_RESULTS)/4_cts.odb
-$(BEAM_RESULTS)/4_cts.odb: $(BEAM_RESULTS)/3_place.odb $(BEAM_CTS_HOOKS)
-	$(BEAM_FLOW) do-cts
+beam-cts: beam-place
+	$(STAGE) $@ --after "$^" --inputs "$(BEAM_CTS_HOOKS)" --outputs $(BEAM_RESULTS)/4_cts.odb -- \
+	  $(BEAM_FLOW) do-cts
 
-beam-route: $(BEAM_RESULTS)/5_route.odb
-$(BEAM_RESULTS)/5_route.odb: $(BEAM_RESULTS)/4_cts.odb $(BEAM_ROUTE_HOOKS)
-	$(BEAM_FLOW) do-route
+beam-route: beam-cts
+	$(STAGE) $@ --after "$^" --inputs "$(BEAM_ROUTE_HOOKS)" --outputs $(BEAM_RESULTS)/5_route.odb -- \
+	  $(BEAM_FLOW) do-route
 
-beam-routed: $(BEAM_RESULTS)/6_final.odb
-$(BEAM_RESULTS)/6_final.odb: $(BEAM_RESULTS)/5_route.odb
-	$(BEAM_FLOW) do-finish do-gds
+beam-routed: beam-route
+	$(STAGE) $@ --after "$^" --outputs "$(BEAM_RESULTS)/6_final.odb $(BEAM_RESULTS)/6_final.gds" -- \
+	  $(BEAM_FLOW) do-finish do-gds
 
 # POST-ROUTE REPAIR
 # The routed partition is repaired against the kit's extraction in two rounds, each a variant of its own.
@@ -88,46 +91,42 @@ ECO_ROUND2 := ECO_CLOCK_SLEW_NS=0.16 ECO_DRIVER_SLEW_NS=0.6 ECO_DESIGN_MARGIN_PC
   ECO_HOLD_MARGIN_NS=0.08
 ECO_RUN := RUN_SCRIPT=$(CURDIR)/flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco run
 
-beam-eco: $(BEAM_ECO2_RESULTS)/6_final.odb
-$(BEAM_ECO1_RESULTS)/6_1_fill.odb: $(BEAM_RESULTS)/6_final.odb flow/common/eco_repair.tcl
-	$(BEAM_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco ECO_SOURCE_DB=$(abspath $<) $(ECO_ROUND1) $(ECO_RUN)
-$(BEAM_ECO1_RESULTS)/6_final.odb: $(BEAM_ECO1_RESULTS)/6_1_fill.odb
-	$(BEAM_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco do-6_report
-$(BEAM_ECO2_RESULTS)/6_1_fill.odb: $(BEAM_ECO1_RESULTS)/6_final.odb
-	$(BEAM_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco2 ECO_SOURCE_DB=$(abspath $<) $(ECO_ROUND2) $(ECO_RUN)
-$(BEAM_ECO2_RESULTS)/6_final.odb: $(BEAM_ECO2_RESULTS)/6_1_fill.odb
-	$(BEAM_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco2 do-6_report
+beam-eco1: beam-routed
+	$(STAGE) $@ --after "$^" --inputs flow/common/eco_repair.tcl --settings "$(ECO_ROUND1)" \
+	  --outputs "$(BEAM_ECO1_RESULTS)/6_1_fill.odb $(BEAM_ECO1_RESULTS)/6_final.odb" -- \
+	  sh -c '$(BEAM_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco ECO_SOURCE_DB=$(abspath $(BEAM_RESULTS))/6_final.odb \
+	    $(ECO_ROUND1) $(ECO_RUN) && $(BEAM_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco do-6_report'
+
+beam-eco: beam-eco1
+	$(STAGE) $@ --after "$^" --inputs flow/common/eco_repair.tcl --settings "$(ECO_ROUND2)" \
+	  --outputs "$(BEAM_ECO2_RESULTS)/6_1_fill.odb $(BEAM_ECO2_RESULTS)/6_final.odb" -- \
+	  sh -c '$(BEAM_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco2 ECO_SOURCE_DB=$(abspath $(BEAM_ECO1_RESULTS))/6_final.odb \
+	    $(ECO_ROUND2) $(ECO_RUN) && $(BEAM_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco2 do-6_report'
 
 # TARGETED REPAIR
-# A third round edits only what sign-off of the second round's layout failed, and routes only the nets
-# it changes, so the rest of the layout and its slack stay as they were.
-# - SRAM pins over their slew or load limit get a driver beside the pin (eco_patch.tcl).
-# - The second round split clknet_5_30_0_clk_regs behind five buffers, so leaves 128 to 130 sat one
-#   stage (0.17 ns) late, and 7 port registers were 0.502 ns after the mean against 0.5 ns. The net
-#   takes them back at a fanout of 7, within the library's 8.
-# - Leaf 60 and its neighbours hang on a 0.26 pF net behind clkbuf_5_23_0 and were 7 ps short of the
-#   same limit. A buf_16 drives that net.
-# Setup and hold are repaired with small margins, since both are met and each repaired path is routed
-# again.
-ECO_PATCH := ECO_SOURCE_SPEF=$(CURDIR)/$(BEAM_ECO2_OBJECTS)/6_1_fill \
-  ECO_CLOCK_BYPASS="eco_clkbuf13282 eco_clkbuf13283" ECO_CLOCK_RESIZE="clkbuf_5_23_0_clk_regs sg13g2_buf_16" \
-  ECO_SETUP_MARGIN_NS=0.02 ECO_HOLD_MARGIN_NS=0.05 \
-  RUN_SCRIPT=$(CURDIR)/flow/common/eco_patch.tcl RUN_LOG_NAME_STEM=6_0_eco run
-$(BEAM_ECO_RESULTS)/6_1_fill.odb: $(BEAM_ECO2_RESULTS)/6_final.odb flow/common/eco_patch.tcl
-	$(BEAM_FLOW) FLOW_VARIANT=$(BEAM_ECO_VARIANT) ECO_SOURCE_DB=$(abspath $<) $(ECO_PATCH)
+# A third round edits only what the second round's extraction still shows over a limit, and routes only
+# the nets it changes, so the rest of the layout and its slack stay as they were: SRAM pins over their
+# slew or load limit get a driver beside the pin, drivers over their load limit a buffer amid the far
+# loads (eco_patch.tcl). Setup and hold are repaired with small margins, since both are met and each
+# repaired path is routed again. Its 6_final is the partition's hand-off.
+ECO_PATCH := ECO_SETUP_MARGIN_NS=0.02 ECO_HOLD_MARGIN_NS=0.05
 
-beam-final: $(BEAM_ECO_RESULTS)/6_final.odb
-$(BEAM_ECO_RESULTS)/6_final.odb: $(BEAM_ECO_RESULTS)/6_1_fill.odb
-	$(BEAM_FLOW) FLOW_VARIANT=$(BEAM_ECO_VARIANT) do-6_report do-gds
-	cp $(BEAM_ECO_RESULTS)/6_1_fill.sdc $(BEAM_ECO_RESULTS)/6_final.sdc
+beam-final: beam-eco
+	$(STAGE) $@ --after "$^" --inputs flow/common/eco_patch.tcl --settings "$(ECO_PATCH)" \
+	  --outputs "$(BEAM_ECO_RESULTS)/6_final.odb $(BEAM_ECO_RESULTS)/6_final.gds $(BEAM_ECO_RESULTS)/6_final.sdc" -- \
+	  sh -c '$(BEAM_FLOW) FLOW_VARIANT=$(BEAM_ECO_VARIANT) ECO_SOURCE_DB=$(abspath $(BEAM_ECO2_RESULTS))/6_final.odb \
+	    ECO_SOURCE_SPEF=$(CURDIR)/$(BEAM_ECO2_OBJECTS)/6_1_fill $(ECO_PATCH) \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/eco_patch.tcl RUN_LOG_NAME_STEM=6_0_eco run \
+	  && $(BEAM_FLOW) FLOW_VARIANT=$(BEAM_ECO_VARIANT) do-6_report do-gds \
+	  && cp $(BEAM_ECO_RESULTS)/6_1_fill.sdc $(BEAM_ECO_RESULTS)/6_final.sdc'
 
 beam-pin-order:
 	$(PYTHON) flow/common/pin_order.py doc/interface.rst 'Partition ``prs_beam`` ports' --centre clk \
 	  >flow/prs_beam/pin_order.txt.new
 	mv flow/prs_beam/pin_order.txt.new flow/prs_beam/pin_order.txt
 
-beam-image: $(BEAM_RESULTS)/3_place.odb
-	echo 'read_db $<; write_def build/flow/prs_beam_placed.def' >build/flow/write_def.tcl
+beam-image: beam-place
+	echo 'read_db $(BEAM_RESULTS)/3_place.odb; write_def build/flow/prs_beam_placed.def' >build/flow/write_def.tcl
 	$(OPENROAD) -no_init -exit build/flow/write_def.tcl
 	$${PYTHON_EXE:-python3} scripts/layout_image.py build/flow/prs_beam_placed.def build/flow/prs_beam_placed.png \
 	  $(call flow_setting,TECH_LEF) $(call flow_setting,SC_LEF) $(call flow_setting,ADDITIONAL_LEFS)
@@ -135,20 +134,20 @@ beam-image: $(BEAM_RESULTS)/3_place.odb
 # CHECKS
 flow_setting = $(shell $(BEAM_FLOW) print-$(1) | sed -n 's/^$(1): //p')
 
-check-flow: $(BEAM_RESULTS)/3_place.odb
+check-flow: beam-place
 	for mode in flow func shift bist; do \
-	  SIGNOFF_MODE=$$mode CHECK_ODB=$< CHECK_SDC=flow/prs_beam/prs_beam.sdc \
+	  SIGNOFF_MODE=$$mode CHECK_ODB=$(BEAM_RESULTS)/3_place.odb CHECK_SDC=flow/prs_beam/prs_beam.sdc \
 	  PLATFORM_DIR="$(call flow_setting,PLATFORM_DIR)" SLOW_LIB_FILES="$(call flow_setting,SLOW_LIB_FILES)" \
 	   FAST_LIB_FILES="$(call flow_setting,FAST_LIB_FILES)" \
 	    $(OPENROAD) -no_init -exit scripts/check_flow.tcl || exit 1; \
 	done
 
-check-floorplan: $(BEAM_RESULTS)/3_place.odb
-	CHECK_ODB=$< CHECK_PIN_ORDER=flow/prs_beam/pin_order.txt \
+check-floorplan: beam-place
+	CHECK_ODB=$(BEAM_RESULTS)/3_place.odb CHECK_PIN_ORDER=flow/prs_beam/pin_order.txt \
 	MAX_ROUTING_LAYER="$(call flow_setting,MAX_ROUTING_LAYER)" \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
-beam-early: $(BEAM_RESULTS)/3_place.odb
+beam-early: beam-place
 	signoff run signoff/prs_beam.toml --early $(BEAM_RESULTS)/3_place.odb --out build/flow/early
 
 -include flow/prs_top/targets.mk

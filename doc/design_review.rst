@@ -8,7 +8,8 @@ the requirements found six more cases (R1 to R6). Every finding changed the
 plan, and the table keeps the failing case, the fix and what shows the fix
 in this project. Runs named in the last column are bench runs
 (``+test=NAME``), sign-off checks or project scripts. Covers that need a
-routed database name the first full pass's runs (beam-8 and top-5).
+routed database name the first full pass's runs (beam-8 and top-5) unless
+a later run is given. F1 was found after RTL freeze and changed the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -103,9 +104,12 @@ routed database name the first full pass's runs (beam-8 and top-5).
      - medium
      - Views written from an SDC with clocks and port budgets but no case
        analysis.
-     - top sign-off timing in shift mode (run top-5: the hops meet it; the
-       worst shift path is ``scan_en`` into the tck registers, open in
-       ``signoff/pending``); flat timing of the hops (``make flat-sta``)
+     - top sign-off timing in shift mode: run top-6 missed by 6.35 ns on
+       ``scan_en`` into the tck registers; with ``scan_en`` timed from the
+       tck tree at the top and given 3.0 ns in the partition, shift passes
+       in the sign-off of run top-7 and of run top-7 final (SIGNOFF PASS).
+       Flat timing (``make flat-sta``) runs func and bist only, so it does
+       not time the hops.
    * - B1
      - At 97 flops a carrier the accumulators alone exceed the planned flop
        count, and the east column cannot hold them.
@@ -178,3 +182,17 @@ routed database name the first full pass's runs (beam-8 and top-5).
        partition area.
      - bench ``reports`` (the burst with no drop, then back-pressure with
        counted drops)
+   * - F1
+     - BIST reads drove the expected background on the ``*_BIST_DIN``
+       pins, so a ``*_BIST_WEN`` stuck at 1 during reads wrote exactly the
+       word that the read expected. The write-through returned it, the
+       compare passed and the fault escaped test.
+     - high
+     - Every BIST read drives the complement of the expected background
+       on the data pins of the SRAM under test (both ports of the
+       partitions' SRAMs, the plan and log SRAMs); the compare still
+       checks against the background, so a spurious write returns the
+       complement and fails.
+     - the bench's BIST write-enable test (a macro's ``*_BIST_WEN`` held
+       at 1 during reads); netlist BIST simulation with a planted
+       write-enable fault (``make netlist-bist``)

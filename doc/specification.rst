@@ -468,6 +468,39 @@ cycle after it falls, as the macro's datasheet requires. Each collar
 compares read data with the expected background and keeps one sticky fail
 bit per SRAM.
 
+On a read the ``*_BIST_DIN`` pins of the SRAM under test carry the
+complement of the expected background, while the compare still checks the
+read word against the background:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - ``*_BIST_WEN``
+     - ``*_BIST_REN``
+     - ``*_BIST_DIN``
+     - Read word compared with
+   * - write
+     - 1
+     - 0
+     - background
+     - none
+   * - read
+     - 0
+     - 1
+     - complement of the background
+     - background
+
+The rule holds for both ports of the partitions' SRAMs and for the plan
+and log SRAMs. The kit's SRAM models write whenever ``MEN`` and ``WEN`` are
+high, and with ``REN`` high too they return the written word on ``DOUT``.
+A ``*_BIST_WEN`` stuck at 1 during reads therefore returns the complement,
+the compare fails, and the word keeps the complement for its next read. We
+changed this after RTL freeze. Until then reads drove the expected
+background, so a write enable stuck at 1 during reads wrote exactly the
+word that the read expected and could not be detected, which made it a
+test escape.
+
 BIST is started by writing 1 to the start bit of the TAP's BIST register.
 The clk side starts a run on a rising start bit, and only after it has seen
 the bit at 0 since the last ``rst_n``, so a start bit left at 1 across a

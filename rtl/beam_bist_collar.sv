@@ -40,7 +40,9 @@ module beam_bist_collar
 );
 
   // BIST PIN REGISTERS
-  // Each macro's pins load only while it is under test, so the others stay quiet.
+  // Each macro's pins load only while it is under test, so the others stay quiet. A read drives
+  // the complement of its expected data, so a write enable stuck high during reads writes the
+  // complement through to the output and fails the compare.
   logic bist_en_2;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -80,7 +82,7 @@ module beam_bist_collar
         ram_bist_wen[m] <= bist_wen;
         ram_bist_ren[m] <= bist_ren;
         ram_bist_addr[m] <= bist_addr;
-        ram_bist_data[m] <= bist_data;
+        ram_bist_data[m] <= bist_data ^ bist_ren;
       end
     end
   end

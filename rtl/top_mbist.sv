@@ -222,6 +222,7 @@ module top_mbist
 
   // PLAN AND LOG ACCESS
   // A second register stage gives the top's SRAMs the same timing as the partitions' macros.
+  // Reads drive the complement of the expected data, as the partitions' collars do.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       plan_bist_men <= 1'b0;
@@ -236,12 +237,13 @@ module top_mbist
       top_bist_wen <= bist_wen;
       top_bist_ren <= bist_ren;
       top_bist_addr <= bist_addr;
-      top_bist_data <= bist_data;
+      top_bist_data <= bist_data ^ bist_ren;
     end
   end
 
   // PLAN AND LOG COMPARE
-  // Read data reaches the capture registers two cycles after the BIST pins.
+  // Read data reaches the capture registers two cycles after the BIST pins. The expected value
+  // undoes the complement that the data pin carries on a read.
   logic [1:0] read_at_macro;
   logic [1:0] read_captured;
   logic       data_at_macro;
@@ -260,7 +262,7 @@ module top_mbist
     end else begin
       read_at_macro <= {log_bist_men, plan_bist_men} & {2{top_bist_ren}};
       read_captured <= read_at_macro;
-      data_at_macro <= top_bist_data;
+      data_at_macro <= top_bist_data ^ top_bist_ren;
       data_captured <= data_at_macro;
 
       if (bist_clear) begin

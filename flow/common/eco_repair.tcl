@@ -87,6 +87,29 @@ foreach pin [get_pins -hierarchical */CLK] {
     dict set clock_nets [get_full_name $net] $net
   }
 }
+
+# A buffer amid the sinks adds a stage to them, 0.17 ns that the port registers' skew limit cannot
+# spare (run beam-9), so each such net's own driver first takes the strongest buffer, and only sinks
+# still over the limit get a buffer of their own.
+set strongest [[ord::get_db] findMaster sg13g2_buf_16]
+dict for {net_name net} $clock_nets {
+  set db_net [sta::sta_to_db_net $net]
+  set driver [$db_net getFirstOutput]
+  if {[$db_net getNonDefaultRule] ne "NULL" || $driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sg13g2_buf_[0-9]+$} $master] && $master ne [$strongest getName]} {
+    $inst swapMaster $strongest
+    puts "ECO clock driver [$inst getName] on $net_name: $master to [$strongest getName]"
+  }
+}
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/6_0_eco_$corner.spef
+}
+
 set clock_buffers 0
 dict for {net_name net} $clock_nets {
   # The top's trunk keeps its wide rule and its own buffers

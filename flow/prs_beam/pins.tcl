@@ -57,8 +57,10 @@ if {$span > $column_east - $column_west} {
   utl::error FLW 913 "north pins need $span um, the east column is [expr {$column_east - $column_west}] um"
 }
 set x [expr {round((($column_west + $column_east) / 2.0 - $span / 2.0) / $track) * $track}]
+# The top's clock trunk arrives at twice the minimum width, so the clk pin is as wide as the trunk.
 foreach port $north {
+  set size [expr {$port eq "clk" ? {0.4 1.0} : {0.2 1.0}}]
   place_pin -pin_name $port -layer Metal2 -location [list $x [expr {[$die yMax] / $dbu}]] \
-    -pin_size {0.2 1.0} -force_to_die_boundary
+    -pin_size $size -force_to_die_boundary
   set x [expr {$x + $pitch}]
 }
