@@ -73,6 +73,11 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(OBJECTS_DIR)/6_0_eco_$corner.spef
 }
 
+# Edits of one level ahead of the repair, such as the top's clock balance
+if {[info exists ::env(ECO_PRE_REPAIR_TCL)] && $::env(ECO_PRE_REPAIR_TCL) ne ""} {
+  source $::env(ECO_PRE_REPAIR_TCL)
+}
+
 # CLOCK SINKS
 # Clock nets whose sinks sit in another SRAM channel than their buffer are routed round the SRAM rows'
 # ends, up to 1.8 mm for 200 um (run beam-8), and their sinks see 0.5 to 0.65 ns of slew. Each such
