@@ -87,11 +87,60 @@ add_pdn_connect -grid srams -layers {Metal5 TopMetal1}
 
 pdngen -dont_add_pins
 
+# NORTH STRAP CUTS
+# The topmost VDD strap is cut 3 um either side of each channel's VSS bus, so that the bus's
+# TopMetal2 runs on to the north edge and its tap sits there. A VSS tap left under the strap was
+# 11.2 um inside the die, and sign-off's drop analysis found no node in it (run top-7).
+set north_strap ""
+foreach wire [[$block findNet VDD] getSWires] {
+  foreach box [$wire getWires] {
+    if {[$box isVia] || [$box getTechLayer] ne $topmetal2} {
+      continue
+    }
+    if {[$box xMin] != [$die xMin] || [$box xMax] != [$die xMax]} {
+      continue
+    }
+    if {$north_strap eq "" || [$box yMax] > [$north_strap yMax]} {
+      set north_strap $box
+    }
+  }
+}
+if {$north_strap eq ""} {
+  error "no VDD TopMetal2 strap reaches the east and west edges"
+}
+
+set clearance [um 3]
+set strap_wire [$north_strap getSWire]
+set strap_bottom [$north_strap yMin]
+set strap_top [$north_strap yMax]
+set strap_east [$north_strap xMax]
+set strap_shape [$north_strap getWireShapeType]
+set x [$north_strap xMin]
+odb::dbSBox_destroy $north_strap
+foreach bus [lrange $buses 2 end-2] {
+  lassign $bus net_name x0 x1
+  if {$net_name ne "VSS"} {
+    continue
+  }
+  set cut_west [expr {$x0 - $clearance}]
+  set cut_east [expr {$x1 + $clearance}]
+  foreach wire [[$block findNet VDD] getSWires] {
+    foreach via [$wire getWires] {
+      if {[$via isVia] && [$via xMax] > $cut_west && [$via xMin] < $cut_east
+          && [$via yMax] > $strap_bottom && [$via yMin] < $strap_top} {
+        error "a VDD via stands in the north strap's cut at [expr {$cut_west / double($dbu)}] um"
+      }
+    }
+  }
+  odb::dbSBox_create $strap_wire $topmetal2 $x $strap_bottom $cut_west $strap_top $strap_shape
+  set x $cut_east
+}
+odb::dbSBox_create $strap_wire $topmetal2 $x $strap_bottom $strap_east $strap_top $strap_shape
+
 # TOPMETAL2 BUSES
 # Each TopMetal2 bus stops 3 um short of every strap that crosses it, whatever the strap's net:
 # the other net's straps would short it, and its own join it at the edges. The TopMetal1 bus
 # below carries the current past the cuts.
-set clearance [um 3]
 set top_piece {}
 foreach bus $buses {
   lassign $bus net_name x0 x1
