@@ -120,6 +120,7 @@ def main():
                 "FLAT_TOP_SPEF": str(Path(parasitics[corner][0]).resolve()) if parasitics[corner][0] else "",
                 "FLAT_BEAM_SPEF": str(Path(parasitics[corner][1]).resolve()) if parasitics[corner][1] else "",
                 "FLAT_SDC": " ".join(modes[mode]), "FLAT_VARIABLES": " ".join(variables.get(mode, {})),
+                "FLAT_REFERENCE_SDC": str((Path(args.top) / "timing" / mode / names["cells"] / "effective.sdc").resolve()),
             } | variables.get(mode, {})
             print(f"{mode} {corner}: sta session, log {log}", flush=True)
             try:
@@ -145,7 +146,7 @@ def main():
             if unread:
                 failures.append(f"{mode} {corner}: {len(unread)} reading warnings or errors, the first: {unread[0]}")
             for line in text.splitlines():
-                if line.startswith(("RESULT", "PATH", "UNCONSTRAINED", "FAIL", "partition", "annotation")):
+                if line.startswith(("RESULT", "PATH", "UNCONSTRAINED", "REFERENCE", "FAIL", "partition", "annotation")):
                     print("  " + line)
                 if line.startswith("FAIL"):
                     failures.append(f"{mode} {corner}: {line[6:]}")
@@ -169,9 +170,11 @@ def main():
                         found.add("unconstrained")
                         if int(match.group(3)) > 0:
                             failures.append(f"{mode} {corner}: {match.group(3)} unconstrained endpoints")
+                elif line.startswith("REFERENCE"):
+                    found.add("reference")
             if code not in (0, None):
                 failures.append(f"{mode} {corner}: sta exited with {code}")
-            for check in [*names["checks"], "unconstrained"]:
+            for check in [*names["checks"], "unconstrained", "reference"]:
                 if check not in found:
                     failures.append(f"{mode} {corner}: no {check} result in {log}")
 

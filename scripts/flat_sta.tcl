@@ -97,6 +97,27 @@ foreach name {SIGNOFF_MODE SIGNOFF_CORNER SIGNOFF_ROLE} {
 foreach name [expr {[info exists ::env(FLAT_VARIABLES)] ? $::env(FLAT_VARIABLES) : ""}] {
   set ::$name $::env($name)
 }
+# PORT BUDGET REFERENCE
+# The top's sign-off times its ports from the register nearest its own mean clock arrival. The same
+# register is named here, from that sign-off's effective constraints of this mode and corner.
+set reference_file $::env(FLAT_REFERENCE_SDC)
+if {![file readable $reference_file]} {
+  fail "cannot read the top's effective constraints $reference_file"
+} else {
+  set in [open $reference_file]
+  foreach line [split [read $in] \n] {
+    if {[regexp {^set_input_delay .*-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{(\S+)\}\]} $line -> clock pin]} {
+      if {[info exists ::port_reference($clock)] && $::port_reference($clock) ne $pin} {
+        fail "the top's sign-off names two reference registers for $clock"
+      }
+      set ::port_reference($clock) $pin
+    }
+  }
+  close $in
+  if {[array size ::port_reference] == 0} {
+    fail "no reference register in $reference_file"
+  }
+}
 set here [pwd]
 cd $::env(FLAT_ROOT)
 foreach file $sdc_files {
@@ -112,6 +133,10 @@ sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 read_parasitics
+# The timer stops (SIGSEGV) on an arrival query at a reference pin, so only the name is printed.
+foreach clock [lsort [array names ::port_reference]] {
+  puts "REFERENCE $mode $corner $clock $::port_reference($clock)"
+}
 
 # ANNOTATION
 # Every loaded net must carry the parasitics of one of the files: a name that did not match leaves

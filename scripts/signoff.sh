@@ -21,9 +21,18 @@ step() {
 }
 
 # SIGN-OFF
-# A level with open items ends SIGNOFF OPEN and exits 0; only SIGNOFF PASS is signed off.
-step beam-signoff signoff run signoff/prs_beam.toml
-step top-signoff signoff run signoff/prs_top.toml
+# Only SIGNOFF PASS is signed off. make signoff runs both levels first (SIGNOFF_LEVELS_RUN=1), and
+# their verdicts are read here.
+verdict() {
+  local name=$1
+  if [ "${SIGNOFF_LEVELS_RUN:-0}" != 1 ]; then
+    signoff run "signoff/$name.toml" || true
+  fi
+  python3 -c "import json, sys; v = json.load(open(sys.argv[1]))['verdict']; print(v); sys.exit(v != 'PASS')" \
+    "build/signoff/$name/report.json"
+}
+step beam-signoff verdict prs_beam
+step top-signoff verdict prs_top
 
 # OWN CHECKS
 for target in scan-sim netlist-xcheck netlist-bist ir-em tm2-spacing flat-sta trunk-width check-layout; do

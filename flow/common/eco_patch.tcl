@@ -136,10 +136,6 @@ proc eco_location {iterm} {
   list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
 }
 
-proc env_var_or_empty {name} {
-  expr {[info exists ::env($name)] ? $::env($name) : ""}
-}
-
 # SRAM PINS
 # SRAM pins face the channel on one edge only, and a net whose driver sits on the SRAM row's other side
 # is routed round the row's end (0.3 pF, run beam-9). Such an input gets a driver beside the pin: a tie
@@ -200,47 +196,6 @@ foreach {iterm location} $tie_pins {
 global_connect
 puts "ECO $sram_drivers SRAM pin drivers"
 
-# CLOCK BUFFERS
-# ECO_CLOCK_BYPASS names buffers whose loads go back onto the buffer's input net, and
-# ECO_CLOCK_RESIZE pairs of buffer and master. Their reasons are given where they are set.
-foreach name [env_var_or_empty ECO_CLOCK_BYPASS] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    utl::error FLW 951 "no clock buffer $name"
-  }
-  set input_net [[$inst findITerm A] getNet]
-  set output_net [[$inst findITerm X] getNet]
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input_net
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output_net
-  puts "ECO clock buffer $name bypassed, [$input_net getName] has [llength [$input_net getITerms]] pins"
-}
-foreach {name master} [env_var_or_empty ECO_CLOCK_RESIZE] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    utl::error FLW 952 "no clock buffer $name"
-  }
-  $inst swapMaster [[ord::get_db] findMaster $master]
-  puts "ECO clock buffer $name now $master"
-}
-
-# ECO_RESIZE pairs of cell and master, for any cell. Their reasons are given where they are set.
-foreach {name master} [env_var_or_empty ECO_RESIZE] {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    utl::error FLW 956 "no cell $name"
-  }
-  set new_master [[ord::get_db] findMaster $master]
-  if {$new_master eq "NULL" || ![$inst swapMaster $new_master]} {
-    utl::error FLW 957 "$name cannot take $master"
-  }
-  puts "ECO cell $name now $master"
-}
 estimate_parasitics -placement
 eco_read_parasitics $::env(ECO_SOURCE_SPEF)
 

@@ -6,7 +6,7 @@ export PLATFORM = ihp-sg13g2
 export DESIGN_NAME = prs_top
 export DESIGN_NICKNAME = prs_top
 export WORK_HOME ?= $(PROJECT_ROOT)/build/flow_top
-export NUM_CORES = 4
+export NUM_CORES = 8
 export OR_SEED = 1
 
 # DESIGN
@@ -72,6 +72,7 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 # 43% more wire, four times the routing overflow and 3 ns worse setup on the read multiplexer.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins_north.tcl
+export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/partition_drivers.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -81,9 +82,9 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/supplies.tcl
 # Liberty's fanout limit of 8 binds the tree too. Timing repair runs after the port budgets are set
 # again against the built tree.
 # The trunk to the partitions crosses up to 2.4 mm of the north strip, so its buffers stand further
-# apart than the partition's. The SRAMs stay on the macro tree with the partitions: the top's registers
-# are balanced to the partitions' insertion delay, 4.3 ns from the root, and a branch from the root
-# would clock the SRAMs 4 ns early. Their input hold is met with delay cells.
+# apart than the partition's. The SRAMs stay on the macro tree with the partitions. The top's registers
+# are balanced to the partitions' registers, at the latest clk pin's arrival plus the insertion delay of
+# the partition's slow view (clock_balance.tcl), and again on the routed trunk in the repair round.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 export CTS_BUF_LIST = sg13g2_buf_8 sg13g2_buf_16

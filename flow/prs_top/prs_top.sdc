@@ -23,9 +23,21 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set clk_outside [at_mean_arrival clk]
-set pclk_outside [at_mean_arrival pclk]
-set tck_outside [at_mean_arrival tck]
+
+# A flat session of both levels names the register that the top's own sign-off took for each clock
+# (::port_reference), since its mean arrival would count the partitions' registers too. The mean is
+# still measured there: without that timing update ahead of the budgets, the flat session's delays
+# came out up to ten times too long.
+proc port_reference {clock} {
+  set reference [at_mean_arrival $clock]
+  if {[info exists ::port_reference($clock)]} {
+    set reference [list -clock $clock -reference_pin [get_pins $::port_reference($clock)]]
+  }
+  return $reference
+}
+set clk_outside [port_reference clk]
+set pclk_outside [port_reference pclk]
+set tck_outside [port_reference tck]
 
 # SPINE
 set_input_delay {*}$clk_outside -max 3.0 [get_ports rx*]

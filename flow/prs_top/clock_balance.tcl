@@ -1,0 +1,272 @@
+# CLOCK BALANCE
+# The tree builder balances the top's registers against the partitions with its own delay estimates.
+# It left them 0.6 ns after the partitions' registers (run top-7 final: a mean of 4.03 ns against 3.2 to
+# 3.6 ns), and the partitions' clk pins 0.42 ns apart. Both are corrected here on the placed tree, before
+# the trunk takes its rule: the earlier partitions get buffers in front of their clk pins up to the
+# latest one's arrival, and each branch that clocks only top registers is moved to that arrival plus the
+# partitions' insertion delay from the slow view. A branch moves by buffers taken out of the delay
+# chain at its head, or added there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::balance_buffer sg13g2_buf_16
+set ::balance_clock clk
+set balance_tolerance 0.06
+
+# INSERTION DELAY OF THE PARTITION
+# The slow view's max_clock_tree_path of its clk pin, the mean of rise and fall.
+set view ""
+foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
+  if {[string match *prs_beam_slow.lib $lib]} {
+    set view $lib
+  }
+}
+if {$view eq ""} {
+  utl::error FLW 960 "no slow view of prs_beam among ADDITIONAL_SLOW_LIBS"
+}
+set view_file [open $view]
+set view_text [read $view_file]
+close $view_file
+if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\("([0-9.]+)"\);} \
+      $view_text -> view_rise view_fall]} {
+  utl::error FLW 961 "$view has no max_clock_tree_path of its clk pin"
+}
+set insertion [expr {($view_rise + $view_fall) / 2.0}]
+utl::info FLW 962 "partition insertion delay [format %.3f $insertion] ns (slow view)"
+
+proc balance_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+    utl::error FLW 963 "[get_full_name $pin] has no clock arrival"
+  }
+  return $arrival
+}
+
+# Clock input of a buffer or clock gate
+proc balance_input {inst} {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL"} {
+    return $clock_pin
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Driving cell of an instance's clock input, or nothing at the port
+proc balance_parent {inst} {
+  set iterm [balance_input $inst]
+  if {$iterm eq ""} {
+    return ""
+  }
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {[llength [$net getBTerms]] > 0 || $driver eq "NULL"} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+# Cells from the clock port down to the cell that drives an iterm
+proc balance_path {iterm} {
+  set path {}
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {[llength [$net getBTerms]] > 0 || $driver eq "NULL"} {
+    return $path
+  }
+  set inst [$driver getInst]
+  while {$inst ne ""} {
+    set path [linsert $path 0 $inst]
+    set inst [balance_parent $inst]
+  }
+  return $path
+}
+
+proc balance_is_buffer {inst} {
+  regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]
+}
+
+# Loads of a cell's output net
+proc balance_loads {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    }
+  }
+  return {}
+}
+
+# A chain of k buffers in front of a set of load pins, placed at a location in microns
+proc balance_insert {loads count location} {
+  for {set step 0} {$step < $count} {incr step} {
+    insert_buffer -buffer_cell $::balance_buffer -load_pins $loads -location $location \
+      -buffer_name balancebuf -net_name balancenet
+    set net [get_nets -of_objects [lindex $loads 0]]
+    [sta::sta_to_db_net $net] setSigType CLOCK
+  }
+}
+
+# remove_buffers with no name strips every buffer, the tree too, so it always gets exactly one.
+proc balance_bypass {inst} {
+  set name [$inst getName]
+  if {$name eq ""} {
+    utl::error FLW 969 "a buffer to remove has no name"
+  }
+  remove_buffers $name
+  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+    utl::error FLW 970 "clock buffer $name was not removed"
+  }
+}
+
+# SINKS
+set ::balance_partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "prs_beam"} {
+    lappend ::balance_partitions $inst
+  }
+}
+if {[llength $::balance_partitions] == 0} {
+  utl::error FLW 964 "no partition to balance against"
+}
+
+proc balance_registers {} {
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match *lgcp* [$master getName]]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/CLK]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq $::balance_clock} {
+      lappend registers $clock_pin
+    }
+  }
+  return $registers
+}
+
+# Parasitics after each edit: placement estimates in the tree step. The repair round defines its own.
+if {[info commands balance_parasitics] eq ""} {
+  proc balance_parasitics {} {
+    estimate_parasitics -placement
+  }
+}
+
+proc balance_report {label} {
+  balance_parasitics
+  set arrivals {}
+  foreach inst $::balance_partitions {
+    lappend arrivals [balance_arrival [get_pins [$inst getName]/clk]]
+  }
+  set sum 0.0
+  set low 1e9
+  set high -1e9
+  set registers [balance_registers]
+  foreach iterm $registers {
+    set arrival [balance_arrival [get_pins [[$iterm getInst] getName]/CLK]]
+    set sum [expr {$sum + $arrival}]
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+  }
+  set mean [expr {$sum / [llength $registers]}]
+  utl::info FLW 965 "clock balance $label: partition clk pins [join [lmap a $arrivals {format %.3f $a}] { }] ns,\
+    top registers [llength $registers] at [format %.3f $low] to [format %.3f $high] ns, mean [format %.3f $mean] ns"
+  return [list $arrivals $mean]
+}
+
+lassign [balance_report "as built"] arrivals mean
+
+# PARTITION PINS
+# Each buffer adds about 0.1 ns, so a pin gets as many as bring it within half of that.
+set latest [tcl::mathfunc::max {*}$arrivals]
+foreach inst $::balance_partitions arrival $arrivals {
+  set count [expr {round(($latest - $arrival) / 0.1)}]
+  if {$count > 0} {
+    set iterm [$inst findITerm clk]
+    lassign [$iterm getAvgXY] found x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 15.0}]]
+    balance_insert [get_pins [$inst getName]/clk] $count $location
+    utl::info FLW 966 "[$inst getName]/clk: $count buffers for [format %.3f [expr {$latest - $arrival}]] ns"
+  }
+}
+lassign [balance_report "partitions equal"] arrivals mean
+
+# TOP REGISTER BRANCHES
+# A node is shared when a partition or an SRAM hangs below it. A branch that clocks only top registers
+# starts at an unshared node whose parent is shared or the port.
+for {set round 0} {$round < 3} {incr round} {
+  set target [expr {[tcl::mathfunc::max {*}$arrivals] + $insertion}]
+  set shared {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
+        foreach node [balance_path $iterm] {
+          dict set shared $node 1
+        }
+      }
+    }
+  }
+  set branches {}
+  foreach iterm [balance_registers] {
+    set path [balance_path $iterm]
+    set root ""
+    foreach node $path {
+      if {![dict exists $shared $node]} {
+        set root $node
+        break
+      }
+    }
+    if {$root eq ""} {
+      continue
+    }
+    dict lappend branches $root [balance_arrival [get_pins [[$iterm getInst] getName]/CLK]]
+  }
+  set moved 0
+  dict for {root branch_arrivals} $branches {
+    set branch_sum 0.0
+    foreach arrival $branch_arrivals {
+      set branch_sum [expr {$branch_sum + $arrival}]
+    }
+    set branch_mean [expr {$branch_sum / [llength $branch_arrivals]}]
+    set offset [expr {$branch_mean - $target}]
+    if {abs($offset) <= $balance_tolerance} {
+      continue
+    }
+    set count [expr {max(1, round(abs($offset) / 0.1))}]
+    if {$offset > 0} {
+      # Buffers with one load at the branch's head
+      set removed 0
+      set node $root
+      while {$removed < $count && [balance_is_buffer $node] && [llength [balance_loads $node]] == 1} {
+        set next [[lindex [balance_loads $node] 0] getInst]
+        balance_bypass $node
+        incr removed
+        set node $next
+      }
+      utl::info FLW 967 "branch of [llength $branch_arrivals] registers at [format %.3f $branch_mean] ns:\
+        $removed buffers removed for [format %.3f $offset] ns"
+      incr moved $removed
+    } else {
+      set loads [get_pins [$root getName]/[[[balance_input $root] getMTerm] getName]]
+      lassign [$root getLocation] x y
+      balance_insert $loads $count [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      utl::info FLW 968 "branch of [llength $branch_arrivals] registers at [format %.3f $branch_mean] ns:\
+        $count buffers added for [format %.3f [expr {-$offset}]] ns"
+      incr moved $count
+    }
+  }
+  lassign [balance_report "round [expr {$round + 1}], target [format %.3f $target] ns"] arrivals mean
+  if {$moved == 0} {
+    break
+  }
+}
