@@ -23,7 +23,7 @@ BEAM_PLACE_HOOKS := flow/prs_beam/scan_stitch.tcl $(addprefix flow/common/,scan_
 BEAM_CTS_HOOKS := $(addprefix flow/common/,post_cts.tcl macro_clock_detach.tcl macro_clock_attach.tcl)
 BEAM_ROUTE_HOOKS := $(addprefix flow/common/,global_route_layers.tcl route_reserves.tcl macro_route_blockage.tcl)
 
-.PHONY: all ci signoff handoff beam beam-synth beam-floorplan beam-place beam-cts beam-route beam-routed beam-eco1 beam-eco beam-final \
+.PHONY: all ci signoff signoff-beam signoff-top handoff beam beam-synth beam-floorplan beam-place beam-cts beam-route beam-routed beam-eco1 beam-eco beam-final \
 	beam-pin-order \
 	check-flow check-floorplan beam-early beam-image
 
@@ -33,18 +33,23 @@ ci:
 	scripts/ci.sh
 
 # Both levels to GDS from a clean checkout, then sign-off and the project's own checks. It takes hours.
-signoff: beam-final top-final
-	scripts/signoff.sh
+# The partition's sign-off runs beside the top's flow, which waits only for the partition's hand-off.
+signoff:
+	$(MAKE) --no-print-directory -j2 signoff-beam signoff-top
+	SIGNOFF_LEVELS_RUN=1 scripts/signoff.sh
+
+signoff-beam: beam-final
+	mkdir -p build/signoff
+	-signoff run signoff/prs_beam.toml >build/signoff/prs_beam.log 2>&1
+
+signoff-top: top-final
+	mkdir -p build/signoff
+	-signoff run signoff/prs_top.toml >build/signoff/prs_top.log 2>&1
 
 # HAND-OFF VIEWS
-# GDS, abstract, timing views, netlist, parasitics and constraints of each level, for chip integration.
-HANDOFF := build/handoff
-handoff: beam-final top-final
-	mkdir -p $(HANDOFF)/prs_beam $(HANDOFF)/prs_top
-	cp $(BEAM_ECO_RESULTS)/6_final.gds $(BEAM_ECO_RESULTS)/6_final.v $(BEAM_ECO_RESULTS)/6_final.spef $(BEAM_ECO_RESULTS)/6_final.sdc \
-	  build/flow_top/beam/prs_beam.lef build/flow_top/beam/prs_beam_*.lib $(HANDOFF)/prs_beam/
-	cp $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_FINAL_RESULTS)/6_final.v $(TOP_FINAL_RESULTS)/6_final.spef $(TOP_FINAL_RESULTS)/6_final.sdc \
-	  flow/pin_order/prs_top.txt $(HANDOFF)/prs_top/
+# GDS, abstracts, timing views, netlists, parasitics, constraints and power reports of both levels, for
+# chip integration. The handoff target is in scripts/handoff.mk: it reads the finished flow and sign-off
+# results, so run `make signoff` first.
 
 # PARTITION FLOW
 # Each stage runs again only when the content of its inputs, its settings or the stage before changes

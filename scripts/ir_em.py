@@ -363,6 +363,76 @@ def report_em(level, net, count, snapped, results):
     return failed == 0
 
 
+# HAND-OFF TABLES
+POWER_TEXT = re.compile(r"^Total power\s*:\s*([0-9.eE+-]+) W$")
+
+
+def read_power(folder, net):
+    path = os.path.join(folder, "ir", f"{net}.log")
+    if not os.path.isfile(path):
+        raise CheckError(f"no solver log {path}")
+    with open(path) as log:
+        found = [POWER_TEXT.match(line.strip()) for line in log]
+    found = [match for match in found if match]
+    if len(found) != 1:
+        raise CheckError(f"{path}: {len(found)} total power lines, expected one")
+    return float(found[0].group(1))
+
+
+def write_tables(path, level, folder, power, drops, sums, em):
+    lines = [f"IR drop and electromigration of the {level}, from {folder}",
+             f"Static analysis at {SCALE} x the sign-off workload, {SUPPLY_MV:.0f} mV supply, "
+             "coordinates in um.", ""]
+
+    lines += ["RAIL POWER",
+              f"{'rail':5} {'1.0 x W':>10} {f'{SCALE} x W':>10} {f'{SCALE} x mA':>10}"]
+    for net in RAILS:
+        watts = power[net]
+        lines.append(f"{net:5} {watts:10.3g} {SCALE * watts:10.3g} {SCALE * watts / SUPPLY_MV * 1e6:10.2f}")
+
+    lines += ["", "IR DROP",
+              f"{'rail':5} {'1.0 x mV':>9} {'1.0 x %':>8} {'share %':>8} {'state':7} {f'{SCALE} x mV':>9}  worst point"]
+    for net in RAILS:
+        drop_mv, where = drops[net]
+        share = 100 * drop_mv / SUPPLY_MV
+        state = "within" if share <= SHARE_PCT[level] else "over"
+        lines.append(f"{net:5} {drop_mv:9.3f} {share:8.3f} {SHARE_PCT[level]:8.1f} {state:7} {SCALE * drop_mv:9.3f}  "
+                     f"{where}")
+    lines += ["", f"Both levels added at {SCALE} x, against {BUDGET_PCT}% of the supply",
+              f"{'rail':5} {'sum mV':>9} {'sum %':>8} verdict"]
+    for net in RAILS:
+        total, verdict = sums[net]
+        lines.append(f"{net:5} {total:9.3f} {100 * total / SUPPLY_MV:8.3f} {verdict}")
+
+    lines += ["", "ELECTROMIGRATION",
+              f"Worst item of each layer and via at {SCALE} x, against {EM_FRACTION:.0%} of the technology LEF's "
+              "DCCURRENTDENSITY (vias per cut)",
+              f"{'rail':5} {'layer':10} {'items':>7} {'over':>5} {'worst':>9} {'limit':>8} {'unit':7} "
+              f"{'of limit':>8}  {'size':18} where"]
+    for net in RAILS:
+        count, snapped, results, verdict = em[net]
+        by_layer = defaultdict(list)
+        for result in results:
+            by_layer[result["layer"]].append(result)
+        for layer in sorted(by_layer):
+            items = by_layer[layer]
+            worst = max(items, key=lambda item: item["value"] / item["limit"])
+            over = sum(1 for item in items if item["value"] > item["limit"])
+            lines.append(f"{net:5} {layer:10} {len(items):7} {over:5} {worst['value']:9.4f} {worst['limit']:8.3f} "
+                         f"{worst['unit']:7} {worst['value'] / worst['limit']:8.1%}  {worst['size']:18} "
+                         f"{worst['where']}")
+    lines.append("")
+    for net in RAILS:
+        count, snapped, results, verdict = em[net]
+        lines.append(f"EM {net} {verdict}: {count} current rows, {snapped} via rows given the nearest array")
+
+    try:
+        with open(path, "w") as out:
+            out.write("\n".join(lines) + "\n")
+    except OSError as error:
+        raise CheckError(f"tables not written: {error}")
+
+
 def main():
     if os.environ.get("IR_EM_ODB"):
         dump_geometry()
@@ -372,9 +442,18 @@ def main():
     parser.add_argument("partition", help="sign-off folder of the partition")
     parser.add_argument("top", help="sign-off folder of the top")
     parser.add_argument("lef", help="technology LEF")
+    parser.add_argument("--tables", nargs=2, metavar=("PARTITION_FILE", "TOP_FILE"),
+                        help="also write each level's rail power, drop and electromigration tables")
     args = parser.parse_args()
     levels = (("partition", args.partition), ("top", args.top))
     passed = True
+    drops = defaultdict(dict)
+    sums = {}
+    em = defaultdict(dict)
+    if args.tables:
+        for path in args.tables:
+            if os.path.exists(path):
+                os.remove(path)
 
     try:
         layers, stack = read_lef(args.lef)
@@ -385,6 +464,7 @@ def main():
             total = 0.0
             for level, folder in levels:
                 drop_mv, where = read_drop(folder, net, level)
+                drops[level][net] = (drop_mv, where)
                 share = 100 * drop_mv / SUPPLY_MV
                 state = "within" if share <= SHARE_PCT[level] else "over"
                 print(f"  {net} {level:9}: {drop_mv:8.3f} mV at 1.0 x ({share:.3f}%, {state} its "
@@ -393,6 +473,7 @@ def main():
             total_pct = 100 * total / SUPPLY_MV
             verdict = "PASS" if total_pct <= BUDGET_PCT else "FAIL"
             passed = passed and verdict == "PASS"
+            sums[net] = (total, verdict)
             print(f"  {net} sum      : {total:8.3f} mV = {total_pct:.3f}% of {BUDGET_PCT}%  IR {net} {verdict}")
 
         # ELECTROMIGRATION
@@ -400,7 +481,14 @@ def main():
             geometry = read_geometry(os.path.join(folder, "layout", "final.odb"))
             for net in RAILS:
                 count, snapped, results = electromigration(folder, net, layers, stack, geometry)
-                passed = report_em(level, net, count, snapped, results) and passed
+                rail_passed = report_em(level, net, count, snapped, results)
+                em[level][net] = (count, snapped, results, "PASS" if rail_passed else "FAIL")
+                passed = rail_passed and passed
+
+        if args.tables:
+            for (level, folder), path in zip(levels, args.tables):
+                power = {net: read_power(folder, net) for net in RAILS}
+                write_tables(path, level, folder, power, drops[level], sums, em[level])
     except CheckError as error:
         print(f"ir_em: {error}")
         print("IR/EM FAIL")

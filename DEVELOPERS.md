@@ -1,0 +1,57 @@
+# Developer notes
+
+## Build folder
+
+Every generated file lives under `build/`, which is never committed. On a
+shared machine we make `build` a link to a folder under `/var/cache`, so that
+a checkout laid anew finds its earlier results:
+
+    ln -sfn /var/cache/agraffe-build build
+
+`make` rebuilds every result from committed files, so a missing or empty
+`build/` only costs time.
+
+## Stages and their keys
+
+Each flow stage of both levels is a make target (`beam-synth` to
+`beam-final`, `top-beam-views` to `top-final`) that runs through
+`scripts/stage.sh`. A stage's key is a hash of:
+
+- the keys of the stages it follows,
+- the path and content of every input file it names (RTL, constraints,
+  the flow configuration, the hook scripts it sources),
+- its settings (the make variables passed to the flow for that stage).
+
+The key is written to `build/keys/STAGE` once the stage succeeds. A stage
+runs again only when its key changes or one of its outputs is missing, never
+because of a file date. A checkout laid anew, whose files all carry new
+dates, therefore reruns nothing whose content is unchanged, and an edit to a
+hook script reruns its stage and every stage after it. `build/keys/times.log`
+records each stage's finish time and wall time in seconds.
+
+The flow's own scripts in `$FLOW_HOME` and the kit are not part of the keys.
+After a tool or kit update, remove `build/keys` to rebuild everything.
+
+## Thread counts
+
+The flow's results repeat exactly only at a fixed thread count, so it is
+pinned in each level's configuration: `NUM_CORES = 8` in
+`flow/prs_beam/config.mk` and in `flow/prs_top/config.mk`. The repair stages
+run inside the same flow and take the same count. Sign-off runs are
+single-session tools and take their own defaults.
+
+## Stage order and wall times
+
+| Stage | Level | What it runs |
+|---|---|---|
+| `beam-synth` to `beam-routed` | partition | synthesis, floorplan, placement with scan stitching, tree, routing, GDS |
+| `beam-eco1`, `beam-eco` | partition | two repair rounds on the extraction, every signal net routed again |
+| `beam-final` | partition | targeted repair, only changed nets routed again; the hand-off |
+| `top-beam-views` | top | the partition's abstract and one Liberty view a corner, from its hand-off |
+| `top-synth` to `top-routed` | top | synthesis, floorplan with the supply grid, placement with the partition input drivers, tree with its balance, routing, GDS |
+| `top-eco` | top | clock balance on the routed trunk, one repair round, every signal net and the trunk routed once |
+| `top-final` | top | targeted repair, only changed nets routed again; the hand-off |
+
+`make signoff` runs the partition's sign-off beside the top's flow, then the
+top's sign-off and every own check. The wall times of the clean rebuild are
+recorded in `runs/rebuild.rst`.
