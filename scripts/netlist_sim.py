@@ -243,6 +243,8 @@ def check_xcheck(level, log):
 def bist(args):
     need_tool("iverilog" if args.simulator == "icarus" else "verilator")
     label = args.fault or "clean"
+    if args.fault and args.fault_kind == "bist_wen":
+        label = f"{args.fault}_bist_wen"
     out_dir = os.path.join(args.out, f"bist_{label}_{args.simulator}")
     os.makedirs(out_dir, exist_ok=True)
     say(f"netlist-bist {label} in {args.simulator}: partition {args.beam}, top {args.top}")
@@ -250,10 +252,13 @@ def bist(args):
     beam_text = models.read(args.beam)
     top_text = without_black_box(models.read(args.top))
     fault_files = []
-    if args.fault:
+    if args.fault and args.fault_kind == "bit":
         beam_text, top_text, fault_files = models.bind_fault(beam_text, top_text, args.fault, out_dir,
                                                              args.fault_address, args.fault_bit)
         say(f"planted: {args.fault} word {args.fault_address} bit {args.fault_bit} stuck at 1")
+    elif args.fault:
+        beam_text, top_text = models.bind_wen_fault(beam_text, top_text, args.fault)
+        say(f"planted: {args.fault} A_BIST_WEN stuck at 1")
     netlists = [os.path.join(out_dir, "prs_beam.v"), os.path.join(out_dir, "prs_top.v")]
     models.write(netlists[0], beam_text)
     models.write(netlists[1], top_text)
@@ -286,10 +291,10 @@ def bist(args):
         # registers without reset start from random values
         run([os.path.join(obj, "sim"), "+test=bist", "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"],
             log, args.timeout, "simulation")
-    return check_bist(args.fault, log)
+    return check_bist(args.fault, args.fault_kind, log)
 
 
-def check_bist(fault, log):
+def check_bist(fault, kind, log):
     results = {}
     summary = status = None
     ended = False
@@ -328,7 +333,9 @@ def check_bist(fault, log):
         failures.append(f"STATUS running {status[0]} done {status[1]}")
     for failure in failures:
         say(f"  FAIL {failure}")
-    label = f"fault in {fault}" if fault else "clean"
+    label = "clean"
+    if fault:
+        label = f"fault in {fault}" if kind == "bit" else f"{fault} A_BIST_WEN stuck at 1"
     say(f"netlist-bist {label}: {'FAIL' if failures else 'PASS'}")
     return not failures
 
@@ -351,6 +358,8 @@ def main():
     xcheck_parser.add_argument("--cut-reset-in", default="prs_beam.v", choices=("prs_beam.v", "prs_top.v"))
     bist_parser = commands.choices["bist"]
     bist_parser.add_argument("--fault", choices=models.SRAM_NAMES)
+    bist_parser.add_argument("--fault-kind", choices=("bit", "bist_wen"), default="bit",
+                             help="a stuck array bit, or the SRAM's A_BIST_WEN pin stuck at 1")
     bist_parser.add_argument("--fault-address", type=int, default=165)
     bist_parser.add_argument("--fault-bit", type=int, default=7)
     bist_parser.add_argument("--seed", type=int, default=7)

@@ -330,8 +330,21 @@ def retype_instance(netlist_text, instance, new_type):
     return text
 
 
-def bind_fault(beam_text, top_text, sram, out_dir, address, bit):
-    """Netlist copies in which exactly one SRAM instance uses the stuck model.
+def tie_pin(netlist_text, instance, pin, value):
+    """Copy in which one pin of one instance is tied to a constant."""
+    start = re.search(r"^\s*\w+\s+" + re.escape(instance) + r"\s*\(", netlist_text, re.M)
+    if not start:
+        raise ModelError(f"instance {instance} not found")
+    end = netlist_text.index(");", start.end())
+    statement, count = re.subn(r"\." + pin + r"\s*\(\s*[^()]*?\s*\)", f".{pin}({value})",
+                               netlist_text[start.start():end])
+    if count != 1:
+        raise ModelError(f"pin {pin} of {instance} found {count} times")
+    return netlist_text[:start.start()] + statement + netlist_text[end:]
+
+
+def change_sram(beam_text, top_text, sram, change):
+    """Netlist copies in which change(text, macro, instance) has acted on exactly one SRAM instance.
 
     A partition SRAM needs a renamed copy of the partition, so that only one of the four partition
     instances holds the faulty macro.
@@ -341,7 +354,7 @@ def bind_fault(beam_text, top_text, sram, out_dir, address, bit):
     if sram.startswith("beam"):
         beam, ram = sram[4], sram.split("_")[1]
         macro, instance = sram_instance(beam_text, ram)
-        copy = retype_instance(beam_text, instance, f"{macro}_stuck")
+        copy = change(beam_text, macro, instance)
         copy, count = re.subn(r"^module prs_beam\b", "module prs_beam_stuck", copy, flags=re.M)
         if count != 1:
             raise ModelError("partition netlist has no module prs_beam")
@@ -349,9 +362,32 @@ def bind_fault(beam_text, top_text, sram, out_dir, address, bit):
         top_text = retype_instance(top_text, f"u_beam{beam}", "prs_beam_stuck")
     else:
         macro, instance = sram_instance(top_text, sram)
-        top_text = retype_instance(top_text, instance, f"{macro}_stuck")
+        top_text = change(top_text, macro, instance)
+    return beam_text, top_text, macro
+
+
+def bind_fault(beam_text, top_text, sram, out_dir, address, bit):
+    """Netlist copies in which exactly one SRAM instance uses the stuck model."""
+    def retype(text, macro, instance):
+        return retype_instance(text, instance, f"{macro}_stuck")
+
+    beam_text, top_text, macro = change_sram(beam_text, top_text, sram, retype)
     models = stuck_sram(out_dir, macro, address, bit)
     return beam_text, top_text, models
+
+
+def bind_wen_fault(beam_text, top_text, sram):
+    """Netlist copies in which the A_BIST_WEN pin of exactly one SRAM instance is tied to 1.
+
+    The pin is tied in the netlist rather than forced, because Icarus joins an input port with the net
+    outside it, and a force on one pin would reach every pin on that net (port B of the same macro, or
+    the other top SRAM where the two share a driver).
+    """
+    def tie(text, macro, instance):
+        return tie_pin(text, instance, "A_BIST_WEN", "1'b1")
+
+    beam_text, top_text, macro = change_sram(beam_text, top_text, sram, tie)
+    return beam_text, top_text
 
 
 def cut_reset(netlist_text, instance):

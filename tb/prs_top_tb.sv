@@ -3284,6 +3284,56 @@ module prs_top_tb;
     check_reset_state("after BIST", no_entries, no_entries, 1'b0);
   endtask
 
+  // BIST WITH A STUCK WRITE ENABLE
+  // This test needs tb/bist_fault.sv, which holds A_BIST_WEN of the SRAM named by +bist_wen_fault at 1, so every
+  // read of that SRAM's port A also writes. The sign-off bench leaves the file out, and never runs this test.
+  task automatic run_bist_wen();
+    string rams [$];
+    string sram;
+    int index [$];
+    logic [17:0] value;
+    logic [17:0] expected;
+    longint started;
+    int polls;
+
+    // fail bits in the order of the BIST register
+    for (int b = 0; b < 4; b++)
+      rams = {rams, $sformatf("beam%0d_avg", b), $sformatf("beam%0d_mask", b), $sformatf("beam%0d_weight", b)};
+    rams = {rams, "plan", "log"};
+    void'($value$plusargs("bist_wen_fault=%s", sram));
+    index = rams.find_first_index(name) with (name == sram);
+    if (index.size() != 1) begin
+      fail({"+bist_wen_fault names no SRAM: '", sram, "'"});
+      return;
+    end
+
+    max_cycles = 40000;
+    bring_up();
+    tap_instruction(IR_BIST);
+    bist_write_start(1'b0);
+    bist_start();
+    started = bist_start_edge;
+    polls = 0;
+    forever begin
+      bist_register(value);
+      if (value[2])
+        break;
+      polls++;
+      if (polls > 400) begin
+        fail($sformatf("BIST with %s A_BIST_WEN at 1 never finished", sram));
+        return;
+      end
+    end
+    if (edge_count - started < MARCH_CYCLES || edge_count - started > MARCH_CYCLES + 3500)
+      fail($sformatf("BIST with %s A_BIST_WEN at 1 done %0d cycles after the start", sram, edge_count - started));
+    $display("BIST register %05h after the run", value);
+    expected = {14'(1) << index[0], 4'b0101};
+    if (value !== expected)
+      fail($sformatf("BIST with %s A_BIST_WEN held at 1 during reads: register %05h, expected %05h", sram, value,
+                     expected));
+    apb_check(ADDR_STATUS, 32'h8, 32'hC, {"STATUS after BIST with ", sram, " A_BIST_WEN at 1"});
+  endtask
+
   bit across_write;
   int across_beam;
   logic [31:0] across_before;
@@ -3435,6 +3485,7 @@ module prs_top_tb;
       "reset_other": run_kind = 2;
       "collide": run_kind = 3;
       "bist": run_kind = 4;
+      "bist_wen": run_kind = 6;
       default: run_kind = 5;
     endcase
   end
@@ -3468,6 +3519,12 @@ module prs_top_tb;
   initial begin
     wait (run_kind == 5);
     run_case();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_kind == 6);
+    run_bist_wen();
     finish_run();
   end
 // REST
