@@ -4,7 +4,7 @@
 # runs BIST on two-state cell models written from the kit's Liberty. NETLIST_BEAM and NETLIST_TOP can name the
 # netlists of an earlier stage.
 NETLIST_BEAM ?= build/flow/results/ihp-sg13g2/prs_beam/$(FLOW_VARIANT)_eco3/6_final.v
-NETLIST_TOP ?= build/flow_top/results/ihp-sg13g2/prs_top/$(FLOW_VARIANT)_eco2/6_final.v
+NETLIST_TOP ?= build/flow_top/results/ihp-sg13g2/prs_top/$(FLOW_VARIANT)_eco3/6_final.v
 NETLIST_SIM_DIR ?= build/netlist_sim
 NETLIST_FAULT ?= beam2_mask
 NETLIST_WEN_FAULTS ?= beam2_mask plan

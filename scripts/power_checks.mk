@@ -5,7 +5,7 @@
 POWER_BEAM_SIGNOFF ?= build/signoff/prs_beam
 POWER_TOP_SIGNOFF ?= build/signoff/prs_top
 POWER_TECH_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-TM2_GDS ?= build/flow_top/results/ihp-sg13g2/prs_top/$(FLOW_VARIANT)_eco2/6_final.gds
+TM2_GDS ?= build/flow_top/results/ihp-sg13g2/prs_top/$(FLOW_VARIANT)_eco3/6_final.gds
 TM2_TOP ?= prs_top
 
 .PHONY: ir-em tm2-spacing

@@ -1,7 +1,7 @@
 # SCAN SHIFT SIMULATION
 # Both levels run even when the partition fails, and the target fails if either does.
 SCAN_SIM_BEAM_NETLIST ?= build/flow/results/ihp-sg13g2/prs_beam/$(FLOW_VARIANT)_eco3/6_final.v
-SCAN_SIM_TOP_NETLIST ?= build/flow_top/results/ihp-sg13g2/prs_top/$(FLOW_VARIANT)_eco2/6_final.v
+SCAN_SIM_TOP_NETLIST ?= build/flow_top/results/ihp-sg13g2/prs_top/$(FLOW_VARIANT)_eco3/6_final.v
 SCAN_SIM_OUT ?= build/scan_sim
 
 .PHONY: scan-sim

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/flow_top/results/ihp-sg13g2/prs_top/base/1_2_yosys.v"
-odb = "build/flow_top/results/ihp-sg13g2/prs_top/base_eco2/6_final.odb"
-gds = "build/flow_top/results/ihp-sg13g2/prs_top/base_eco2/6_final.gds"
+odb = "build/flow_top/results/ihp-sg13g2/prs_top/base_eco3/6_final.odb"
+gds = "build/flow_top/results/ihp-sg13g2/prs_top/base_eco3/6_final.gds"
 
 # MACROS
 # The partition's views are the ones the top was built with: its abstract and one Liberty view a

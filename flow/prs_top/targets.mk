@@ -3,7 +3,8 @@ TOP_WORK := build/flow_top
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/prs_top/$(FLOW_VARIANT)
 TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/prs_top/$(FLOW_VARIANT)_eco
 TOP_ECO_OBJECTS := $(TOP_WORK)/objects/ihp-sg13g2/prs_top/$(FLOW_VARIANT)_eco
-TOP_FINAL_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/prs_top/$(FLOW_VARIANT)_eco2
+TOP_PATCH_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/prs_top/$(FLOW_VARIANT)_eco2
+TOP_FINAL_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/prs_top/$(FLOW_VARIANT)_eco3
 TOP_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG)
 TOP_RTL := $(filter-out rtl/prs_beam.sv rtl/beam_% rtl/prs_sram_2p_%,\
   $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/prs_top.json"))["files"]))'))
@@ -16,7 +17,7 @@ TOP_CTS_HOOKS := $(addprefix flow/prs_top/,clock_trunk.tcl clock_balance.tcl tru
 TOP_ROUTE_HOOKS := $(addprefix flow/common/,global_route_layers.tcl route_reserves.tcl macro_route_blockage.tcl)
 TOP_SDC := $(wildcard flow/prs_top/*.sdc)
 
-.PHONY: top top-beam-views top-synth top-floorplan top-place top-cts top-route top-routed top-eco top-final top-pin-order top-image top-early
+.PHONY: top top-beam-views top-synth top-floorplan top-place top-cts top-route top-routed top-eco top-patch top-final top-pin-order top-image top-early
 
 top: top-place top-image top-early
 
@@ -87,16 +88,27 @@ top-eco: top-routed
 
 # TARGETED REPAIR
 # Loads over their limits, setup within 0.05 ns and hold within 0.05 ns are repaired, and only the nets
-# that change are routed again, so the trunk keeps its wires. Its 6_final is the top's hand-off.
+# that change are routed again, so the trunk keeps its wires.
 TOP_PATCH := ECO_SETUP_MARGIN_NS=0.05 ECO_HOLD_MARGIN_NS=0.05
 
-top-final: top-eco
+top-patch: top-eco
 	$(STAGE) $@ --after "$^" --inputs flow/common/eco_patch.tcl --settings "$(TOP_PATCH)" \
-	  --outputs "$(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_FINAL_RESULTS)/6_final.sdc" -- \
+	  --outputs "$(TOP_PATCH_RESULTS)/6_final.odb" -- \
 	  sh -c '$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco2 ECO_SOURCE_DB=$(abspath $(TOP_ECO_RESULTS))/6_final.odb \
 	    ECO_SOURCE_SPEF=$(CURDIR)/$(TOP_ECO_OBJECTS)/6_1_fill $(TOP_PATCH) \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/eco_patch.tcl RUN_LOG_NAME_STEM=6_0_eco run \
-	  && $(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco2 do-6_report do-gds \
+	  && $(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco2 do-6_report'
+
+# TRUNK AT FULL WIDTH
+# The router tapers the trunk's rule to the default width where it reaches a pin. A metal-only stage
+# writes each trunk wire again with the rule on every tapered path whose widened segments keep the
+# spacing to all other shapes (trunk_widen.tcl), and routes nothing. Its 6_final is the top's hand-off.
+top-final: top-patch
+	$(STAGE) $@ --after "$^" --inputs flow/prs_top/trunk_widen.tcl \
+	  --outputs "$(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_FINAL_RESULTS)/6_final.sdc" -- \
+	  sh -c '$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco3 ECO_SOURCE_DB=$(abspath $(TOP_PATCH_RESULTS))/6_final.odb \
+	    RUN_SCRIPT=$(CURDIR)/flow/prs_top/trunk_widen.tcl RUN_LOG_NAME_STEM=6_0_eco run \
+	  && $(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco3 do-6_report do-gds \
 	  && cp $(TOP_FINAL_RESULTS)/6_1_fill.sdc $(TOP_FINAL_RESULTS)/6_final.sdc'
 
 top-pin-order:

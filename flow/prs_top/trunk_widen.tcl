@@ -1,0 +1,648 @@
+# CLOCK TRUNK AT FULL WIDTH ON PIN ACCESS (metal-only ECO on the routed top)
+# The detailed router tapers a net with a non-default rule to the default width where it reaches a
+# pin, a setting fixed when the router is built. Each trunk wire is encoded again with the rule on
+# every tapered path whose widened segments keep the tech LEF spacing to all other shapes on their
+# layer, and nothing is routed. A path that would not is left tapered and listed.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE_DB)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [format %.3f [expr {$value / double($::dbu)}]]
+}
+
+proc um_box {box} {
+  lassign $box x0 y0 x1 y1
+  return "([um $x0] [um $y0]) to ([um $x1] [um $y1])"
+}
+
+# TRUNK NETS
+# Walk back from each partition's clk pin through single-input cells to the clk port, as the trunk
+# width check does.
+set trunk {}
+set beams 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "prs_beam"} {
+    continue
+  }
+  incr beams
+  set net [[$inst findITerm clk] getNet]
+  set reached 0
+  while {$net ne "NULL" && !$reached} {
+    if {$net ni $trunk} {
+      lappend trunk $net
+    }
+    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] clk] >= 0} {
+      set reached 1
+      break
+    }
+    set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+    if {[llength $drivers] != 1} {
+      break
+    }
+    set cell [[lindex $drivers 0] getInst]
+    set inputs [lmap iterm [$cell getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  if {!$reached} {
+    utl::error FLW 980 "[$inst getName]/clk is not reached from the clk port through buffers"
+  }
+}
+if {$beams != 4} {
+  utl::error FLW 981 "expected four prs_beam instances, found $beams"
+}
+
+set rule ""
+foreach net $trunk {
+  set net_rule [$net getNonDefaultRule]
+  if {$net_rule eq "NULL" || ($rule ne "" && $net_rule ne $rule)} {
+    utl::error FLW 982 "trunk net [$net getName] does not have the trunk's non-default rule"
+  }
+  set rule $net_rule
+}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq $rule && $net ni $trunk} {
+    utl::warn FLW 983 "net [$net getName] has rule [$rule getName] but is not on the trunk, left as it is"
+  }
+}
+puts "clock trunk: [llength $trunk] nets with rule [$rule getName]"
+
+# WIRE RECORDS
+# A wire is read into a list of records, one an opcode, that encode_wire writes back unchanged
+# except for the rule of a path.
+set opcode_names {}
+foreach name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE} {
+  dict set opcode_names [set odb::dbWireDecoder_$name] $name
+}
+
+proc read_wire {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set records {}
+  while {1} {
+    set name [dict get $::opcode_names [$decoder next]]
+    switch $name {
+      END_DECODE {
+        break
+      }
+      PATH {
+        lappend records [list start PATH [$decoder getLayer] [$decoder getWireType] "" NULL]
+      }
+      JUNCTION - SHORT - VWIRE {
+        lappend records [list start $name [$decoder getLayer] [$decoder getWireType] [$decoder getJunctionValue] NULL]
+      }
+      RULE {
+        lset records end 5 [$decoder getRule]
+      }
+      POINT {
+        lassign [$decoder getPoint] x y
+        lappend records [list point $x $y "" [$decoder getProperty] [$decoder getJunctionId]]
+      }
+      POINT_EXT {
+        lassign [$decoder getPoint_ext] x y ext
+        lappend records [list point $x $y $ext [$decoder getProperty] [$decoder getJunctionId]]
+      }
+      VIA {
+        lappend records [list via [$decoder getVia] block [$decoder getLayer] [$decoder getJunctionId]]
+      }
+      TECH_VIA {
+        lappend records [list via [$decoder getTechVia] tech [$decoder getLayer] [$decoder getJunctionId]]
+      }
+      RECT {
+        # The decoder returns a rectangle only through reference arguments, so its four offsets are read
+        # from the wire's data at the opcode's index.
+        set index [$decoder getJunctionId]
+        lappend records [list rect {*}[lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]]
+      }
+      ITERM {
+        lappend records [list iterm [$decoder getITerm]]
+      }
+      BTERM {
+        lappend records [list bterm [$decoder getBTerm]]
+      }
+    }
+  }
+  return $records
+}
+
+proc encode_wire {net records} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  set junctions {}
+  foreach record $records {
+    switch [lindex $record 0] {
+      start {
+        lassign $record - kind layer type junction path_rule
+        set rule_args [expr {$path_rule eq "NULL" ? {} : [list $path_rule]}]
+        switch $kind {
+          PATH { $encoder newPath $layer $type {*}$rule_args }
+          JUNCTION { $encoder newPath [dict get $junctions $junction] $type {*}$rule_args }
+          SHORT { $encoder newPathShort [dict get $junctions $junction] $layer $type {*}$rule_args }
+          VWIRE { $encoder newPathVirtualWire [dict get $junctions $junction] $layer $type {*}$rule_args }
+        }
+      }
+      point {
+        lassign $record - x y ext property id
+        # The Tcl binding reads a third argument as the extension and rejects a fourth, so a point
+        # property cannot be written back.
+        if {$property != 0} {
+          utl::error FLW 986 "[$net getName]: a point with property $property at ([um $x] [um $y])"
+        }
+        dict set junctions $id [$encoder addPoint $x $y {*}$ext]
+      }
+      via {
+        lassign $record - via kind layer id
+        dict set junctions $id [expr {$kind eq "tech" ? [$encoder addTechVia $via] : [$encoder addVia $via]}]
+      }
+      rect {
+        $encoder addRect {*}[lrange $record 1 4]
+      }
+      iterm {
+        $encoder addITerm [lindex $record 1]
+      }
+      bterm {
+        $encoder addBTerm [lindex $record 1]
+      }
+    }
+  }
+  $encoder end
+}
+
+# WIRE SHAPES
+# The drawn rectangles of a wire's records: a segment is as wide as its path's rule on its layer, or
+# the layer's width, and extends past each end by the point's extension, or by half its width. With
+# force_rule, every path takes that rule.
+proc path_width {path_rule layer} {
+  if {$path_rule ne "NULL" && [[$path_rule getNonDefaultRule] getLayerRule $layer] ne "NULL"} {
+    return [[[$path_rule getNonDefaultRule] getLayerRule $layer] getWidth]
+  }
+  return [$layer getWidth]
+}
+
+proc via_boxes {via x y} {
+  set boxes {}
+  foreach box [$via getBoxes] {
+    lappend boxes [list [$box getTechLayer] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+      [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+  }
+  return $boxes
+}
+
+# Each shape is {layer x0 y0 x1 y1 kind path_index}, kind segment, via or rect.
+proc wire_shapes {records {force_rule NULL}} {
+  set shapes {}
+  set points {}
+  set layer ""
+  set path_rule NULL
+  set last ""
+  set path_index -1
+  set index -1
+  foreach record $records {
+    incr index
+    switch [lindex $record 0] {
+      start {
+        lassign $record - kind layer type junction path_rule
+        if {$force_rule ne "NULL" && [$force_rule getLayerRule $layer] ne "NULL"} {
+          set path_rule [$force_rule getLayerRule $layer]
+        }
+        set path_index $index
+        set last [expr {$kind eq "PATH" ? "" : [dict get $points $junction]}]
+      }
+      point {
+        lassign $record - x y ext property id
+        set width [path_width $path_rule $layer]
+        if {$ext eq ""} {
+          set ext [expr {$width / 2}]
+        }
+        if {$last ne ""} {
+          lassign $last last_x last_y last_ext
+          if {$last_ext eq ""} {
+            set last_ext [expr {$width / 2}]
+          }
+          if {$last_x != $x && $last_y != $y} {
+            utl::error FLW 984 "diagonal segment ([um $last_x] [um $last_y]) to ([um $x] [um $y])"
+          }
+          if {$last_x != $x || $last_y != $y} {
+            set half [expr {$width / 2}]
+            if {$last_x == $x} {
+              set low [expr {min($last_y, $y)}]
+              set high [expr {max($last_y, $y)}]
+              set low_ext [expr {$last_y < $y ? $last_ext : $ext}]
+              set high_ext [expr {$last_y < $y ? $ext : $last_ext}]
+              lappend shapes [list $layer [expr {$x - $half}] [expr {$low - $low_ext}] \
+                [expr {$x + $half}] [expr {$high + $high_ext}] segment $path_index]
+            } else {
+              set low [expr {min($last_x, $x)}]
+              set high [expr {max($last_x, $x)}]
+              set low_ext [expr {$last_x < $x ? $last_ext : $ext}]
+              set high_ext [expr {$last_x < $x ? $ext : $last_ext}]
+              lappend shapes [list $layer [expr {$low - $low_ext}] [expr {$y - $half}] \
+                [expr {$high + $high_ext}] [expr {$y + $half}] segment $path_index]
+            }
+          }
+        }
+        set last [list $x $y [lindex $record 3]]
+        dict set points $id $last
+      }
+      via {
+        lassign $record - via kind new_layer id
+        lassign $last x y
+        foreach box [via_boxes $via $x $y] {
+          lappend shapes [list {*}$box via $path_index]
+        }
+        set layer $new_layer
+        dict set points $id [list $x $y ""]
+      }
+      rect {
+        lassign $record - dx0 dy0 dx1 dy1
+        lassign $last x y
+        lappend shapes [list $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}] rect $path_index]
+      }
+    }
+  }
+  return $shapes
+}
+
+# TAPERED SEGMENTS
+# A tapered path is one without a rule that draws a segment on a layer where the rule is wider than
+# the layer's default.
+set records_of {}
+set candidates {}
+set layers {}
+foreach net $trunk {
+  set records [read_wire [$net getWire]]
+  dict set records_of $net $records
+  set narrow [wire_shapes $records]
+  set wide [wire_shapes $records $rule]
+  foreach shape $narrow widened $wide {
+    lassign $shape layer x0 y0 x1 y1 kind path_index
+    if {$kind ne "segment" || [lindex $records $path_index 5] ne "NULL"} {
+      continue
+    }
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL" || [$layer_rule getWidth] <= [$layer getWidth]} {
+      continue
+    }
+    dict lappend candidates [list $net $path_index] [list $layer [lrange $shape 1 4] [lrange $widened 1 4]]
+    dict set layers $layer 1
+  }
+}
+set segment_count 0
+dict for {key segments} $candidates {
+  incr segment_count [llength $segments]
+}
+puts "tapered: $segment_count segments in [dict size $candidates] paths on [join [lmap layer [dict keys $layers] {$layer getName}] {, }]"
+
+# NEIGHBOURS
+# Every shape on those layers within reach of a widened segment, binned on a 20 um grid. Each
+# neighbour is {layer x0 y0 x1 y1 net owner}, with net NULL for an obstruction.
+set bin [expr {20 * $dbu}]
+set reach [expr {2 * $dbu}]
+set windows {}
+dict for {key segments} $candidates {
+  foreach segment $segments {
+    lassign [lindex $segment 2] x0 y0 x1 y1
+    for {set bx [expr {($x0 - $reach) / $bin}]} {$bx <= ($x1 + $reach) / $bin} {incr bx} {
+      for {set by [expr {($y0 - $reach) / $bin}]} {$by <= ($y1 + $reach) / $bin} {incr by} {
+        dict set windows "$bx,$by" 1
+      }
+    }
+  }
+}
+
+proc bins_of {x0 y0 x1 y1} {
+  set keys {}
+  for {set bx [expr {$x0 / $::bin}]} {$bx <= $x1 / $::bin} {incr bx} {
+    for {set by [expr {$y0 / $::bin}]} {$by <= $y1 / $::bin} {incr by} {
+      if {[dict exists $::windows "$bx,$by"]} {
+        lappend keys "$bx,$by"
+      }
+    }
+  }
+  return $keys
+}
+
+set neighbours {}
+set neighbour_count 0
+proc add_neighbour {layer x0 y0 x1 y1 net owner} {
+  if {![dict exists $::layers $layer]} {
+    return
+  }
+  foreach key [bins_of $x0 $y0 $x1 $y1] {
+    dict lappend ::neighbours $key [list $layer $x0 $y0 $x1 $y1 $net $owner]
+    incr ::neighbour_count
+  }
+}
+
+# routed wires
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set records [expr {[dict exists $records_of $net] ? [dict get $records_of $net] : [read_wire $wire]}]
+  foreach shape [wire_shapes $records] {
+    add_neighbour {*}[lrange $shape 0 4] $net "net [$net getName]"
+  }
+}
+
+# special wires
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        lassign [$box getViaXY] x y
+        foreach via_box [via_boxes $via $x $y] {
+          add_neighbour {*}$via_box $net "special net [$net getName]"
+        }
+      } else {
+        add_neighbour [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $net "special net [$net getName]"
+      }
+    }
+  }
+}
+
+# cell pins and obstructions
+proc place_box {inst x0 y0 x1 y1} {
+  lassign [$inst getOrigin] ox oy
+  set corners {}
+  foreach {x y} [list $x0 $y0 $x1 $y1] {
+    switch [$inst getOrient] {
+      R0 { lappend corners $x $y }
+      R90 { lappend corners [expr {-$y}] $x }
+      R180 { lappend corners [expr {-$x}] [expr {-$y}] }
+      R270 { lappend corners $y [expr {-$x}] }
+      MY { lappend corners [expr {-$x}] $y }
+      MYR90 { lappend corners [expr {-$y}] [expr {-$x}] }
+      MX { lappend corners $x [expr {-$y}] }
+      MXR90 { lappend corners $y $x }
+    }
+  }
+  lassign $corners ax ay bx by
+  return [list [expr {min($ax, $bx) + $ox}] [expr {min($ay, $by) + $oy}] [expr {max($ax, $bx) + $ox}] [expr {max($ay, $by) + $oy}]]
+}
+
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[llength [bins_of [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]] == 0} {
+    continue
+  }
+  foreach obstruction [[$inst getMaster] getObstructions] {
+    add_neighbour [$obstruction getTechLayer] {*}[place_box $inst [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]] \
+      NULL "obstruction of [$inst getName]"
+  }
+  foreach iterm [$inst getITerms] {
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      add_neighbour $layer [odb::Rect_xMin $rect] [odb::Rect_yMin $rect] [odb::Rect_xMax $rect] [odb::Rect_yMax $rect] \
+        [$iterm getNet] "pin [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+
+# ports and routing obstructions
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      add_neighbour [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$bterm getNet] "port [$bterm getName]"
+    }
+  }
+}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  add_neighbour [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NULL "routing obstruction"
+}
+# Fill is drawn at GDS time and never held in the database here.
+if {[llength [$block getFills]]} {
+  utl::error FLW 987 "the database holds [llength [$block getFills]] fill shapes, which are not read here"
+}
+puts "neighbours: $neighbour_count shapes in [dict size $windows] bins"
+
+# SPACING
+# Edge-to-edge distance, Euclidean across a corner, the run along which two boxes face, and the box
+# between them.
+proc distance {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set dx [expr {max(0, $bx0 - $ax1, $ax0 - $bx1)}]
+  set dy [expr {max(0, $by0 - $ay1, $ay0 - $by1)}]
+  set run [expr {max(min($ax1, $bx1) - max($ax0, $bx0), min($ay1, $by1) - max($ay0, $by0), 0)}]
+  return [list [expr {hypot($dx, $dy)}] $run [expr {$dx > 0 || $dy > 0}]]
+}
+
+proc between {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [list [expr {min(max($ax0, $bx0), min($ax1, $bx1))}] [expr {min(max($ay0, $by0), min($ay1, $by1))}] \
+    [expr {max(max($ax0, $bx0), min($ax1, $bx1))}] [expr {max(max($ay0, $by0), min($ay1, $by1))}]]
+}
+
+proc nearby {layer box extra} {
+  lassign $box x0 y0 x1 y1
+  set found {}
+  foreach key [bins_of [expr {$x0 - $::reach}] [expr {$y0 - $::reach}] [expr {$x1 + $::reach}] [expr {$y1 + $::reach}]] {
+    if {[dict exists $::neighbours $key]} {
+      foreach neighbour [dict get $::neighbours $key] {
+        if {[lindex $neighbour 0] eq $layer} {
+          dict set found $neighbour 1
+        }
+      }
+    }
+  }
+  foreach neighbour $extra {
+    if {[lindex $neighbour 0] eq $layer} {
+      dict set found $neighbour 1
+    }
+  }
+  return [dict keys $found]
+}
+
+proc spacing {layer a b run} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set width [expr {max(min($ax1 - $ax0, $ay1 - $ay0), min($bx1 - $bx0, $by1 - $by0))}]
+  return [$layer findV55Spacing $width $run]
+}
+
+# Shapes of other nets and obstructions closer than the tech LEF spacing for the wider of the two and
+# their parallel run, and the nearest of them.
+proc conflicts {net layer box extra} {
+  set found {}
+  set nearest ""
+  foreach neighbour [nearby $layer $box $extra] {
+    lassign $neighbour - nx0 ny0 nx1 ny1 other_net owner
+    if {$other_net eq $net} {
+      continue
+    }
+    set other [list $nx0 $ny0 $nx1 $ny1]
+    lassign [distance $box $other] gap run apart
+    set required [spacing $layer $box $other $run]
+    if {$nearest eq "" || $gap < [lindex $nearest 0]} {
+      set nearest [list $gap $owner]
+    }
+    if {!$apart} {
+      lappend found "overlaps $owner at [um_box $other]"
+    } elseif {$gap < $required} {
+      lappend found "[um $gap] um to $owner at [um_box $other], spacing [um $required]"
+    }
+  }
+  return [list $found $nearest]
+}
+
+# Shapes of the same net that stay apart but closer than that spacing, with no shape of the net over
+# the gap: the merged metal would have a notch.
+proc notches {net layer box extra} {
+  set found {}
+  set own [lmap neighbour [nearby $layer $box $extra] { expr {[lindex $neighbour 5] eq $net ? [lrange $neighbour 1 4] : [continue]} }]
+  foreach other $own {
+    lassign [distance $box $other] gap run apart
+    if {!$apart || $gap >= [spacing $layer $box $other $run]} {
+      continue
+    }
+    lassign [between $box $other] gx0 gy0 gx1 gy1
+    set filled 0
+    foreach cover [concat $own [list $box]] {
+      lassign $cover cx0 cy0 cx1 cy1
+      if {$cx0 <= $gx0 && $cy0 <= $gy0 && $cx1 >= $gx1 && $cy1 >= $gy1} {
+        set filled 1
+        break
+      }
+    }
+    if {!$filled} {
+      lappend found "notch of [um $gap] um to the net's own shape at [um_box $other], spacing [um [spacing $layer $box $other $run]]"
+    }
+  }
+  return $found
+}
+
+# WIDEN
+# A path is widened when none of its widened segments comes too close to another net, an obstruction
+# or another widened segment. Same-net notches are judged once the widened set is known, since a
+# neighbouring widened path can fill the gap, and a path with a notch is dropped until none is left.
+proc widened_shapes {accepted {except ""}} {
+  set shapes {}
+  dict for {key segments} $accepted {
+    if {$key eq $except} {
+      continue
+    }
+    lassign $key net
+    foreach segment $segments {
+      lassign $segment layer narrow wide
+      lappend shapes [list $layer {*}$wide $net "widened [$net getName]"]
+    }
+  }
+  return $shapes
+}
+
+set accepted {}
+set skipped_reasons {}
+dict for {key segments} $candidates {
+  lassign $key net
+  set reasons {}
+  foreach segment $segments {
+    lassign $segment layer narrow wide
+    foreach reason [lindex [conflicts $net $layer $wide [widened_shapes $accepted]] 0] {
+      lappend reasons "[um_box $wide]: $reason"
+    }
+  }
+  if {[llength $reasons]} {
+    dict set skipped_reasons $key $reasons
+  } else {
+    dict set accepted $key $segments
+  }
+}
+
+set dropped 1
+while {$dropped} {
+  set dropped 0
+  dict for {key segments} $accepted {
+    lassign $key net
+    set reasons {}
+    foreach segment $segments {
+      lassign $segment layer narrow wide
+      foreach reason [notches $net $layer $wide [widened_shapes $accepted $key]] {
+        lappend reasons "[um_box $wide]: $reason"
+      }
+    }
+    if {[llength $reasons]} {
+      dict set skipped_reasons $key $reasons
+      dict unset accepted $key
+      set dropped 1
+      break
+    }
+  }
+}
+
+set widened 0
+set skipped 0
+set close 0
+set changed {}
+dict for {key segments} $candidates {
+  lassign $key net path_index
+  set layer [lindex $segments 0 0]
+  if {[dict exists $skipped_reasons $key]} {
+    incr skipped [llength $segments]
+    puts "skipped: [$net getName] [$layer getName] [join [lmap segment $segments {um_box [lindex $segment 1]}] {, }]"
+    foreach reason [dict get $skipped_reasons $key] {
+      puts "  $reason"
+    }
+    continue
+  }
+  set records [dict get $records_of $net]
+  lset records $path_index 5 [$rule getLayerRule [lindex $records $path_index 2]]
+  dict set records_of $net $records
+  dict set changed $net 1
+  foreach segment $segments {
+    incr widened
+    lassign $segment layer narrow wide
+    lassign [lindex [conflicts $net $layer $wide [widened_shapes $accepted $key]] 1] gap owner
+    set rule_spacing [[$rule getLayerRule $layer] getSpacing]
+    set note ", no other shape within [um $::reach] um"
+    if {$gap ne ""} {
+      set note ", nearest [um $gap] um to $owner"
+    }
+    if {$gap ne "" && $gap < $rule_spacing} {
+      incr close
+      append note ", under the rule's [um $rule_spacing] um"
+    }
+    puts "widened: [$net getName] [$layer getName] [um_box $narrow] to [um_box $wide]$note"
+  }
+}
+
+# ENCODE
+# Each changed wire is written again and read back, and must give the same records with the new rules.
+dict for {net value} $changed {
+  set records [dict get $records_of $net]
+  encode_wire $net $records
+  set check [read_wire [$net getWire]]
+  set strip {{records} {lmap record $records {
+    switch [lindex $record 0] {
+      start { lreplace $record 4 4 }
+      point - via { lrange $record 0 end-1 }
+      default { set record }
+    }
+  }}}
+  if {[apply $strip $records] ne [apply $strip $check]} {
+    utl::error FLW 985 "net [$net getName]: the wire read back differs from the one written"
+  }
+}
+puts "trunk widening: $widened segments widened in [dict size $changed] nets, $skipped skipped, $close widened under the rule's spacing"
+
+# ANTENNAS
+# Wider metal adds area to the trunk's antenna ratios. Nothing is repaired here: a violation is
+# reported for the next routed pass.
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/trunk_widen_antennas.log]
+puts "antenna check after widening: $antenna_nets nets in violation"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force [file rootname $::env(ECO_SOURCE_DB)].sdc $::env(RESULTS_DIR)/6_1_fill.sdc

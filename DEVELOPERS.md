@@ -50,7 +50,8 @@ single-session tools and take their own defaults.
 | `top-beam-views` | top | the partition's abstract and one Liberty view a corner, from its hand-off |
 | `top-synth` to `top-routed` | top | synthesis, floorplan with the supply grid, placement with the partition input drivers, tree with its balance, routing, GDS |
 | `top-eco` | top | clock balance on the routed trunk, one repair round, every signal net and the trunk routed once |
-| `top-final` | top | targeted repair, only changed nets routed again; the hand-off |
+| `top-patch` | top | targeted repair, only changed nets routed again |
+| `top-final` | top | the trunk's tapered pin-access segments written again at the rule's width, nothing routed; the hand-off |
 
 `make signoff` runs the partition's sign-off beside the top's flow, then the
 top's sign-off and every own check. The wall times of the clean rebuild are
