@@ -479,13 +479,31 @@ proc spacing {layer a b run} {
 proc conflicts {net layer box extra} {
   set found {}
   set nearest ""
-  foreach neighbour [nearby $layer $box $extra] {
+  set neighbours [nearby $layer $box $extra]
+  foreach neighbour $neighbours {
     lassign $neighbour - nx0 ny0 nx1 ny1 other_net owner
     if {$other_net eq $net} {
       continue
     }
     set other [list $nx0 $ny0 $nx1 $ny1]
     lassign [distance $box $other] gap run apart
+    # A partition's abstract covers its whole area, its pins too. Where the widened segment lies inside
+    # the abstract only over a pin of its own net on that partition, it adds no metal beside the pin.
+    if {!$apart && [regexp {^obstruction of (\S+)$} $owner -> owner_inst]} {
+      lassign $box bx0 by0 bx1 by1
+      set inside [list [expr {max($bx0, $nx0)}] [expr {max($by0, $ny0)}] [expr {min($bx1, $nx1)}] [expr {min($by1, $ny1)}]]
+      set covered 0
+      foreach pin $neighbours {
+        lassign $pin - px0 py0 px1 py1 pin_net pin_owner
+        if {$pin_net eq $net && [string match "pin $owner_inst/*" $pin_owner]
+            && $px0 <= [lindex $inside 0] && $py0 <= [lindex $inside 1] && $px1 >= [lindex $inside 2] && $py1 >= [lindex $inside 3]} {
+          set covered 1
+        }
+      }
+      if {$covered} {
+        continue
+      }
+    }
     set required [spacing $layer $box $other $run]
     if {$nearest eq "" || $gap < [lindex $nearest 0]} {
       set nearest [list $gap $owner]
