@@ -184,17 +184,25 @@ proc balance_report {label} {
 lassign [balance_report "as built"] arrivals mean
 
 # PARTITION PINS
-# Each buffer adds about 0.1 ns, so a pin gets as many as bring it within half of that.
+# A buffer adds 0.1 to 0.13 ns, so one at a time goes in front of each pin more than 0.06 ns before the
+# latest one, until none is. All at once, three buffers overshot by 0.08 ns (trial of the repair round).
 set latest [tcl::mathfunc::max {*}$arrivals]
-foreach inst $::balance_partitions arrival $arrivals {
-  set count [expr {round(($latest - $arrival) / 0.1)}]
-  if {$count > 0} {
-    set iterm [$inst findITerm clk]
-    lassign [$iterm getAvgXY] found x y
-    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 15.0}]]
-    balance_insert [get_pins [$inst getName]/clk] $count $location
-    utl::info FLW 966 "[$inst getName]/clk: $count buffers for [format %.3f [expr {$latest - $arrival}]] ns"
+for {set step 0} {$step < 10} {incr step} {
+  set added 0
+  foreach inst $::balance_partitions arrival $arrivals {
+    if {$latest - $arrival > 0.06} {
+      set iterm [$inst findITerm clk]
+      lassign [$iterm getAvgXY] found x y
+      set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 15.0}]]
+      balance_insert [get_pins [$inst getName]/clk] 1 $location
+      utl::info FLW 966 "[$inst getName]/clk: a buffer for [format %.3f [expr {$latest - $arrival}]] ns"
+      incr added
+    }
   }
+  if {$added == 0} {
+    break
+  }
+  lassign [balance_report "partitions, step [expr {$step + 1}]"] arrivals mean
 }
 lassign [balance_report "partitions equal"] arrivals mean
 
