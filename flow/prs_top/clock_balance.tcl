@@ -264,6 +264,19 @@ for {set round 0} {$round < 3} {incr round} {
       utl::info FLW 967 "branch of [llength $branch_arrivals] registers at [format %.3f $branch_mean] ns:\
         $removed buffers removed for [format %.3f $offset] ns"
       incr moved $removed
+
+      # A branch that starts at a clock gate or a buffer with several loads moves up one level: its
+      # head takes the clock from the input of the shared buffer that drove it.
+      set parent [balance_parent $root]
+      if {$removed == 0 && $offset > 0.1 && $parent ne "" && [balance_is_buffer $parent]} {
+        set head_input [balance_input $root]
+        set upper_net [[balance_input $parent] getNet]
+        $head_input disconnect
+        $head_input connect $upper_net
+        utl::info FLW 972 "branch of [llength $branch_arrivals] registers at [format %.3f $branch_mean] ns: head\
+          [$root getName] moved above [$parent getName]"
+        incr moved
+      }
     } else {
       set loads [get_pins [$root getName]/[[[balance_input $root] getMTerm] getName]]
       lassign [$root getLocation] x y
