@@ -24,7 +24,7 @@ top: top-place top-image top-early
 # PARTITION VIEWS
 # The top reads the partition as a LEF abstract and one Liberty view a corner, written from the database
 # of the partition stage that BEAM_VIEW_STAGE names: its hand-off (beam-final) unless the top is to start
-# early, as CI's placement does on the partition's placement (BEAM_VIEW_STAGE=beam-place). Each view is
+# early, as CI does on the partition's placement (BEAM_VIEW_STAGE=beam-place). Each view is
 # written in a session of its own, since with several corners loaded every view gets the slow corner's
 # clock-to-output.
 BEAM_VIEW_STAGE ?= beam-final
