@@ -234,7 +234,7 @@ foreach pin_name [eco_violations max_capacitance] {
 puts "ECO $load_buffers load buffers"
 
 # TIMING
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -repair_tns 100 -skip_last_gasp
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS)
 
 # PLACEMENT

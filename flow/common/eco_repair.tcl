@@ -63,12 +63,11 @@ remove_fillers
 detailed_placement
 source $::env(FASTROUTE_TCL)
 source $::env(COMMON_FLOW)/route_reserves.tcl
+global_route -start_incremental
 
 # The resizer estimates the nets it changes from their placement; every other net keeps its extracted
 # parasitics. Estimates from the global routes stopped the second round on a net whose route missed a
-# pin (RSZ-0074, run beam-9), and with the incremental global router running, the resizer's first
-# setup move stopped on another (GRT-0703, clean rebuild, first round), so the global router waits
-# until every edit is made.
+# pin (RSZ-0074, run beam-9).
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(OBJECTS_DIR)/6_0_eco_$corner.spef
@@ -247,7 +246,9 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 20000 -end
   }
 }
 puts "ECO $driver_buffers driver buffers"
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -repair_tns 100 -skip_last_gasp
+# The incremental global router cannot follow a removed buffer: the first round of the clean rebuild
+# stopped on the net that a removal joined (GRT-0703). Routes are kept, so buffers stay.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS)
 
 # PLACEMENT
@@ -274,7 +275,7 @@ puts "ECO [dict size $changed] new, resized or reconnected cells"
 # ROUTING
 # The detailed router cannot take up the existing wires: kept, they read as 300,000 violations after
 # its first pass, and its own jogs at the ports stop it (DRT-1010, run beam-8). Every signal net is
-# routed again, globally and then in detail.
+# routed again from the global routes, which keep their paths except where a pin changed.
 set rerouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -283,7 +284,7 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO $rerouted nets to route again"
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
