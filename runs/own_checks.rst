@@ -317,6 +317,21 @@ all 14 SRAMs. Every damaged input below ended in "FAIL" with exit status 1.
        exit code 4"; "simulation timed out after 2 s"; "line not
        understood"
 
-The March test drives the background value as write data during reads, so
-a stuck ``*_BIST_WEN`` would pass. We planted the fault in the array for
-that reason, and the stuck write enable stays unchecked.
+Until the change of design review row F1, the March test drove the
+background value as write data during reads, so a ``*_BIST_WEN`` stuck at 1
+passed, and the fault was planted in the array instead. Reads now drive the
+complement, and two checks hold the write enable at 1 on one SRAM (beam 2's
+mask SRAM, then the plan SRAM):
+
+- ``make bist-fault`` runs the bench's ``bist_wen`` test on the RTL with a
+  bench-side file that forces the pin (it is not part of sign-off's bench,
+  which must not reach inside the design). On the RTL before the change it
+  failed with "BIST with beam2_mask A_BIST_WEN held at 1 during reads:
+  register 0000d, expected 00805" and the same for the plan SRAM; on the
+  current RTL both runs flag exactly that SRAM (00805, then 10005).
+- ``make netlist-bist`` ties the pin to 1 in a copy of the final netlist
+  for the same two SRAMs. On the final netlists of runs beam-9 and top-7
+  final, which hold the RTL from before the change, neither fault was
+  caught ("SRAM 7 beam2_mask pass expected FAIL", "SRAM 12 plan pass
+  expected FAIL"), which is that check seen to fail. The netlists of the
+  clean rebuild have not been run yet.

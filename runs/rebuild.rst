@@ -1,0 +1,276 @@
+Clean rebuild
+=============
+
+This record covers the third pass: the flow made into one chain of stages
+that a fresh checkout runs from committed files, the top's clock balanced to
+the partitions, the clock trunk at full width, and the clean rebuild itself
+(runs beam-10 and top-8). The RTL is that of ``9a6deb5``: the memory BIST
+now drives the complement of the expected background on every read, so a
+write enable stuck at 1 during reads is caught (design review row F1).
+
+Stages that rebuild
+-------------------
+
+Both levels had signed off on databases that no checkout could make again.
+The partition's third repair round named clock buffers that its second
+round had made, the top was placed on one partition view and repaired on
+another, and four stages after the top's repair patched what earlier stages
+had left (trunk routed again twice, north supply taps moved, one BIST
+driver resized by name). The chain is now:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Before (runs beam-9 and top-7)
+     - Now
+   * - partition
+     - base, two repair rounds, a third round with two named clock
+       buffers bypassed and one resized
+     - base, two repair rounds in which a clock net over its slew limit
+       first gets the strongest buffer as its driver, then the targeted
+       round, which names no cell
+   * - top
+     - base on the views of run beam-8; repair; targeted repair on run
+       beam-9's views; trunk routed again; north taps moved; one cell
+       resized; trunk routed again
+     - views from the partition's hand-off; base with a buf_4 beside every
+       partition input on a net that reaches two or more partitions; the
+       tree balanced at the tree step; one repair round that balances the
+       tree again on the routed extraction and routes every net, the trunk
+       once; targeted repair, which keeps the trunk; trunk segments widened
+       without routing
+   * - grid
+     - north VSS taps drawn 11.2 um inside the die, moved by a later stage
+     - drawn at the north edge by the grid script
+
+Every stage runs through ``scripts/stage.sh`` and is keyed by the content of
+its inputs (``DEVELOPERS.md``), and each level pins ``NUM_CORES = 8``.
+
+Partition placement density
+---------------------------
+
+The routed partition packs its logic around the SRAM stack and the east
+column and leaves the south-west quadrant empty. One placement of the
+rebuild's floorplan at a density of 0.50 against the flow's 0.60 gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Density
+     - Worst setup after placement
+     - Its path
+     - Wire length (HPWL)
+   * - 0.60
+     - +0.23 ns
+     - ``u_average`` into ``avg_b_din``, the average SRAM's write data
+     - 1,167,444 um
+   * - 0.50
+     - +0.30 ns
+     - ``rst_n`` into ``u_carrier_acc``, then the same SRAM path at +0.32
+     - 1,242,693 um
+
+The worst paths at both densities run into the SRAMs' pins on the stack's
+east side, not from the south sample pins, so a region for the datapath
+near those pins would not shorten them. The 0.07 ns is within the 0.15 ns
+that each repair round's full routing moves slack (run beam-9), and 6.4%
+more wire puts more routing at the SRAM column's east end, where global
+routing overflowed before (run beam-5). The partition keeps 0.60.
+
+Top clock balance
+-----------------
+
+In run top-7 final the top's 1,287 ``clk`` registers had a mean arrival of
+4.03 ns at slow, while the partitions' clk pins saw the clock at 1.00 to
+1.42 ns and the partitions' registers 2.18 ns after their pin (mean of the
+routed partition, run beam-9 round 3), so 3.2 to 3.6 ns. The tree builder
+had put a chain of 30 delay buffers ahead of the top's register tree, and
+its delay estimates for the double-width trunk were up to 0.5 ns slower than
+the extraction. Flat timing counted the top's port budgets from a mean over
+both levels' registers, which sat about 0.6 ns earlier than the top's own,
+and the ports' paths into the top's late registers missed hold by up to
+0.202 ns.
+
+``flow/prs_top/clock_balance.tcl`` now runs after the tree step, before the
+trunk takes its rule. It reads the partition's insertion delay from the
+slow view's ``max_clock_tree_path`` of ``clk`` (2.277 ns), brings every
+partition clk pin to the latest one's arrival with buffers in front of the
+pin, and moves each branch that clocks only top registers to that arrival
+plus the insertion delay, by removing buffers with one load from the head of
+the branch or adding buffers there. The repair round runs the same script
+on the extraction of the routed top (``eco_balance.tcl``) ahead of its
+repairs, and every net, the trunk's too, is then routed once.
+
+A trial of the chain on the earlier partition's views (variant exp, on the
+floorplan of run top-7, 5 threads) gave, at slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Partition clk pins (ns)
+     - Top registers (ns)
+     - Target (ns)
+   * - tree step, as built (estimates)
+     - 1.624, 1.608, 1.501, 1.506
+     - 3.862 to 4.230, mean 4.130
+     - 3.901
+   * - tree step, balanced (estimates)
+     - 1.623, 1.606, 1.572, 1.505
+     - 3.761 to 4.227, mean 3.937
+     - 3.901
+   * - routed, before the repair round (extraction)
+     - 1.299, 1.556, 1.415, 0.954
+     - 3.781 to 4.224, mean 3.935
+     - not set
+   * - routed, balanced (extraction, placement estimates for new nets)
+     - 1.634, 1.556, 1.598, 1.629
+     - 3.781 to 4.224, mean 3.937
+     - 3.911
+
+The mean of the top's registers then lay 0.026 ns from the target, but three
+branches of 47, 84 and 32 registers stayed 0.12 to 0.31 ns late, since each
+starts at a clock gate or a buffer with several loads, and the partitions'
+pins, given all their buffers at once, overshot by up to 0.08 ns. The routed
+trunk reached the partitions up to 0.6 ns earlier than the estimates, so the
+repair round's balance added buffers in front of three partitions rather
+than moving the top's registers. That trial's repair round reached setup
++0.146 ns and hold +0.080 ns at its extraction; it stopped at its last line,
+because its script was edited on disk while it ran, so its layout was not
+written and it has no sign-off.
+
+Two changes followed: a partition pin now gets one buffer at a time until it
+is within 0.06 ns of the latest, and a late branch whose head cannot be
+taken out moves up one level, its head taking the clock from the input of
+the shared buffer that drove it. The tree step on the same placement then
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Partition clk pins (ns)
+     - Top registers (ns)
+     - Target (ns)
+   * - tree step, balanced (estimates)
+     - 1.623, 1.606, 1.572, 1.612
+     - 3.761 to 4.023, mean 3.917
+     - 3.901
+
+Flat timing reference
+---------------------
+
+The flat check (``make flat-sta``) now takes each top port's budget from the
+register that the top's own sign-off used: ``scripts/flat_sta.tcl`` reads
+them from sign-off's effective constraints of the same mode and corner and
+hands them to ``prs_top.sdc`` as ``::port_reference``. On run top-7 final
+the top's sign-off wrote::
+
+    set_input_delay 3.000000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_event_log.read_word[28]$_DFF_PN0_/CLK}] [get_ports {rx0_bin[0]}]
+
+and the flat session printed::
+
+    REFERENCE func slow clk u_event_log.read_word[28]$_DFF_PN0_/CLK
+
+With that reference, on runs beam-9 round 3 and top-7 final:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (func and bist alike)
+     - Mean over both levels
+     - Top's reference register
+   * - hold, slow
+     - -0.131 ns
+     - +0.249 ns
+   * - hold, fast
+     - -0.202 ns (TNS -3.314 ns)
+     - +0.058 ns
+   * - setup, slow
+     - +0.032 ns
+     - -0.070 ns (TNS -0.164 ns)
+
+The setup miss runs from ``rx3_valid`` and ``rx2_valid`` into the
+partitions' ingress registers, where the top's sign-off, through the
+partition's Liberty view, read +0.093 ns on the same path. The 0.163 ns
+between them is about 5% of the partition's 2.2 ns internal clock path and
+its data path, so the view probably leaves the derate out; this was not
+checked. Two traps were
+met on the way. Without the mean-arrival measurement in the constraints the
+flat session's delays came out up to ten times too long (a ``buf_1`` at
+1.9 ns), so ``port_reference`` still measures the mean and then uses the
+named register. And ``sta`` stops with SIGSEGV on an arrival query at a
+reference pin, so the flat check prints only the pin's name.
+
+Partition input drivers
+-----------------------
+
+Flat timing of run top-7 final found ``u_mbist.bist_data`` 0.045 ns short
+inside a partition behind a ``buf_2`` on 0.54 pF: the partition's views give
+scalar setup and hold at their inputs, written for an ideal edge, and at
+slow 326 partition inputs saw over 0.8 ns of slew, up to 2.9 ns on
+``scan_in``. ``flow/prs_top/partition_drivers.tcl`` (before the placement's
+repair) puts a ``buf_4``, the drive that the partition's own constraints
+assume, beside every partition input of a net that reaches two or more
+partitions: 175 drivers on 83 nets in the trial. The named resize of
+``place4872`` is gone.
+
+Clock trunk width
+-----------------
+
+The specification asks for at least double-width wire on the whole trunk.
+The installed router tapers a net with a non-default rule to the default
+width at each pin, by a setting fixed when it is built. The attempts so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - What
+     - Result
+   * - 1
+     - ``flow/prs_top/trunk_widen.tcl``, a metal-only last stage: each
+       trunk wire is written again with the rule on every tapered path
+       whose widened segments keep the LEF spacing to every other shape
+     - on run top-7 final, 22 of 26 tapered segments widened, ``make
+       trunk-width`` 15 -> 4 failures; sign-off's routing (0 opens, 0
+       shorts), DRC (862 rules, 0 violations) and LVS pass on the result;
+       setup and hold unchanged. The 4 left are the drops onto the
+       partitions' clk pins, which would overlap the abstract's Metal2
+       obstruction
+   * - 2
+     - the partition's clk pin drawn 0.4 um wide, as wide as the trunk, so
+       that a full-width drop lands inside the pin
+     - in the clean rebuild
+
+Falling-edge flop on the scan chains
+------------------------------------
+
+The shared stitcher (``flow/common/scan_stitch.tcl``) chains rising-edge
+flops only. The top's one falling-edge flop, the TAP's ``tdo`` register, is
+held aside by the top's hook and put at the end of the tck chain
+(chain 13), where it takes the last rising-edge flop's bit half a cycle
+later and needs no lockup latch. That position is the design's rule for
+such a flop: anywhere else in a chain it would need a lockup latch or a
+chain of its own. The partition has no falling-edge flop, so the rule stays
+in the top's hook, and the partition's placement stage keeps its inputs.
+
+First repair round of the partition
+-----------------------------------
+
+The rebuild's first repair round stopped in setup repair::
+
+       0* |  0 |  0 |  0 |  0 |  0 | +0.0% | -0.041 | ... | u_carrier_acc/g_carrier\[13\].share_q\[25\]$_DFF_PN1_/RESET_B
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The round keeps the global router incremental, so that every net that the
+repair leaves alone keeps its path when all wires are routed again. Its
+first setup moves removed a buffer, which run beam-9's rounds never did
+(their "Removed" column stayed at 0), and the incremental router could not
+follow the joined net. A second try routed every net globally from scratch
+after the edits instead: the round ran through, but its extraction read
+-1.064 ns (TNS -28.2 ns) against -0.041 ns at repair, on nets such as
+``u_average/avg_b_din[8]`` (0.35 pF from a ``sdfrbpq_1``, 1.75 ns) that the
+new global route sent round the SRAM stack. The rounds now keep the
+incremental router and repair setup without removing buffers
+(``repair_timing -skip_buffer_removal``), in the targeted round too.
