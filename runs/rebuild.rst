@@ -274,3 +274,21 @@ after the edits instead: the round ran through, but its extraction read
 new global route sent round the SRAM stack. The rounds now keep the
 incremental router and repair setup without removing buffers
 (``repair_timing -skip_buffer_removal``), in the targeted round too.
+
+Partition views and the derate
+------------------------------
+
+The partition's views are written by ``write_timing_model`` in a session
+that sets the constraints' 5% derate, but the model leaves it out: the slow
+view of run beam-9 round 3 gave ``in_valid`` the same setup constraint,
+0.89350 ns, with and without the derate lines. That is where flat timing
+read 0.163 ns less setup into an ingress register than the top's sign-off.
+``beam_views.tcl`` now runs a second session a corner that times every input
+from the ideal clock edge with and without the derate and adds the
+difference of its worst slack to that input's setup and hold constraints.
+On run beam-9 round 3 at slow that moved 638 constraints of 160 inputs,
+setup by up to 0.260 ns (``in_valid`` 0.89350 -> 1.13565 ns) and hold by up
+to 0.226 ns, and on the rebuild's placed partition at fast by up to
+0.062 ns and 0.030 ns. One figure per input covers both edges, so the view
+is pessimistic where the two edges' paths differ; ``in_valid``'s 0.242 ns
+against the 0.163 ns flat gap shows about 0.08 ns of it.

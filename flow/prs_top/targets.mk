@@ -26,7 +26,7 @@ top: top-place top-image top-early
 # of the partition stage that BEAM_VIEW_STAGE names: its hand-off (beam-final) unless the top is to start
 # early, as CI does on the partition's placement (BEAM_VIEW_STAGE=beam-place). Each view is
 # written in a session of its own, since with several corners loaded every view gets the slow corner's
-# clock-to-output.
+# clock-to-output, and a second session adds the derate to its input constraints (beam_views.tcl).
 BEAM_VIEW_STAGE ?= beam-final
 BEAM_VIEW_DB := $(or $(word 2,$(subst :, ,$(filter $(BEAM_VIEW_STAGE):%,\
   beam-final:$(BEAM_ECO_RESULTS)/6_final.odb beam-cts:$(BEAM_RESULTS)/4_cts.odb \
@@ -42,9 +42,12 @@ top-beam-views: $(BEAM_VIEW_STAGE)
 	  tree=$$(case $$db in *6_final.odb|*4_cts.odb) echo 1;; *) echo 0;; esac); \
 	  mkdir -p $(TOP_WORK)/beam; \
 	  for corner in slow fast typ; do \
-	    BEAM_DB=$$db BEAM_SPEF=$$spef BEAM_TREE=$$tree BEAM_SDC=flow/prs_beam/prs_beam.sdc VIEW_CORNER=$$corner \
-	      VIEW_DIR=$(TOP_WORK)/beam $(OPENROAD) -no_init -exit flow/prs_top/beam_views.tcl \
-	      >$(TOP_WORK)/beam/views_$$corner.log 2>&1 || exit 1; \
+	    for pass in 0 1; do \
+	      VIEW_DERATE=$$pass BEAM_DB=$$db BEAM_SPEF=$$spef BEAM_TREE=$$tree BEAM_SDC=flow/prs_beam/prs_beam.sdc \
+	        VIEW_CORNER=$$corner VIEW_DIR=$(TOP_WORK)/beam $(OPENROAD) -no_init -exit flow/prs_top/beam_views.tcl \
+	        >$(TOP_WORK)/beam/views_$${corner}_$$pass.log 2>&1 || exit 1; \
+	    done; \
+	    grep "^derate:" $(TOP_WORK)/beam/views_$${corner}_1.log || exit 1; \
 	  done'
 
 # TOP FLOW
