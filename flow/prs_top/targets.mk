@@ -29,9 +29,9 @@ top: top-place top-image top-early
 # clock-to-output, and a second session adds the derate to its input constraints (beam_views.tcl).
 BEAM_VIEW_STAGE ?= beam-final
 BEAM_VIEW_DB := $(or $(word 2,$(subst :, ,$(filter $(BEAM_VIEW_STAGE):%,\
-  beam-final:$(BEAM_ECO_RESULTS)/6_final.odb beam-cts:$(BEAM_RESULTS)/4_cts.odb \
+  beam-final:$(BEAM_ECO_RESULTS)/6_final.odb beam-routed:$(BEAM_RESULTS)/6_final.odb beam-cts:$(BEAM_RESULTS)/4_cts.odb \
   beam-place:$(BEAM_RESULTS)/3_place.odb beam-floorplan:$(BEAM_RESULTS)/2_floorplan.odb))),\
-  $(error BEAM_VIEW_STAGE $(BEAM_VIEW_STAGE) is not beam-final, beam-cts, beam-place or beam-floorplan))
+  $(error BEAM_VIEW_STAGE $(BEAM_VIEW_STAGE) is not beam-final, beam-routed, beam-cts, beam-place or beam-floorplan))
 TOP_BEAM_VIEWS := $(TOP_WORK)/beam/prs_beam.lef $(foreach corner,slow fast typ,$(TOP_WORK)/beam/prs_beam_$(corner).lib)
 
 top-beam-views: $(BEAM_VIEW_STAGE)
@@ -71,9 +71,12 @@ top-route: top-cts
 	$(STAGE) $@ --after "$^" --inputs "$(TOP_ROUTE_HOOKS)" --outputs $(TOP_RESULTS)/5_route.odb -- \
 	  $(TOP_FLOW) do-route
 
-# The GDS takes the partition's GDS in.
-top-routed: top-route beam-final
-	$(STAGE) $@ --after "$^" --outputs "$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds" -- \
+# The GDS takes the partition's GDS in, the hand-off's unless a trial names an earlier stage
+# (BEAM_GDS_STAGE=beam-routed with BEAM_GDS set to its GDS).
+BEAM_GDS_STAGE ?= beam-final
+
+top-routed: top-route $(BEAM_GDS_STAGE)
+	$(STAGE) $@ --after "$^" --settings "$(BEAM_GDS)" --outputs "$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds" -- \
 	  $(TOP_FLOW) do-finish do-gds
 
 # POST-ROUTE REPAIR
