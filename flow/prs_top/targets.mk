@@ -35,7 +35,7 @@ BEAM_VIEW_DB := $(or $(word 2,$(subst :, ,$(filter $(BEAM_VIEW_STAGE):%,\
 TOP_BEAM_VIEWS := $(TOP_WORK)/beam/prs_beam.lef $(foreach corner,slow fast typ,$(TOP_WORK)/beam/prs_beam_$(corner).lib)
 
 top-beam-views: $(BEAM_VIEW_STAGE)
-	$(STAGE) $@ --after "$^" --inputs "flow/prs_top/beam_views.tcl flow/prs_beam/prs_beam.sdc" \
+	$(STAGE) $@ --after "$^" --inputs "flow/prs_top/beam_views.tcl flow/prs_top/beam_view_derate.tcl flow/prs_beam/prs_beam.sdc" \
 	  --settings "$(BEAM_VIEW_STAGE)" --outputs "$(TOP_BEAM_VIEWS)" -- sh -c '\
 	  db=$(BEAM_VIEW_DB); \
 	  spef=$$(case $$db in *6_final.odb) echo $${db%.odb}.spef;; esac); \
