@@ -270,6 +270,72 @@ Liberty timing only (no layout of the macro clock branch yet).
      - 0; sign-off DRC clean (2,382 s), LVS and routing clean; SIGNOFF PASS
      - die 4,879.68 x 1,701
 
+   * - beam-10
+     - prs_beam
+     - ``9a6deb5`` (BIST change of row F1), clean rebuild
+     - GDS, from a fresh clone by the keyed stages
+     - -1.27 (flow's report); -1.660 at the first round's extraction
+     - -8.28 (flow's report)
+     - +0.051 at the first round's extraction
+     - 0
+     - 0 router violations
+     - core as run beam-9
+   * - beam-10 repair 1
+     - prs_beam
+     - ``9a6deb5``
+     - first repair round (incremental routing, no buffer removal; a try
+       with a full global route read -1.064)
+     - -0.216 (stage's extraction)
+     - -1.496
+     - +0.077
+     - 0
+     - 0 router violations
+     - 25 hold buffers, 16 clock sink buffers, 8 clock drivers upsized
+   * - beam-10 repair 2
+     - prs_beam
+     - ``9a6deb5``
+     - second repair round
+     - -0.110 (stage's extraction)
+     - -0.110
+     - +0.076
+     - 0
+     - 0 router violations
+     - not read
+   * - beam-10 repair 3
+     - prs_beam
+     - ``9a6deb5``
+     - targeted repair, 20 nets routed again (8 SRAM pin drivers, 1 load
+       buffer); the partition's hand-off
+     - +0.004 (stage's extraction)
+     - 0
+     - +0.077
+     - 0
+     - 0 router violations
+     - sign-off running
+   * - top-8 trial
+     - prs_top
+     - ``9a6deb5``, on the views of run beam-9 round 3 and the floorplan of
+       run top-7
+     - placement, tree with the balance, route, repair round with the
+       balance on the extraction (5 threads)
+     - -0.159 before the round, +0.146 after (stage's extraction)
+     - 0
+     - +0.080 (stage's extraction)
+     - 0
+     - layout not written (script edited on disk during the run)
+     - 175 partition input drivers
+   * - top-8 trial 2
+     - prs_top
+     - ``b3fcacc``, on the views of run beam-10 before its repair rounds,
+       with the derate
+     - the keyed chain from the views to the trunk's widening (6 threads)
+     - running
+     - not read
+     - not read
+     - not read
+     - not read
+     - 170 partition input drivers; tree balanced to 0.013 ns of target
+
 Records
 -------
 
@@ -292,6 +358,10 @@ Records
   stage, the targeted repair that signed the partition off, the top's
   trunk routed again, the north VSS taps moved to the edge, which signed
   the top off, and the BIST data driver resized for flat timing.
+* ``rebuild.rst``: the clean rebuild (runs beam-10 and top-8): stages keyed
+  by content and free of earlier runs' names, the top's clock balance, the
+  flat timing reference, the partition input drivers and the views' derate,
+  the trunk width attempts, and the partition's repair rounds.
 * ``images/``: the placed partition (run beam-4) and top (run top-2), the
   routed partition (run beam-9 after its third repair round) and top (run
   top-7 final).

@@ -292,3 +292,70 @@ to 0.226 ns, and on the rebuild's placed partition at fast by up to
 0.062 ns and 0.030 ns. One figure per input covers both edges, so the view
 is pessimistic where the two edges' paths differ; ``in_valid``'s 0.242 ns
 against the 0.163 ns flat gap shows about 0.08 ns of it.
+
+The partition's rebuild (run beam-10)
+-------------------------------------
+
+A fresh clone of ``9a6deb5`` with an empty build folder ran the partition's
+stages at 8 threads; later commits changed only the repair rounds' script,
+and the keys reran those stages alone. At the slow corner, at each stage's
+own extraction (the flow's report for the routed base):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - What it changed
+   * - routed base
+     - -1.27 (flow), -1.660 (first round's extraction)
+     - -8.28 (flow)
+     - +0.051
+     - none
+   * - repair 1
+     - -0.216
+     - -1.496
+     - +0.077
+     - 8 clock drivers to ``buf_16``, 16 clock sink buffers, 25 hold buffers
+   * - repair 2
+     - -0.110
+     - -0.110
+     - +0.076
+     - setup margin 0.2 ns
+   * - repair 3 (hand-off)
+     - +0.004
+     - 0
+     - +0.077
+     - 8 SRAM pin drivers, 1 load buffer, 20 nets routed again
+
+Wall times of the stages (``build/keys/times.log``), with other runs sharing
+the machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+   * - ``beam-synth``, ``beam-floorplan``
+     - 72 s, 68 s
+   * - ``beam-place``
+     - 654 s
+   * - ``beam-cts``
+     - 187 s
+   * - ``beam-route``
+     - 3,882 s
+   * - ``beam-routed`` (finish and GDS)
+     - 247 s
+   * - ``beam-eco1``
+     - 1,832 s (3,076 s for the try with a full global route)
+   * - ``beam-eco``
+     - 2,061 s
+   * - ``beam-final``
+     - 706 s
+   * - ``top-beam-views`` to ``top-cts`` (trial 2, 6 threads)
+     - 114 s, 7 s, 27 s, 448 s, 60 s
+
+The partition thus takes about 2.7 hours from a fresh clone to its
+hand-off, and its sign-off about 1.5 hours more beside the top's flow.
