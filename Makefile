@@ -112,9 +112,10 @@ beam-eco: beam-eco1
 # A third round edits only what the second round's extraction still shows over a limit, and routes only
 # the nets it changes, so the rest of the layout and its slack stay as they were: SRAM pins over their
 # slew or load limit get a driver beside the pin, drivers over their load limit a buffer amid the far
-# loads (eco_patch.tcl). Setup and hold are repaired with small margins, since both are met and each
-# repaired path is routed again. Its 6_final is the partition's hand-off.
-ECO_PATCH := ECO_SETUP_MARGIN_NS=0.02 ECO_HOLD_MARGIN_NS=0.05
+# loads (eco_patch.tcl). Setup and hold are repaired with 0.05 ns of margin: at 0.02 ns the round
+# reached +0.004 ns at its own extraction and sign-off read -0.028 ns (run beam-10, a nor2_1 on 62 fF
+# into a clock gate). Its 6_final is the partition's hand-off.
+ECO_PATCH := ECO_SETUP_MARGIN_NS=0.05 ECO_HOLD_MARGIN_NS=0.05
 
 beam-final: beam-eco
 	$(STAGE) $@ --after "$^" --inputs flow/common/eco_patch.tcl --settings "$(ECO_PATCH)" \
