@@ -187,6 +187,12 @@ lassign [balance_report "as built"] arrivals mean
 # A buffer adds 0.1 to 0.13 ns, so one at a time goes in front of each pin more than 0.06 ns before the
 # latest one, until none is. All at once, three buffers overshot by 0.08 ns (trial of the repair round).
 set latest [tcl::mathfunc::max {*}$arrivals]
+# On the routed trunk the incremental global router follows added buffers but not removed or moved ones
+# (GRT-0703, second trial), so there the partitions come up to the top's registers when those are late.
+set insert_only [expr {[info exists ::balance_insert_only] && $::balance_insert_only}]
+if {$insert_only} {
+  set latest [expr {max($latest, $mean - $insertion)}]
+}
 for {set step 0} {$step < 10} {incr step} {
   set added 0
   foreach inst $::balance_partitions arrival $arrivals {
@@ -251,7 +257,10 @@ for {set round 0} {$round < 3} {incr round} {
       continue
     }
     set count [expr {max(1, round(abs($offset) / 0.1))}]
-    if {$offset > 0} {
+    if {$offset > 0 && $insert_only} {
+      utl::info FLW 973 "branch of [llength $branch_arrivals] registers at [format %.3f $branch_mean] ns:\
+        [format %.3f $offset] ns late, left as it is on the routed trunk"
+    } elseif {$offset > 0} {
       # Buffers with one load at the branch's head
       set removed 0
       set node $root

@@ -9,6 +9,7 @@ proc balance_parasitics {} {
     read_spef -corner $corner $::env(OBJECTS_DIR)/6_0_eco_$corner.spef
   }
 }
+set ::balance_insert_only 1
 source $::env(TOP_FLOW_DIR)/clock_balance.tcl
 source $::env(TOP_FLOW_DIR)/trunk_rule.tcl
 balance_parasitics
