@@ -328,13 +328,15 @@ Liberty timing only (no layout of the macro clock branch yet).
      - prs_top
      - ``b3fcacc``, on the views of run beam-10 before its repair rounds,
        with the derate
-     - the keyed chain from the views to the trunk's widening (6 threads)
-     - running
-     - not read
-     - not read
-     - not read
-     - not read
-     - 170 partition input drivers; tree balanced to 0.013 ns of target
+     - the keyed chain through routing (48 min) and the repair round, with
+       the insert-only balance on the routed trunk
+     - -0.677 before the round, -0.036 after (stage's extraction)
+     - -0.036
+     - +0.074
+     - 0
+     - repair round's routing complete; not taken further
+     - 170 partition input drivers; top registers 0.03 ns after the
+       partitions' mean at slow
 
 Records
 -------

@@ -157,6 +157,39 @@ gave:
      - 3.761 to 4.023, mean 3.917
      - 3.901
 
+A second trial ran the keyed chain on the rebuild's own routed partition
+(run beam-10 before its repair rounds, views with the derate, 6 threads).
+Its repair round first stopped in the balance on the routed trunk: removing
+a clock buffer there, with the incremental global router running, gave
+GRT-0703 again. On the routed trunk the balance now only adds buffers, and
+brings the partitions' pins up to the top's registers when those are late.
+The repair round then ran through (stage's extraction: setup -0.677 ns
+before, -0.036 ns after; hold +0.074 ns; 26 hold buffers). The arrivals
+after that round's routing, from its extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Partition clk pins (ns)
+     - Partitions' insertion (view)
+     - Top registers (ns)
+   * - slow
+     - 1.381, 1.407, 1.422, 1.563
+     - 2.060
+     - 3.364 to 3.642, mean 3.532
+   * - fast
+     - 0.606, 0.605, 0.607, 0.701
+     - 0.947
+     - 1.493 to 1.593, mean 1.553
+
+At slow the top's registers sit 0.03 ns after the partitions' mean (pins
+plus insertion, 3.503 ns) and 0.09 ns before the latest partition, within
+the 0.15 ns asked for; at fast 0.01 ns after the mean. One partition pin
+came out 0.14 ns after the others once its buffers were routed, since the
+balance on the routed trunk times new nets from their placement. This
+trial was not taken further, and has no sign-off.
+
 Flat timing reference
 ---------------------
 
