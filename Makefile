@@ -115,7 +115,7 @@ beam-eco: beam-eco1
 # loads (eco_patch.tcl). Setup and hold are repaired with 0.05 ns of margin: at 0.02 ns the round
 # reached +0.004 ns at its own extraction and sign-off read -0.028 ns (run beam-10, a nor2_1 on 62 fF
 # into a clock gate). Its 6_final is the partition's hand-off.
-ECO_PATCH := ECO_SETUP_MARGIN_NS=0.05 ECO_HOLD_MARGIN_NS=0.05
+ECO_PATCH := ECO_SETUP_MARGIN_NS=0.05 ECO_HOLD_MARGIN_NS=0.05 ECO_DRIVER_SLEW_NS=0.6
 
 beam-final: beam-eco
 	$(STAGE) $@ --after "$^" --inputs flow/common/eco_patch.tcl --settings "$(ECO_PATCH)" \

@@ -233,6 +233,34 @@ foreach pin_name [eco_violations max_capacitance] {
 }
 puts "ECO $load_buffers load buffers"
 
+# SLOW DRIVERS
+# A gate on a failing path whose output edge is slower than ECO_DRIVER_SLEW_NS gets a buffer beside it,
+# which then sees one input: the resizer left a nor2_1 on 62 fF into a clock gate's enable at 0.80 ns
+# (run beam-10), 0.028 ns short at sign-off.
+set driver_buffers 0
+set buffered {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max $::env(ECO_SETUP_MARGIN_NS)] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin slew_max_rise] < $::env(ECO_DRIVER_SLEW_NS)} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [dict exists $buffered [get_full_name $net]]} {
+      continue
+    }
+    dict set buffered [get_full_name $net] 1
+    lassign [[$iterm getInst] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name eco_drvbuf -net_name eco_drvnet
+    incr driver_buffers
+    puts "ECO driver buffer on [get_full_name $net], slew [get_property $pin slew_max_rise] ns"
+  }
+}
+puts "ECO $driver_buffers driver buffers"
+
 # TIMING
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS)

@@ -95,7 +95,7 @@ top-eco: top-routed
 # TARGETED REPAIR
 # Loads over their limits, setup within 0.05 ns and hold within 0.05 ns are repaired, and only the nets
 # that change are routed again, so the trunk keeps its wires.
-TOP_PATCH := ECO_SETUP_MARGIN_NS=0.05 ECO_HOLD_MARGIN_NS=0.05
+TOP_PATCH := ECO_SETUP_MARGIN_NS=0.05 ECO_HOLD_MARGIN_NS=0.05 ECO_DRIVER_SLEW_NS=0.6
 
 top-patch: top-eco
 	$(STAGE) $@ --after "$^" --inputs flow/common/eco_patch.tcl --settings "$(TOP_PATCH)" \
