@@ -304,14 +304,27 @@ Liberty timing only (no layout of the macro clock branch yet).
    * - beam-10 repair 3
      - prs_beam
      - ``9a6deb5``
-     - targeted repair, 20 nets routed again (8 SRAM pin drivers, 1 load
-       buffer); the partition's hand-off
-     - +0.004 (stage's extraction)
-     - 0
+     - targeted repair at 0.02 ns of setup margin, 20 nets routed again (8
+       SRAM pin drivers, 1 load buffer)
+     - +0.004 (stage); -0.028 at sign-off, 2 endpoints
+     - -0.028 at sign-off
      - +0.077
      - 0
-     - 0 router violations
-     - sign-off running
+     - 0 router violations; sign-off LVS, routing, antenna and every other
+       finished check pass; DRC not finished at landing
+     - not read
+   * - beam-10 repair 3b
+     - prs_beam
+     - ``ffacbcd`` flow
+     - targeted repair at 0.05 ns with a buffer after one slow driver; the
+       partition's hand-off
+     - +0.107 (stage); +0.075 at sign-off
+     - 0
+     - +0.077 at sign-off
+     - 0
+     - 0 router violations; sign-off's timing groups pass; full sign-off
+       not run
+     - not read
    * - top-8 trial
      - prs_top
      - ``9a6deb5``, on the views of run beam-9 round 3 and the floorplan of

@@ -357,11 +357,35 @@ own extraction (the flow's report for the routed base):
      - -0.110
      - +0.076
      - setup margin 0.2 ns
-   * - repair 3 (hand-off)
+   * - repair 3, setup margin 0.02 ns
      - +0.004
      - 0
      - +0.077
      - 8 SRAM pin drivers, 1 load buffer, 20 nets routed again
+   * - repair 3, margin 0.05 ns and slow-driver buffers (hand-off)
+     - +0.107
+     - 0
+     - +0.077
+     - as above, and one ``buf_8`` after a slow driver on a failing path
+
+Sign-off of the hand-off with a setup margin of 0.02 ns (``signoff run``,
+full) passed every check it had finished at landing except slack, which
+read -0.028 ns on two endpoints, the same path in func and bist at slow::
+
+    rpt_ready (in)                                   5.8760
+    u_carrier_acc/_11700_/Y (sg13g2_nor2_1)  0.8025  0.6759   8.2175
+    u_carrier_acc/g_entry[16].u_entry_gate/u_gate/GATE       8.2298
+    slack (VIOLATED)                                          -0.0281
+
+DRC was still running. A margin of 0.05 ns gave +0.017 ns at the stage and
+-0.015 ns at sign-off, and the resizer's last-gasp pass changed nothing:
+the resizer does not take a buffer out there (the repair rounds now forbid
+it), and sizing alone did not speed the 0.80 ns edge. The targeted round now
+buffers a slow driver on a failing path as the repair rounds do (edge over
+0.6 ns). One buffer went in, and sign-off's timing groups (slack, clocks,
+electrical, parasitics, corners) then passed: setup +0.075 ns, hold
++0.077 ns, port skew 0.322 ns, in func, shift and bist at every corner. The
+full sign-off of that hand-off has not been run.
 
 Wall times of the stages (``build/keys/times.log``), with other runs sharing
 the machine:
@@ -386,7 +410,7 @@ the machine:
    * - ``beam-eco``
      - 2,061 s
    * - ``beam-final``
-     - 706 s
+     - 706 s; 747 s with the slow-driver buffers
    * - ``top-beam-views`` to ``top-cts`` (trial 2, 6 threads)
      - 114 s, 7 s, 27 s, 448 s, 60 s
 

@@ -29,10 +29,14 @@ from committed files (`DEVELOPERS.md`, `runs/rebuild.rst`).
   RTL from before the BIST change and came from stages that no checkout
   can repeat. Their figures stay in the table below, marked with those
   runs, as the last signed-off result.
-- **The clean rebuild is under way** (`make signoff` in a fresh clone, run
-  beam-10 and top-8): the partition is routed and in its repair rounds; the
-  top, which is placed on the partition's hand-off views, has not started.
-  Stage wall times so far are in `runs/rebuild.rst`.
+- **The clean rebuild is under way** (the keyed stages in a fresh clone,
+  runs beam-10 and top-8). The partition has reached its hand-off in about
+  2.7 hours: sign-off's timing groups pass on it (setup +0.075 ns, hold
+  +0.077 ns, port skew 0.322 ns, every mode and corner), and on the layout
+  before its last fix every other check that finished passed, LVS and
+  routing included; its full sign-off has not been run. The top, which is
+  placed on the partition's hand-off views, has run only as trials. Stage
+  wall times are in `runs/rebuild.rst`.
 - Closed in this pass, each with its record in `runs/rebuild.rst`: stages
   keyed by content and free of names made by earlier runs; the top's clock
   tree balanced to the partitions' insertion delay (in a trial on the
