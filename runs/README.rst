@@ -310,8 +310,8 @@ Liberty timing only (no layout of the macro clock branch yet).
      - -0.028 at sign-off
      - +0.077
      - 0
-     - 0 router violations; sign-off LVS, routing, antenna and every other
-       finished check pass; DRC not finished at landing
+     - 0 router violations; full sign-off: 28 checks pass, DRC clean
+       (4,944 s), LVS and routing clean; slack and record fail
      - not read
    * - beam-10 repair 3b
      - prs_beam

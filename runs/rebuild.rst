@@ -368,16 +368,19 @@ own extraction (the flow's report for the routed base):
      - +0.077
      - as above, and one ``buf_8`` after a slow driver on a failing path
 
-Sign-off of the hand-off with a setup margin of 0.02 ns (``signoff run``,
-full) passed every check it had finished at landing except slack, which
-read -0.028 ns on two endpoints, the same path in func and bist at slow::
+Full sign-off of the hand-off with a setup margin of 0.02 ns ended SIGNOFF
+FAIL with 28 checks passed (DRC clean in 4,944 s, LVS, routing, antenna,
+IR, the die-area goal) and two failed: ``record``, whose power of 21.89 mW
+differs from the 20.9 mW that ``runs/signoff.csv`` holds from run beam-9,
+and slack, which read -0.028 ns on two endpoints, the same path in func
+and bist at slow::
 
     rpt_ready (in)                                   5.8760
     u_carrier_acc/_11700_/Y (sg13g2_nor2_1)  0.8025  0.6759   8.2175
     u_carrier_acc/g_entry[16].u_entry_gate/u_gate/GATE       8.2298
     slack (VIOLATED)                                          -0.0281
 
-DRC was still running. A margin of 0.05 ns gave +0.017 ns at the stage and
+A margin of 0.05 ns gave +0.017 ns at the stage and
 -0.015 ns at sign-off, and the resizer's last-gasp pass changed nothing:
 the resizer does not take a buffer out there (the repair rounds now forbid
 it), and sizing alone did not speed the 0.80 ns edge. The targeted round now

@@ -32,9 +32,11 @@ from committed files (`DEVELOPERS.md`, `runs/rebuild.rst`).
 - **The clean rebuild is under way** (the keyed stages in a fresh clone,
   runs beam-10 and top-8). The partition has reached its hand-off in about
   2.7 hours: sign-off's timing groups pass on it (setup +0.075 ns, hold
-  +0.077 ns, port skew 0.322 ns, every mode and corner), and on the layout
-  before its last fix every other check that finished passed, LVS and
-  routing included; its full sign-off has not been run. The top, which is
+  +0.077 ns, port skew 0.322 ns, every mode and corner). On the layout
+  before its last fix the full sign-off passed 28 checks, DRC, LVS and
+  routing included, and failed slack (-0.028 ns, now fixed) and the
+  record (power 21.89 mW against run beam-9's 20.9 mW in
+  `runs/signoff.csv`); the full sign-off of the hand-off has not been run. The top, which is
   placed on the partition's hand-off views, has run only as trials. Stage
   wall times are in `runs/rebuild.rst`.
 - Closed in this pass, each with its record in `runs/rebuild.rst`: stages
