@@ -11,7 +11,7 @@ prs_beam,excepted_endpoints,0
 prs_beam,exceptions,4
 prs_beam,hold_slack_ns,0.057748
 prs_beam,period_ns,7.518
-prs_beam,power_mw,20.8996
+prs_beam,power_mw,21.8898
 prs_beam,setup_slack_ns,0.115879
 prs_beam,synth_cells,19278
 prs_beam,timed_endpoints,46296
