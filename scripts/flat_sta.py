@@ -146,7 +146,7 @@ def main():
             if unread:
                 failures.append(f"{mode} {corner}: {len(unread)} reading warnings or errors, the first: {unread[0]}")
             for line in text.splitlines():
-                if line.startswith(("RESULT", "PATH", "UNCONSTRAINED", "REFERENCE", "FAIL", "partition", "annotation")):
+                if line.startswith(("RESULT", "PATH", "UNCONSTRAINED", "REFERENCE", "CLOCK", "FAIL", "partition", "annotation")):
                     print("  " + line)
                 if line.startswith("FAIL"):
                     failures.append(f"{mode} {corner}: {line[6:]}")

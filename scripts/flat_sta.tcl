@@ -217,3 +217,42 @@ foreach check $::env(FLAT_CHECKS) {
     report_checks -path_delay min -format full_clock_expanded -digits 3
   }
 }
+
+# CLOCK ARRIVALS
+# The spread of each clock at the registers, clock gates and SRAMs of each level, for the clocking
+# record. A falling-edge register reads half a period later. The reference
+# registers are left out, since an arrival query there stops the timer.
+set references [lmap clock [array names ::port_reference] { set ::port_reference($clock) }]
+set groups [dict create]
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  if {$name in $references} continue
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match RM_IHPSG13_* $cell]} {
+    set kind sram
+  } elseif {[string match sg13g2_*lgcp* $cell]} {
+    set kind gate
+  } else {
+    set kind register
+  }
+  set level top
+  foreach beam $beams {
+    if {[string match $beam/* $name]} {
+      set level $beam
+    }
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
+  foreach clock [get_property $pin clocks] {
+    dict lappend groups "[get_name $clock] $level $kind" $arrival
+  }
+}
+foreach group [lsort [dict keys $groups]] {
+  set arrivals [dict get $groups $group]
+  set sum 0.0
+  foreach arrival $arrivals {
+    set sum [expr {$sum + $arrival}]
+  }
+  puts [format "CLOCK %s %s %s %d %.3f %.3f %.3f" $mode $corner $group [llength $arrivals] \
+    [tcl::mathfunc::min {*}$arrivals] [expr {$sum / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
+}
