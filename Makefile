@@ -25,7 +25,7 @@ BEAM_ROUTE_HOOKS := $(addprefix flow/common/,global_route_layers.tcl route_reser
 
 .PHONY: all ci signoff signoff-beam signoff-top handoff beam beam-synth beam-floorplan beam-place beam-cts beam-route beam-routed beam-eco1 beam-eco beam-final \
 	beam-pin-order \
-	check-flow check-floorplan beam-early beam-image
+	check-flow check-floorplan beam-early beam-image images
 
 all: beam-place check-flow check-floorplan beam-early
 
@@ -136,6 +136,18 @@ beam-image: beam-place
 	$(OPENROAD) -no_init -exit build/flow/write_def.tcl
 	$${PYTHON_EXE:-python3} scripts/layout_image.py build/flow/prs_beam_placed.def build/flow/prs_beam_placed.png \
 	  $(call flow_setting,TECH_LEF) $(call flow_setting,SC_LEF) $(call flow_setting,ADDITIONAL_LEFS)
+
+# ROUTED PICTURES
+# The pictures in runs/images and the README's small copy come from the final layouts (ImageMagick's
+# convert for the copy).
+images:
+	mkdir -p build/images
+	IMAGE_DB=$(BEAM_ECO_RESULTS)/6_final.odb IMAGE_OUT=build/images/prs_beam_routed.png IMAGE_WIDTH=1400 IMAGE_NETS=1 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -gui flow/common/image.tcl
+	IMAGE_DB=$(TOP_FINAL_RESULTS)/6_final.odb IMAGE_OUT=build/images/prs_top_routed.png IMAGE_NETS=1 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -gui flow/common/image.tcl
+	convert build/images/prs_top_routed.png -resize 1000x -colors 64 build/images/prs_top_small.png
+	for image in prs_beam_routed prs_top_routed; do convert build/images/$$image.png -colors 64 build/images/$$image.png; done
 
 # CHECKS
 flow_setting = $(shell $(BEAM_FLOW) print-$(1) | sed -n 's/^$(1): //p')

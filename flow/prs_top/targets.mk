@@ -122,7 +122,7 @@ top-pin-order:
 
 top-image: top-place
 	IMAGE_DB=$(TOP_RESULTS)/3_place.odb IMAGE_OUT=$(TOP_WORK)/prs_top_placed.png QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -exit -gui flow/prs_top/image.tcl
+	  $(OPENROAD) -no_init -exit -gui flow/common/image.tcl
 
 # EARLY SIGN-OFF
 top-early: top-place
