@@ -663,4 +663,5 @@ set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/trunk_widen_an
 puts "antenna check after widening: $antenna_nets nets in violation"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force [file rootname $::env(ECO_SOURCE_DB)].sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# The repair stages write their constraints beside their database as 6_1_fill.sdc.
+file copy -force [file join [file dirname $::env(ECO_SOURCE_DB)] 6_1_fill.sdc] $::env(RESULTS_DIR)/6_1_fill.sdc
