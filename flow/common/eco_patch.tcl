@@ -203,8 +203,46 @@ eco_read_parasitics $::env(ECO_SOURCE_SPEF)
 # A cell over its capacitance limit keeps the nearer half of its loads, and a buffer amid the farther
 # half drives those. repair_design would also split the nets that count antenna diodes over the fanout
 # limit of 8, which sign-off does not count, and it slowed rst_n by 0.88 ns so (run top-7 patch).
+# With ECO_CAP_MARGIN_PCT set, a driver within that share of its limit counts too, and a buffer driver
+# is first given the next drive strength up: sign-off read a buf_1 on a 1.1 mm net at 300.1 fF against
+# its 300 fF where this stage had read it under the limit (run top-8).
+proc eco_near_capacitance {margin} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -max_count 1000 -digits 4
+  set lines [split [sta::redirect_string_end] \n]
+  set pins {}
+  foreach line $lines {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+\s+\((?:MET|VIOLATED)\)$} $line -> pin limit load]
+        && $load > $limit * (1.0 - $margin)} {
+      lappend pins $pin
+    }
+  }
+  lsort -unique $pins
+}
+
+set cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN_PCT)] ? $::env(ECO_CAP_MARGIN_PCT) / 100.0 : 0.0}]
+set cap_pins [expr {$cap_margin > 0 ? [eco_near_capacitance $cap_margin] : [eco_violations max_capacitance]}]
+set upsized 0
+if {$cap_margin > 0} {
+  set remaining {}
+  foreach pin_name $cap_pins {
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    set inst [expr {$iterm eq "NULL" ? "NULL" : [$iterm getInst]}]
+    if {$inst ne "NULL" && [regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> size] && $size < 16} {
+      set stronger sg13g2_buf_[expr {$size * 2}]
+      replace_cell [$inst getName] $stronger
+      incr upsized
+      puts "ECO $pin_name: [$inst getName] to $stronger"
+    } else {
+      lappend remaining $pin_name
+    }
+  }
+  set cap_pins $remaining
+}
+puts "ECO $upsized drivers upsized for load"
+
 set load_buffers 0
-foreach pin_name [eco_violations max_capacitance] {
+foreach pin_name $cap_pins {
   set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
   if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal]} {
     continue

@@ -93,9 +93,9 @@ top-eco: top-routed
 	    $(TOP_ECO) $(ECO_RUN) && $(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco do-6_report'
 
 # TARGETED REPAIR
-# Loads over their limits, setup within 0.05 ns and hold within 0.05 ns are repaired, and only the nets
-# that change are routed again, so the trunk keeps its wires.
-TOP_PATCH := ECO_SETUP_MARGIN_NS=0.05 ECO_HOLD_MARGIN_NS=0.05 ECO_DRIVER_SLEW_NS=0.6
+# Loads within 3% of their limits, setup within 0.05 ns and hold within 0.05 ns are repaired, and only
+# the nets that change are routed again, so the trunk keeps its wires.
+TOP_PATCH := ECO_SETUP_MARGIN_NS=0.05 ECO_HOLD_MARGIN_NS=0.05 ECO_DRIVER_SLEW_NS=0.6 ECO_CAP_MARGIN_PCT=3
 
 top-patch: top-eco
 	$(STAGE) $@ --after "$^" --inputs flow/common/eco_patch.tcl --settings "$(TOP_PATCH)" \

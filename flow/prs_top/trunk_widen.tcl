@@ -479,6 +479,8 @@ proc spacing {layer a b run} {
 proc conflicts {net layer box extra} {
   set found {}
   set nearest ""
+  set movable {}
+  set fixed 0
   set neighbours [nearby $layer $box $extra]
   foreach neighbour $neighbours {
     lassign $neighbour - nx0 ny0 nx1 ny1 other_net owner
@@ -512,9 +514,26 @@ proc conflicts {net layer box extra} {
       lappend found "overlaps $owner at [um_box $other]"
     } elseif {$gap < $required} {
       lappend found "[um $gap] um to $owner at [um_box $other], spacing [um $required]"
+    } else {
+      continue
+    }
+    if {[reroutable $other_net $owner]} {
+      lappend movable $other_net
+    } else {
+      set fixed 1
     }
   }
-  return [list $found $nearest]
+  return [list $found $nearest [lsort -unique $movable] $fixed]
+}
+
+# A plain signal net whose routed wire is in the way can be routed again from its global route
+# after the trunk segment is widened. Pins, obstructions, supplies, ports and clock nets cannot.
+proc reroutable {other_net owner} {
+  if {![string match "net *" $owner] || $other_net eq "NULL" || $other_net in $::trunk} {
+    return 0
+  }
+  return [expr {[$other_net getSigType] eq "SIGNAL" && [$other_net getNonDefaultRule] eq "NULL"
+    && [llength [$other_net getGuides]] > 0}]
 }
 
 # Shapes of the same net that stay apart but closer than that spacing, with no shape of the net over
@@ -562,21 +581,33 @@ proc widened_shapes {accepted {except ""}} {
   return $shapes
 }
 
+# With TRUNK_REROUTE_BLOCKERS=1, a path that only plain signal wires keep from its width is widened,
+# and those nets are routed again around it.
+set reroute_blockers [expr {[info exists ::env(TRUNK_REROUTE_BLOCKERS)] && $::env(TRUNK_REROUTE_BLOCKERS) == 1}]
 set accepted {}
 set skipped_reasons {}
+set reroute {}
 dict for {key segments} $candidates {
   lassign $key net
   set reasons {}
+  set movable {}
+  set fixed 0
   foreach segment $segments {
     lassign $segment layer narrow wide
-    foreach reason [lindex [conflicts $net $layer $wide [widened_shapes $accepted]] 0] {
+    lassign [conflicts $net $layer $wide [widened_shapes $accepted]] found - blockers blocked
+    foreach reason $found {
       lappend reasons "[um_box $wide]: $reason"
     }
+    lappend movable {*}$blockers
+    set fixed [expr {$fixed || $blocked}]
   }
-  if {[llength $reasons]} {
+  if {[llength $reasons] && ($fixed || [llength $movable] == 0 || !$::reroute_blockers)} {
     dict set skipped_reasons $key $reasons
   } else {
     dict set accepted $key $segments
+    if {[llength $movable]} {
+      dict set reroute $key [lsort -unique $movable]
+    }
   }
 }
 
@@ -595,6 +626,7 @@ while {$dropped} {
     if {[llength $reasons]} {
       dict set skipped_reasons $key $reasons
       dict unset accepted $key
+      dict unset reroute $key
       set dropped 1
       break
     }
@@ -620,6 +652,9 @@ dict for {key segments} $candidates {
   lset records $path_index 5 [$rule getLayerRule [lindex $records $path_index 2]]
   dict set records_of $net $records
   dict set changed $net 1
+  if {[dict exists $reroute $key]} {
+    puts "to route again for [$net getName]: [join [lmap other [dict get $reroute $key] {$other getName}] {, }]"
+  }
   foreach segment $segments {
     incr widened
     lassign $segment layer narrow wide
@@ -655,6 +690,42 @@ dict for {net value} $changed {
   }
 }
 puts "trunk widening: $widened segments widened in [dict size $changed] nets, $skipped skipped, $close widened under the rule's spacing"
+
+# ROUTE THE BLOCKING NETS AGAIN
+# Signal wires that stood too close to a tapered segment are taken out and routed again from their
+# global routes, around the widened trunk. The trunk's wires must come out of the router unchanged.
+set blockers [lsort -unique [concat {*}[dict values $reroute]]]
+if {[llength $blockers]} {
+  set trunk_records {}
+  foreach net $trunk {
+    dict set trunk_records $net [read_wire [$net getWire]]
+  }
+  foreach net $blockers {
+    odb::dbWire_destroy [$net getWire]
+    puts "route again: [$net getName]"
+  }
+  source $::env(FASTROUTE_TCL)
+  set route_args [list -output_drc $::env(REPORTS_DIR)/trunk_widen_drc.rpt -verbose 1]
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  detailed_route {*}$route_args
+  foreach net $blockers {
+    if {[$net getWire] eq "NULL"} {
+      utl::error FLW 988 "net [$net getName] was not routed again"
+    }
+  }
+  foreach net $trunk {
+    if {[read_wire [$net getWire]] ne [dict get $trunk_records $net]} {
+      utl::error FLW 989 "the router changed the trunk net [$net getName]"
+    }
+  }
+  set drc_report $::env(REPORTS_DIR)/trunk_widen_drc.rpt
+  if {[file exists $drc_report] && [file size $drc_report] > 0} {
+    utl::error FLW 990 "routing violations after the blocking nets were routed again, see trunk_widen_drc.rpt"
+  }
+}
+puts "trunk widening: [llength $blockers] blocking nets routed again"
 
 # ANTENNAS
 # Wider metal adds area to the trunk's antenna ratios. Nothing is repaired here: a violation is
