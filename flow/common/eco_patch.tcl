@@ -240,6 +240,10 @@ if {$cap_margin > 0} {
   set cap_pins $remaining
 }
 puts "ECO $upsized drivers upsized for load"
+if {$upsized > 0} {
+  estimate_parasitics -placement
+  eco_read_parasitics $::env(ECO_SOURCE_SPEF)
+}
 
 set load_buffers 0
 foreach pin_name $cap_pins {

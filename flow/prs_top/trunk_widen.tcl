@@ -556,7 +556,8 @@ proc notches {net layer box extra} {
       }
     }
     if {!$filled} {
-      lappend found "notch of [um $gap] um to the net's own shape at [um_box $other], spacing [um [spacing $layer $box $other $run]]"
+      lappend found [list "notch of [um $gap] um to the net's own shape at [um_box $other], spacing [um [spacing $layer $box $other $run]]" \
+        [list $gx0 $gy0 $gx1 $gy1]]
     }
   }
   return $found
@@ -611,16 +612,47 @@ dict for {key segments} $candidates {
   }
 }
 
+# With TRUNK_FILL_NOTCHES=1, a notch between two shapes of the net is filled with the net's metal where
+# the fill keeps its spacing to every other net, as at a pin access that turns back on itself.
+set fill_notches [expr {[info exists ::env(TRUNK_FILL_NOTCHES)] && $::env(TRUNK_FILL_NOTCHES) == 1}]
+proc fill_shapes {fills {except ""}} {
+  set shapes {}
+  dict for {key boxes} $fills {
+    if {$key eq $except} {
+      continue
+    }
+    lassign $key net
+    foreach fill $boxes {
+      lassign $fill layer box
+      lappend shapes [list $layer {*}$box $net "fill [$net getName]"]
+    }
+  }
+  return $shapes
+}
+
+set fills {}
 set dropped 1
 while {$dropped} {
   set dropped 0
+  set fills {}
   dict for {key segments} $accepted {
     lassign $key net
     set reasons {}
+    set key_fills {}
     foreach segment $segments {
       lassign $segment layer narrow wide
-      foreach reason [notches $net $layer $wide [widened_shapes $accepted $key]] {
-        lappend reasons "[um_box $wide]: $reason"
+      set extra [concat [widened_shapes $accepted $key] [fill_shapes $fills $key]]
+      foreach notch [notches $net $layer $wide [concat $extra [lmap fill $key_fills {list [lindex $fill 0] {*}[lindex $fill 1] $net fill}]]] {
+        lassign $notch reason gap_box
+        lassign [conflicts $net $layer $gap_box $extra] found - blockers blocked
+        if {$fill_notches && ([llength $found] == 0 || ($::reroute_blockers && !$blocked))} {
+          lappend key_fills [list $layer $gap_box]
+          if {[llength $blockers]} {
+            dict set reroute $key [lsort -unique [concat [expr {[dict exists $reroute $key] ? [dict get $reroute $key] : {}}] $blockers]]
+          }
+        } else {
+          lappend reasons "[um_box $wide]: $reason"
+        }
       }
     }
     if {[llength $reasons]} {
@@ -629,6 +661,9 @@ while {$dropped} {
       dict unset reroute $key
       set dropped 1
       break
+    }
+    if {[llength $key_fills]} {
+      dict set fills $key $key_fills
     }
   }
 }
@@ -671,6 +706,24 @@ dict for {key segments} $candidates {
     puts "widened: [$net getName] [$layer getName] [um_box $narrow] to [um_box $wide]$note"
   }
 }
+
+# Each fill is a path of its own: one point at the box's lower left corner and the box as a rectangle.
+set fill_count 0
+dict for {key boxes} $fills {
+  lassign $key net path_index
+  set records [dict get $records_of $net]
+  set type [lindex $records $path_index 3]
+  foreach fill $boxes {
+    lassign $fill layer box
+    lassign $box x0 y0 x1 y1
+    lappend records [list start PATH $layer $type "" NULL] [list point $x0 $y0 "" 0 fill[incr fill_count]] \
+      [list rect 0 0 [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    puts "notch filled: [$net getName] [$layer getName] [um_box $box]"
+  }
+  dict set records_of $net $records
+  dict set changed $net 1
+}
+puts "trunk widening: $fill_count notches filled"
 
 # ENCODE
 # Each changed wire is written again and read back, and must give the same records with the new rules.
