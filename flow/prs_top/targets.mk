@@ -109,11 +109,13 @@ top-patch: top-eco
 # The router tapers the trunk's rule to the default width where it reaches a pin. A metal-only stage
 # writes each trunk wire again with the rule on every tapered path whose widened segments keep the
 # spacing to all other shapes (trunk_widen.tcl), and routes nothing. Its 6_final is the top's hand-off.
+TOP_WIDEN := TRUNK_REROUTE_BLOCKERS=0 TRUNK_FILL_NOTCHES=0
+
 top-final: top-patch
-	$(STAGE) $@ --after "$^" --inputs flow/prs_top/trunk_widen.tcl \
+	$(STAGE) $@ --after "$^" --inputs flow/prs_top/trunk_widen.tcl --settings "$(TOP_WIDEN)" \
 	  --outputs "$(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_FINAL_RESULTS)/6_final.sdc" -- \
 	  sh -c '$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco3 ECO_SOURCE_DB=$(abspath $(TOP_PATCH_RESULTS))/6_final.odb \
-	    RUN_SCRIPT=$(CURDIR)/flow/prs_top/trunk_widen.tcl RUN_LOG_NAME_STEM=6_0_eco run \
+	    $(TOP_WIDEN) RUN_SCRIPT=$(CURDIR)/flow/prs_top/trunk_widen.tcl RUN_LOG_NAME_STEM=6_0_eco run \
 	  && $(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco3 do-6_report do-gds \
 	  && cp $(TOP_FINAL_RESULTS)/6_1_fill.sdc $(TOP_FINAL_RESULTS)/6_final.sdc'
 
