@@ -302,12 +302,76 @@ dict for {key segments} $candidates {
 }
 puts "tapered: $segment_count segments in [dict size $candidates] paths on [join [lmap layer [dict keys $layers] {$layer getName}] {, }]"
 
+# DROPS ONTO THE PARTITION PINS
+# The router may land the trunk's full-width drop off the centre of a partition's clk pin, so that it
+# leaves the pin and runs into the abstract's obstruction (a Metal2 short at sign-off, run top-8). Such
+# a drop is moved onto the pin's centre line, with every point of the net within 2 um of the pin.
+set centring {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "prs_beam"} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  set records [dict get $records_of $net]
+  foreach geometry [$iterm getGeometries] {
+    lassign $geometry pin_layer pin_rect
+    set px0 [odb::Rect_xMin $pin_rect]
+    set py0 [odb::Rect_yMin $pin_rect]
+    set px1 [odb::Rect_xMax $pin_rect]
+    set py1 [odb::Rect_yMax $pin_rect]
+    foreach shape [wire_shapes $records] {
+      lassign $shape layer x0 y0 x1 y1 kind
+      if {$layer ne $pin_layer || $kind ne "segment" || $x1 <= $px0 || $x0 >= $px1 || $y1 <= $py0 || $y0 >= $py1} {
+        continue
+      }
+      if {$x0 >= $px0 && $x1 <= $px1} {
+        continue
+      }
+      set shift [expr {($px0 + $px1) / 2 - ($x0 + $x1) / 2}]
+      if {$x1 - $x0 > $px1 - $px0 || $shift == 0} {
+        puts "drop of [$net getName] onto [$inst getName]/clk is wider than the pin, left as it is"
+        continue
+      }
+      set moved {}
+      set margin [expr {2 * $dbu}]
+      foreach record $records {
+        if {[lindex $record 0] eq "point"} {
+          lassign $record - x y
+          if {$x >= $px0 - $margin && $x <= $px1 + $margin && $y >= $py0 - $margin && $y <= $py1 + $margin} {
+            lset record 1 [expr {$x + $shift}]
+          }
+        }
+        lappend moved $record
+      }
+      dict set centring $net [list $inst $shift $moved]
+      foreach other [wire_shapes $moved] {
+        if {[[lindex $other 0] getType] eq "ROUTING"} {
+          dict set layers [lindex $other 0] 1
+        }
+      }
+      break
+    }
+  }
+}
+puts "partition pin drops to move: [dict size $centring]"
+
 # NEIGHBOURS
-# Every shape on those layers within reach of a widened segment, binned on a 20 um grid. Each
-# neighbour is {layer x0 y0 x1 y1 net owner}, with net NULL for an obstruction.
+# Every shape on those layers within reach of a widened segment or a moved drop, binned on a 20 um
+# grid. Each neighbour is {layer x0 y0 x1 y1 net owner}, with net NULL for an obstruction.
 set bin [expr {20 * $dbu}]
 set reach [expr {2 * $dbu}]
 set windows {}
+dict for {net entry} $centring {
+  foreach shape [wire_shapes [lindex $entry 2]] {
+    lassign $shape - x0 y0 x1 y1
+    for {set bx [expr {($x0 - $reach) / $bin}]} {$bx <= ($x1 + $reach) / $bin} {incr bx} {
+      for {set by [expr {($y0 - $reach) / $bin}]} {$by <= ($y1 + $reach) / $bin} {incr by} {
+        dict set windows "$bx,$by" 1
+      }
+    }
+  }
+}
 dict for {key segments} $candidates {
   foreach segment $segments {
     lassign [lindex $segment 2] x0 y0 x1 y1
@@ -427,6 +491,7 @@ if {[llength [$block getFills]]} {
   utl::error FLW 987 "the database holds [llength [$block getFills]] fill shapes, which are not read here"
 }
 puts "neighbours: $neighbour_count shapes in [dict size $windows] bins"
+
 
 # SPACING
 # Edge-to-edge distance, Euclidean across a corner, the run along which two boxes face, and the box
@@ -563,6 +628,50 @@ proc notches {net layer box extra} {
   return $found
 }
 
+# A moved drop is kept when each of its new shapes keeps the spacing to every other net and to the
+# obstructions, as judged for a widened segment below, or stands no closer to them than the routed
+# shapes did (a Metal3 segment along the partition's edge keeps the router's 0.5 um to its abstract).
+proc judge_move {net records} {
+  set old [lmap shape [wire_shapes [dict get $::records_of $net]] {lrange $shape 0 4}]
+  set known {}
+  foreach shape $old {
+    lassign $shape layer x0 y0 x1 y1
+    if {[$layer getType] eq "ROUTING"} {
+      foreach reason [lindex [conflicts $net $layer [list $x0 $y0 $x1 $y1] {}] 0] {
+        dict set known $reason 1
+      }
+    }
+  }
+  set reasons {}
+  foreach shape [wire_shapes $records] {
+    if {[lrange $shape 0 4] in $old || [[lindex $shape 0] getType] ne "ROUTING"} {
+      continue
+    }
+    lassign $shape layer x0 y0 x1 y1
+    foreach reason [lindex [conflicts $net $layer [list $x0 $y0 $x1 $y1] {}] 0] {
+      if {![dict exists $known $reason]} {
+        lappend reasons "[$layer getName] [um_box [list $x0 $y0 $x1 $y1]]: $reason"
+      }
+    }
+  }
+  return $reasons
+}
+set changed {}
+dict for {net entry} $centring {
+  lassign $entry inst shift moved
+  set reasons [judge_move $net $moved]
+  if {[llength $reasons]} {
+    puts "drop of [$net getName] onto [$inst getName]/clk not moved:"
+    foreach reason $reasons {
+      puts "  $reason"
+    }
+    continue
+  }
+  dict set records_of $net $moved
+  dict set changed $net 1
+  puts "drop of [$net getName] onto [$inst getName]/clk moved by [um $shift] um onto the pin's centre"
+}
+
 # WIDEN
 # A path is widened when none of its widened segments comes too close to another net, an obstruction
 # or another widened segment. Same-net notches are judged once the widened set is known, since a
@@ -671,7 +780,6 @@ while {$dropped} {
 set widened 0
 set skipped 0
 set close 0
-set changed {}
 dict for {key segments} $candidates {
   lassign $key net path_index
   set layer [lindex $segments 0 0]
