@@ -379,7 +379,36 @@ def read_power(folder, net):
     return float(found[0].group(1))
 
 
-def write_tables(path, level, folder, power, drops, sums, em):
+# SUPPLY TAPS
+# The current that leaves each source shape of sign-off's drop analysis: the sum over the solver's
+# edges with one end on the shape's layer inside it and the other end outside.
+SOURCES_TEXT = re.compile(r"^set ::so::sources (.+)$")
+
+
+def tap_currents(folder, net, layers):
+    script = os.path.join(folder, "ir", f"{net}.tcl")
+    if not os.path.isfile(script):
+        raise CheckError(f"no solver script {script}")
+    with open(script) as stream:
+        found = [SOURCES_TEXT.match(line.strip()) for line in stream]
+    found = [match for match in found if match]
+    if len(found) != 1:
+        raise CheckError(f"{script}: {len(found)} source lines, expected one")
+    sources = re.findall(r'\[list "(\w+)" \[list "(\d+)" "(\d+)" "(\d+)" "(\d+)"\]\]', found[0].group(1))
+    if not sources:
+        raise CheckError(f"{script}: cannot read the source shapes")
+    taps = [(layer, *(int(value) / 1000.0 for value in box)) for layer, *box in sources]
+    totals = [0.0] * len(taps)
+    for _, layer0, x0, y0, layer1, x1, y1, current in read_currents(os.path.join(folder, "ir", f"{net}.current.csv"), layers):
+        for index, (layer, left, bottom, right, top) in enumerate(taps):
+            inside0 = layer0 == layer and left <= x0 <= right and bottom <= y0 <= top
+            inside1 = layer1 == layer and left <= x1 <= right and bottom <= y1 <= top
+            if inside0 != inside1:
+                totals[index] += current
+    return [(tap, total) for tap, total in zip(taps, totals)]
+
+
+def write_tables(path, level, folder, power, drops, sums, em, taps=None):
     lines = [f"IR drop and electromigration of the {level}, from {folder}",
              f"Static analysis at {SCALE} x the sign-off workload, {SUPPLY_MV:.0f} mV supply, "
              "coordinates in um.", ""]
@@ -425,6 +454,15 @@ def write_tables(path, level, folder, power, drops, sums, em):
     for net in RAILS:
         count, snapped, results, verdict = em[net]
         lines.append(f"EM {net} {verdict}: {count} current rows, {snapped} via rows given the nearest array")
+
+    if taps:
+        lines += ["", "SUPPLY TAPS",
+                  f"Current leaving each source shape at 1.0 x and {SCALE} x",
+                  f"{'rail':5} {'layer':10} {'x0':>9} {'y0':>9} {'x1':>9} {'y1':>9} {'1.0 x mA':>9} {f'{SCALE} x mA':>9}"]
+        for net in RAILS:
+            for (layer, left, bottom, right, top), current in taps[net]:
+                lines.append(f"{net:5} {layer:10} {left:9.2f} {bottom:9.2f} {right:9.2f} {top:9.2f} "
+                             f"{1000 * current:9.2f} {1000 * SCALE * current:9.2f}")
 
     try:
         with open(path, "w") as out:
@@ -485,10 +523,17 @@ def main():
                 em[level][net] = (count, snapped, results, "PASS" if rail_passed else "FAIL")
                 passed = rail_passed and passed
 
+        # SUPPLY TAPS
+        taps = {net: tap_currents(args.top, net, layers) for net in RAILS}
+        for net in RAILS:
+            print(f"\ntop {net} taps, mA at 1.0 x: " + ", ".join(
+                f"({left:.1f} {bottom:.1f}) {1000 * current:.1f}" for (_, left, bottom, _, _), current in taps[net]))
+
         if args.tables:
             for (level, folder), path in zip(levels, args.tables):
                 power = {net: read_power(folder, net) for net in RAILS}
-                write_tables(path, level, folder, power, drops[level], sums, em[level])
+                write_tables(path, level, folder, power, drops[level], sums, em[level],
+                             taps if level == "top" else None)
     except CheckError as error:
         print(f"ir_em: {error}")
         print("IR/EM FAIL")
