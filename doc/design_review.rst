@@ -107,7 +107,8 @@ a later run is given. F1 was found after RTL freeze and changed the RTL.
      - top sign-off timing in shift mode: run top-6 missed by 6.35 ns on
        ``scan_en`` into the tck registers; with ``scan_en`` timed from the
        tck tree at the top and given 3.0 ns in the partition, shift passes
-       in the sign-off of run top-7 and of run top-7 final (SIGNOFF PASS).
+       in the sign-off of runs top-7, top-7 final and top-8 final (SIGNOFF
+       PASS, the last with the release bars, shift setup +0.182 ns).
        Flat timing (``make flat-sta``) runs func and bist only, so it does
        not time the hops.
    * - B1
@@ -194,5 +195,7 @@ a later run is given. F1 was found after RTL freeze and changed the RTL.
        checks against the background, so a spurious write returns the
        complement and fails.
      - the bench's BIST write-enable test (a macro's ``*_BIST_WEN`` held
-       at 1 during reads); netlist BIST simulation with a planted
-       write-enable fault (``make netlist-bist``)
+       at 1 during reads), which failed on the RTL before the fix;
+       netlist BIST simulation with a write enable held at 1 in beam 2's
+       mask SRAM and in the plan SRAM (``make netlist-bist``), each caught
+       on the final netlists of runs beam-10 and top-8

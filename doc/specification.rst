@@ -612,3 +612,129 @@ twice the minimum width and spacing on Metal2 to TopMetal1, and the top's
 own registers are balanced to the partitions' clock latency, which their
 timing views give. Supply enters at five TopMetal2 taps per rail, three on
 the north edge and one each on east and west.
+
+Margins
+~~~~~~~
+
+Each margin below comes on top of the specification's uncertainty (250 ps
+setup, 50 ps hold) and the 5% OCV that sign-off applies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Value
+     - Derivation
+   * - partition port budgets
+     - the top's budget plus 0.6 ns on the sample ports, half a period on
+       the north ports
+     - the allowance for the top's port buffer and its route to the
+       partition pin at slow
+   * - hold margin in placement and the repair rounds
+     - 0.08 ns
+     - with it sign-off reads hold +0.077 ns in the partition and
+       +0.065 ns at the top (runs beam-10 and top-8); 0.15 ns took 973
+       delay cells (5.3% of the partition's area, run beam-9)
+   * - setup margin of the second repair round
+     - 0.2 ns
+     - each round that routes every net again moves setup by up to about
+       0.15 ns (run beam-9)
+   * - setup and hold margin of the targeted round
+     - 0.05 ns
+     - that round routes only the nets it edits, and its own extraction read
+       0.032 ns more setup than sign-off (run beam-10, +0.004 against
+       -0.028 ns at a margin of 0.02 ns)
+   * - load margin of the top's targeted round
+     - 3% of each driver's capacitance limit
+     - sign-off read a net at 300.1 fF against 300 fF that the round's own
+       extraction read just under (run top-8)
+   * - clock sink slew in repair
+     - 0.16 ns at slow
+     - about 1.25 times the typical corner's slew on these nets, against
+       the 150 ps that the specification sets there
+   * - slow-driver buffering
+     - an edge over 0.6 ns on a failing path
+     - sizing alone did not speed a ``nor2_1`` at 0.80 ns into a clock gate
+       (run beam-10)
+   * - IR-drop shares at 1.0 x peak
+     - partition 0.6%, top 0.9%
+     - static drop scales with current, so 1.5% at 1.0 x is 1.875% at
+       1.25 x, under the specification's 2%
+   * - clock trunk
+     - 0.4 um wide with 0.4 um spacing on Metal2 to TopMetal1
+     - twice the minimum width, as the specification asks; TopMetal2
+       carries the supply straps
+
+The top's die follows from the partition's outline: four partitions of
+1,169.76 um and three channels of 40 um, with a 40 um bus margin at each
+side, give 4,879.68 um once snapped to the 0.48 um site. Five rows of spine
+buffers, 3.5 um of clearance, the partition's 1,330.56 um and the 340 um
+north strip, snapped to the 3.78 um row with a row at top and bottom, give
+1,701 um. The partitions then stand 39.84 um apart, since their origins
+snap to the site grid.
+
+As built
+~~~~~~~~
+
+Figures of the clean rebuild (runs beam-10 and top-8), at the sign-off
+corners with sign-off's extraction. Flat figures come from ``make
+flat-sta`` on both final netlists. Every figure that passes through an
+SRAM's Liberty view is an estimate.
+
+.. list-table:: Outlines
+   :header-rows: 1
+
+   * - Item
+     - ``prs_beam``
+     - ``prs_top``
+   * - die
+     - 1,169.76 x 1,330.56 um
+     - 4,879.68 x 1,701.00 um
+   * - utilization (cells and SRAMs over the core)
+     - 52.1% (cells 533,758 um2, SRAMs 250,054 um2)
+     - 81.1%, the partitions counted as macros (no target)
+   * - placed cells
+     - 25,918
+     - 8,902
+   * - wire
+     - 1.770 m
+     - 1.516 m
+
+.. list-table:: ``clk`` arrivals at slow and fast (ns)
+   :header-rows: 1
+
+   * - Point
+     - Slow
+     - Fast
+   * - partition alone, ``clk`` port to its registers, mean (sign-off)
+     - 1.994
+     - 0.817
+   * - top ``clk`` port to the partitions' ``clk`` pins (repair round's
+       extraction)
+     - 1.438 to 1.455
+     - not read
+   * - top ``clk`` port to the partitions' SRAM clocks (flat)
+     - 1.870 to 2.140
+     - 0.832 to 1.024
+   * - top ``clk`` port to the partitions' registers (flat)
+     - 2.913 to 3.686, means 3.209 to 3.349
+     - 1.259 to 1.694, means 1.373 to 1.478
+   * - top ``clk`` port to the top's registers (flat)
+     - 3.276 to 3.630, mean 3.498
+     - 1.427 to 1.607, mean 1.536
+   * - top ``clk`` port to the top's SRAM clocks (flat)
+     - 3.835 to 3.945
+     - 1.680 to 1.732
+
+The top's tree was balanced to the latest partition pin plus the 2.045 ns
+that the partition's slow view gives as its clock tree path, a target of
+3.501 ns, which the mean of the top's registers meets within 0.003 ns. That
+view's figure lies near the partition's latest registers, so the top's
+registers arrive 0.15 to 0.29 ns after the partitions' register means at
+slow and 0.06 to 0.16 ns after at fast. Flat timing of both netlists then
+meets setup (+0.068 ns) and hold (+0.176 ns at slow, +0.065 ns at fast) in
+func and bist. The SRAMs of each partition are clocked about 1.25 ns ahead of its
+registers' mean, as planned. At slow ``pclk`` reaches the APB registers at
+0.98 to 1.03 ns, and ``tck`` the TAP's registers from 0.96 ns, with the
+falling-edge ``tdo`` register half a period later.
+

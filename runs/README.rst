@@ -350,6 +350,53 @@ Liberty timing only (no layout of the macro clock branch yet).
      - repair round's routing complete; not taken further
      - 170 partition input drivers; top registers 0.03 ns after the
        partitions' mean at slow
+   * - beam-10 final
+     - prs_beam
+     - ``b3d5d9a``, clean rebuild (``make signoff`` in a fresh clone)
+     - the hand-off of repair 3b, signed off
+     - +0.075 at sign-off
+     - 0
+     - +0.077 at sign-off
+     - 0
+     - 0; sign-off DRC clean (4,972 s), LVS and routing clean; SIGNOFF
+       PASS, and PASS with ``--release`` at ``b3d5d9a`` and ``29cb7d2``
+       (DRC 1,069 s)
+     - 783,812 (cells 533,758, SRAMs 250,054), 52.1%
+   * - top-8
+     - prs_top
+     - ``b3d5d9a``, clean rebuild on run beam-10's hand-off views
+     - the keyed chain to the targeted round and the trunk widening (8
+       threads)
+     - -0.370 before the repair round, +0.003 after; targeted round
+       +0.003 (stage's extraction)
+     - 0
+     - +0.065
+     - 0
+     - 0 router violations; sign-off stopped at electrical
+       (``place4465/X`` 300.1 fF against 300)
+     - die 4,879.68 x 1,701
+   * - top-8 patch
+     - prs_top
+     - ``5fa3f4d`` flow, second clone on a copy of the build
+     - targeted round with a 3% load margin (2 drivers upsized), widening
+     - +0.068 (stage's extraction)
+     - 0
+     - +0.065
+     - 0
+     - electrical and slack pass; sign-off routing found one Metal2 short
+       of the trunk's drop onto ``u_beam2/clk`` with the abstract
+     - die 4,879.68 x 1,701
+   * - top-8 final
+     - prs_top
+     - ``29cb7d2``
+     - widening stage with the drop moved onto the pin's centre; the top's
+       hand-off
+     - +0.068 at sign-off
+     - 0
+     - +0.065 at sign-off
+     - 0
+     - 0; sign-off DRC clean (3,382 s), LVS and routing clean; SIGNOFF PASS with ``--release``
+     - die 4,879.68 x 1,701
 
 Records
 -------
@@ -377,6 +424,8 @@ Records
   by content and free of earlier runs' names, the top's clock balance, the
   flat timing reference, the partition input drivers and the views' derate,
   the trunk width attempts, and the partition's repair rounds.
+* ``release.rst``: release 1.0, the sign-off lines of both levels and the
+  own checks on the clean rebuild.
 * ``images/``: the placed partition (run beam-4) and top (run top-2), the
-  routed partition (run beam-9 after its third repair round) and top (run
-  top-7 final).
+  routed partition (run beam-10 final) and top (run top-8 final), and the
+  README's small copy of the top (``make images``).

@@ -59,6 +59,10 @@ input and failed as it should. The damaged inputs were scratch copies under
        held in BIST, torn log reads, frame sums cleared on an invalid start
        of frame
      - BENCH FAIL in reset_clk and reset_other, bist, collide, order
+   * - ``make ir-em``, supply taps
+     - the top's VDD solver script without its source line (runs beam-9
+       and top-7 final)
+     - "VDD.tcl: 0 source lines, expected one", IR/EM FAIL
 
 Scan shift simulation
 ---------------------

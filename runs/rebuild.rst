@@ -273,8 +273,26 @@ width at each pin, by a setting fixed when it is built. The attempts so far:
        obstruction
    * - 2
      - the partition's clk pin drawn 0.4 um wide, as wide as the trunk, so
-       that a full-width drop lands inside the pin
-     - in the clean rebuild
+       that a full-width drop lands inside the pin, and the widening of
+       attempt 1 on the rebuilt top
+     - run top-8: the router tapered 13 Metal2 segments; 9 widened, the
+       drops onto the clk pins of beams 0 and 1 among them, and
+       ``make trunk-width`` gives 1 failure: the
+       access to ``delaybuf_72_clk/A`` on ``clknet_leaf_8_clk``, a U-turn
+       of four 0.2 um segments that a signal net (``net5348``) passes
+       0.18 um away and whose widened legs would leave 0.08 um notches
+       between them
+   * - 3
+     - the widening stage routes such a signal net again around the widened
+       segments and fills a notch between two shapes of a trunk net with
+       its metal (``TRUNK_REROUTE_BLOCKERS``, ``TRUNK_FILL_NOTCHES``)
+     - trial on run top-8's targeted round: all 13 tapered segments
+       widened and 6 notches filled, but the detailed router, run for the
+       one net, found 26 violations over the whole die in its first pass
+       (Metal2, Metal3 and Metal5 spacing, Metal2 minimum width, Metal5
+       shorts) and changed the trunk net ``balancenet6640`` while it
+       repaired them, so the stage stopped (FLW-0989) and wrote no layout.
+       Both options stay off in the flow
 
 Falling-edge flop on the scan chains
 ------------------------------------
@@ -387,8 +405,20 @@ it), and sizing alone did not speed the 0.80 ns edge. The targeted round now
 buffers a slow driver on a failing path as the repair rounds do (edge over
 0.6 ns). One buffer went in, and sign-off's timing groups (slack, clocks,
 electrical, parasitics, corners) then passed: setup +0.075 ns, hold
-+0.077 ns, port skew 0.322 ns, in func, shift and bist at every corner. The
-full sign-off of that hand-off has not been run.
++0.077 ns, port skew 0.322 ns, in func, shift and bist at every corner.
+
+The partition's record figures were then renewed from this layout
+(``signoff run --only power --record``, 21.89 mW), and ``make signoff``
+signed it off in a fresh clone of ``b3d5d9a``::
+
+    PASS  drc          3 of 3 items passed, 4972 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS prs_beam: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The run's other figures went into ``runs/signoff.csv`` by a run of the
+figure checks with ``--record`` (setup +0.075 ns, hold +0.077 ns, 533,758
+um2 of cells, 1.770 m of wire), and ``signoff run --release`` on the same
+build ended ``SIGNOFF PASS prs_beam: 30 passed`` as well.
 
 Wall times of the stages (``build/keys/times.log``), with other runs sharing
 the machine:
@@ -419,3 +449,129 @@ the machine:
 
 The partition thus takes about 2.7 hours from a fresh clone to its
 hand-off, and its sign-off about 1.5 hours more beside the top's flow.
+
+The top's rebuild (run top-8)
+-----------------------------
+
+The top ran in the same clone, on the views that the partition's hand-off
+gave (insertion delay 2.045 ns in the slow view), 8 threads a stage. At the
+slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - Hold (ns)
+     - What it changed
+   * - tree step, as built (estimates)
+     - not read
+     - not read
+     - partition pins 1.381 to 1.428 ns; top registers 3.425 to 3.969 ns,
+       mean 3.700
+   * - tree step, balanced (estimates)
+     - not read
+     - not read
+     - top registers 3.334 to 3.666 ns, mean 3.498, target 3.476, in three
+       rounds (4 branch heads taken out, 17 moved up a level)
+   * - routed, balance on the extraction
+     - -0.370 (TNS -0.825)
+     - -0.007
+     - the routed trunk reached the partitions at 0.880 to 1.290 ns: 12
+       buffers brought all four pins to 1.438 to 1.455 ns; 6 buffers on four
+       early branches, top registers 3.346 to 3.633 ns, mean 3.501 on a
+       target of 3.501
+   * - repair round, every net routed again
+     - +0.003
+     - +0.065
+     - 67 buffers and 24 resizes on 122 nets over a limit, 8 slow-driver
+       buffers, 21 hold buffers, 95 diodes
+   * - targeted round
+     - +0.068
+     - +0.065
+     - 2 ``buf_1`` drivers at their capacitance limit to ``buf_2``, 2
+       slow-driver buffers, 8 nets routed again
+   * - trunk widening
+     - as above
+     - as above
+     - 9 of 13 tapered Metal2 segments widened, metal only
+
+The first targeted round had no capacitance margin. Sign-off of its
+layout stopped at::
+
+    FAIL  electrical   25 of 28 items passed, 112 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place4465/X 300.1 fF (at most 300)
+
+``place4465`` is a ``buf_1`` on a 1.1 mm net into ``u_beam0/cfg_wdata[28]``
+whose wire the repair round's routing left at the limit, and the targeted
+round's own report read it just under. The round now treats a driver within
+3% of its limit as over it, and a buffer driver takes the next drive
+strength up, since a buffer amid the far loads of a net with one load would
+stand at that load. The partition's targeted round keeps no margin, so its
+stage is unchanged. The trunk widening stage also stopped on its last line
+at first (it copied a constraints file that the targeted round no longer
+writes); both were fixed, and the last two stages ran again in a second
+clone (``/tmp/t3`` on a copy of the build folder) from the rebuild's
+repair round, with the partition's stages and their sign-off taken as they
+were.
+
+On that layout electrical and slack passed, and sign-off's routing check
+found one short::
+
+    FAIL  routing      5 of 6 items passed, 2976 s
+            fail rules/Short/Metal2: 1 in .../routing/violations.txt: balancenet6638 and inst:u_beam2 at 3396.247 1356.670 um
+
+The partition's abstract covers its whole area on Metal2 and leaves only the
+pins. The router landed the trunk's 0.4 um drop onto ``u_beam2/clk`` at
+x 3396.095 um, 0.095 um east of the pin's centre, so the drop stood 0.095 um
+outside the 0.4 um pin. The other three drops are centred, since the router
+found an access point on the pin's centre there. The widening stage now
+moves such a drop onto the pin's centre line, with the via and the segment
+above it, where none of the moved shapes comes closer to another net or an
+obstruction than the routed shapes did::
+
+    partition pin drops to move: 1
+    drop of balancenet6638 onto u_beam2/clk moved by -0.095 um onto the pin's centre
+    trunk widening: 9 segments widened in 5 nets, 4 skipped, 0 widened under the rule's spacing
+
+The top's hand-off (run top-8 final) is that stage's result, at ``29cb7d2``.
+
+Clock balance and flat timing on the rebuild
+--------------------------------------------
+
+Flat timing of both final netlists (``make flat-sta``) gives the arrivals
+of ``clk`` at slow and fast; the full table is in the specification (Sizes
+and floorplan, As built). The top's registers sit at a mean of 3.498 ns at
+slow against the target of 3.501 ns, the latest partition pin plus the
+slow view's 2.045 ns. The partitions' registers have means of 3.209 to
+3.349 ns, so the top's registers come 0.15 to 0.29 ns after them at slow
+and 0.06 to 0.16 ns after them at fast; the view's figure lies near the
+partition's latest registers (3.546 to 3.686 ns), not its mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat check (func and bist alike)
+     - Run top-7 final, top's reference
+     - Run top-8 final
+   * - setup, slow
+     - -0.070 ns (``rx3_valid`` into a partition's ingress)
+     - +0.068 ns (inside the top's configuration block)
+   * - hold, slow
+     - +0.249 ns
+     - +0.176 ns
+   * - hold, fast
+     - +0.058 ns
+     - +0.065 ns
+
+The three worst setup endpoints of the flat run are all inside the top, the
+third at +0.125 ns, so every path into a partition keeps at least 0.125 ns
+where run top-7 final missed by 0.070 ns: the late top clock and the views
+without the derate had cost at least 0.195 ns there. Both reports name the
+same reference register for the ports::
+
+    REFERENCE func slow clk u_cfg.cfg_wdata[7]$_DFF_PN0_/CLK
+    set_input_delay 3.000000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_cfg.cfg_wdata[7]$_DFF_PN0_/CLK}] [get_ports {rx0_bin[0]}]
+
+The first line is the flat session's, the second the top's sign-off
+effective constraints (func, slow).

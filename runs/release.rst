@@ -1,0 +1,113 @@
+Release 1.0
+===========
+
+Release 1.0 is the clean rebuild of runs beam-10 and top-8. Its databases
+come from committed files only, through the keyed stages:
+
+* The partition's stages, its views for the top and the top's stages up
+  to the repair round ran in a fresh clone of ``b3d5d9a`` with an empty
+  build folder (``make signoff``, 8 threads a stage).
+* The top's targeted round and trunk widening ran again, after the fixes
+  of ``runs/rebuild.rst``, in a second clone on a copy of that build folder
+  (``make -o top-eco top-final`` at ``5fa3f4d``, then ``make -o top-patch
+  top-final`` at ``29cb7d2``). Later commits changed no stage's input for
+  the partition's behaviour: the targeted round's new load margin is set
+  for the top only.
+
+Sign-off with the release bars
+------------------------------
+
+Both levels were signed off with ``signoff run --release`` at ``29cb7d2``,
+from a clone beside the locked limits, on that build:
+
+``prs_beam`` (``signoff run signoff/prs_beam.toml --release``)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  routing      6 of 6 items passed, 1034 s
+    PASS  drc          3 of 3 items passed, 1069 s
+    PASS  slack        63 of 63 items passed, 1223 s
+    PASS  clocks       15 of 15 items passed, 1463 s
+    PASS  lvs          11 of 11 items passed, 1500 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS prs_beam: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``prs_top`` (``signoff run signoff/prs_top.toml --release``)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        60 of 60 items passed, 240 s
+    PASS  clocks       33 of 33 items passed, 550 s
+    PASS  lvs          11 of 11 items passed, 1484 s
+    PASS  routing      6 of 6 items passed, 2280 s
+    PASS  drc          3 of 3 items passed, 3382 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS prs_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The partition's release run at ``b3d5d9a``, on the same databases, ended
+the same way. Its record figures were written by a run of the figure
+checks with ``--record``, as were the top's (``runs/signoff.csv``), since a
+release run compares with the record and cannot write it.
+
+.. list-table:: Main figures (``runs/signoff.csv``)
+   :header-rows: 1
+
+   * - Figure
+     - ``prs_beam``
+     - ``prs_top``
+   * - setup slack, slow (ns)
+     - +0.075
+     - +0.068
+   * - hold slack, fast (ns)
+     - +0.077
+     - +0.065
+   * - cell area (um2)
+     - 533,758
+     - 182,781
+   * - wire (m)
+     - 1.770
+     - 1.516
+   * - power, peak workload (mW, est.)
+     - 21.89
+     - 106.75 with the partitions
+   * - timed endpoints
+     - 46,296
+     - 18,047
+
+Own checks
+----------
+
+On the same build, at ``29cb7d2`` (``make`` targets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``bist-fault``
+     - pass: the bench's write-enable test fails on the RTL with the fault
+       and passes without it
+   * - ``scan-sim``
+     - pass: 8 partition chains of 614 or 615 flops, 14 top chains of 79
+       to 2,460 flops, 7,384 shift cycles at 40 ns
+   * - ``netlist-xcheck``
+     - pass: no control output unknown after reset, at either level
+   * - ``netlist-bist``
+     - pass: all 14 SRAMs pass; a stuck array bit in beam 2's mask SRAM
+       and a write enable held at 1 in it and in the plan SRAM each fail
+       that SRAM alone
+   * - ``ir-em``
+     - pass: both levels added at 1.25 x, VDD 0.941% and VSS 0.842% of the
+       supply; every supply wire and via under 50% of the LEF's limit, the
+       highest at 73% of that bar (top VSS, Metal1)
+   * - ``tm2-spacing``
+     - pass: closest wide TopMetal2 runs 5.000 um apart
+   * - ``flat-sta``
+     - pass: setup +0.068 ns, hold +0.176 ns at slow and +0.065 ns at fast,
+       func and bist; each port counted from the top's own reference
+       register (``REFERENCE func slow clk u_cfg.cfg_wdata[7]$_DFF_PN0_/CLK``)
+   * - ``trunk-width``
+     - fail: 1 Metal2 segment of 0.42 um at 0.2 um on
+       ``clknet_leaf_8_clk`` (``signoff/pending``)
+   * - ``check-layout``
+     - pass: partition at 52.1%, channels 39.84 um, pins, orientations and
+       layers as specified

@@ -32,6 +32,13 @@ records each stage's finish time and wall time in seconds.
 The flow's own scripts in `$FLOW_HOME` and the kit are not part of the keys.
 After a tool or kit update, remove `build/keys` to rebuild everything.
 
+`top-routed` takes the partition's GDS by its absolute path as a setting, so
+its key, and those after it, depend on the checkout's folder: a clone at
+another path with a copy of the build folder reruns the top from
+`top-routed`. `make -o STAGE TARGET` takes STAGE and everything before it
+as they are, which is how the last top stages of the clean rebuild were run
+again in a second clone (`runs/rebuild.rst`).
+
 ## Thread counts
 
 The flow's results repeat exactly only at a fixed thread count, so it is

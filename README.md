@@ -10,87 +10,62 @@ switch. It is built as one hardened partition, `prs_beam`, placed four times,
 and a top, `prs_top`, with the APB3 port, carrier plan, event log, telemetry
 merge, memory BIST and JTAG TAP: 14 SRAMs in all.
 
-![Routed top prs_top](runs/images/prs_top_routed.png)
+![Routed top prs_top: four partitions along the south edge, the top's logic and two SRAMs in the north strip](runs/images/prs_top_small.png)
 
-The specification is in `doc/specification.rst`, ports and registers in
-`doc/interface.rst`, and the design review in `doc/design_review.rst`.
+## Release 1.0
 
-## Status
+**Both levels are signed off.** `signoff run --release` ends SIGNOFF PASS
+for `prs_beam` (30 checks passed) and `prs_top` (31 passed), at the commit
+`29cb7d2`, on the clean rebuild of runs beam-10 final and top-8 final
+(`runs/release.rst`). Every own check passes on that build except the clock
+trunk's width, where one 0.42 um Metal2 pin access of the trunk stays at
+0.2 um after three attempts; it is the only row of `signoff/pending`.
 
-Milestone: closure by a clean rebuild. The memory BIST was changed after
-RTL freeze (design review row F1: reads now drive the complement of the
-expected background, so a write enable stuck at 1 during reads is caught),
-and the flow was made into one chain of stages that a fresh checkout runs
-from committed files (`DEVELOPERS.md`, `runs/rebuild.rst`).
+The databases come from committed files only. The partition, its views and
+the top to its repair round ran from a fresh clone with an empty build
+folder (`make signoff`); the top's last two stages ran again in a second
+clone on a copy of that build after two fixes that sign-off called for (a
+load margin in the targeted round and a trunk drop moved onto a
+partition's pin). Stage wall times and every run on the way are in
+`runs/rebuild.rst` and `runs/README.rst`. The figures below come from
+that build at `29cb7d2`.
 
-- **Neither level is signed off at this commit.** The layouts that passed
-  sign-off (SIGNOFF PASS on run beam-9 round 3 with the flow and RTL of
-  `be4f39e`, and on run top-7 final with the flow of `3156d29`) hold the
-  RTL from before the BIST change and came from stages that no checkout
-  can repeat. Their figures stay in the table below, marked with those
-  runs, as the last signed-off result.
-- **The clean rebuild is under way** (the keyed stages in a fresh clone,
-  runs beam-10 and top-8). The partition has reached its hand-off in about
-  2.7 hours: sign-off's timing groups pass on it (setup +0.075 ns, hold
-  +0.077 ns, port skew 0.322 ns, every mode and corner). On the layout
-  before its last fix the full sign-off passed 28 checks, DRC, LVS and
-  routing included, and failed slack (-0.028 ns, now fixed) and the
-  record (power 21.89 mW against run beam-9's 20.9 mW in
-  `runs/signoff.csv`); the full sign-off of the hand-off has not been run. The top, which is
-  placed on the partition's hand-off views, has run only as trials. Stage
-  wall times are in `runs/rebuild.rst`.
-- Closed in this pass, each with its record in `runs/rebuild.rst`: stages
-  keyed by content and free of names made by earlier runs; the top's clock
-  tree balanced to the partitions' insertion delay (in a trial on the
-  earlier partition's views, the top's registers' mean came within 0.016 ns
-  of the target at the tree step); the north supply taps drawn at the edge
-  by the grid script; a `buf_4` beside every partition input on a net that
-  reaches two or more partitions; the partition views carrying the 5%
-  derate that the timing model left out; flat timing taking each top port's
-  budget from the top's own reference register; the BIST write-enable
-  fault checked on the RTL (`make bist-fault`) and on the netlists
-  (`make netlist-bist`); CI in 1,069 s on 8 cores (was 2,382 s).
-- Open (each row of `signoff/pending` gives its figure and cause): the
-  clock trunk's width, where a metal-only stage widened 22 of the 26
-  tapered segments of run top-7 final and the partition's clk pin is now as
-  wide as the trunk for the last four, not yet measured on a rebuilt top;
-  and flat timing, which on runs beam-9 and top-7 final with the top's
-  reference meets hold (+0.249 ns slow, +0.058 ns fast) and misses setup by
-  0.070 ns into the partitions' ingress registers, where the views had left
-  the derate out.
-
-The figures in the table come from runs beam-9 round 3 and top-7 final
-(`runs/closure.rst`), unless a row names another run. Slacks and power rest
-on the kit's SRAM Liberty and Verilog models; the top is timed through the
-partition's Liberty views, so its figures are estimates where they cross a
-partition's edge.
-
-| Target | Specification | Measured | Where | Status |
+| Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| clk at the slow corner, partition | 7.518 ns | setup +0.116 ns, hold +0.058 ns, met in func, shift and bist at slow, typical and fast | sign-off, run beam-9 round 3 | met (SIGNOFF PASS) |
-| clk at the slow corner, top | 7.518 ns | setup +0.093 ns, hold +0.038 ns, output hold met, in func, shift and bist at every corner | sign-off, run top-7 final | met (SIGNOFF PASS) |
-| flat timing across both levels | no negative slack | with the top's reference register: hold +0.249 ns (slow) and +0.058 ns (fast); setup -0.070 ns (slow) into the partitions' ingress registers; func and bist | `make flat-sta`, runs beam-9 and top-7 final | hold met; setup open |
+| clk, partition | 133 MHz at slow, hold at fast, every mode | setup +0.075 ns, hold +0.077 ns, port skew 0.322 ns, in func, shift and bist at slow, typical and fast | sign-off, beam-10 final | met |
+| clk, top | as above | setup +0.068 ns, hold +0.065 ns, shift setup +0.182 ns, port skew 0.055 ns, in func, shift and bist at slow, typical and fast | sign-off, top-8 final | met |
+| flat timing over both levels | no negative slack | setup +0.068 ns, hold +0.176 ns (slow) and +0.065 ns (fast), func and bist | `make flat-sta`, beam-10 final and top-8 final | met |
+| pclk, tck | asynchronous to clk and each other | every crossing synchronised or bounded at 7.5 ns | sign-off crossings and exceptions, both levels | met |
 | throughput | 1 sample per cycle per beam | `samples_per_cycle` 1.0 | bench `workload` | met |
 | latency, input to output register | at most 8 cycles | `latency_cycles` 7 | bench `workload` | met |
 | weight refresh | every 256 cycles | `weight_refresh_cycles` 256 | bench `workload` | met |
-| partition utilization | 52% | 52.0% (cells 532,390 um2, SRAMs 250,054 um2) | `make check-layout`, run beam-9 round 3 | met |
-| channels between partitions | at most 40 um | 39.84 um | `make check-layout`, run top-7 final | met |
-| partition size | about 18,000 cells | 18,381 logic cells at `N_CARRIERS` = 34 | sign-off | chosen by trial synthesis |
-| top's own size | about 12,000 cells | 4,600 logic cells | sign-off | under the plan; nothing added |
-| coverage | 90% lines and branches | 100% and 100% at both levels | sign-off | met |
-| mutants | 26 of 30, 14 of 20 in control | top 26 and 16; partition 26 and 18 | sign-off | met |
-| power, peak workload | about 145 mW (the plan's estimate) | 103.2 mW (each partition 20.9 mW) | sign-off, estimate (SRAM Liberty power) | below the estimate |
-| static IR drop, 1.25 x peak | under 2% over both levels | VDD 0.815%, VSS 0.797%; at 1.0 x the partition drops 0.096% (share 0.6%) and the top 0.567% (share 0.9%) | `make ir-em` on sign-off's ir, runs beam-9 and top-7 final | met (estimate) |
-| supply electromigration, 1.25 x peak | under 50% of the LEF limit | every wire and via of both levels passes; the highest load is 63% of the bar, on a Metal1 rail of the top's VSS (0.315 against 0.5 mA/um), and 57% on TopMetal2 at the east VDD tap | `make ir-em`, runs beam-9 and top-7 final | met (estimate) |
-| clock trunk width | at least double width | 0.4 um (2 x) on Metal2 to Metal5, except 15 Metal2 pin-access tapers at 0.2 um; after the widening stage 4, the drops onto the partitions' clk pins | `make trunk-width`, run top-7 final and its widening trial | open |
-| TopMetal2 spacing (TM2.bR) | 5 um | closest wide parallel runs 5.000 um; no violation | `make tm2-spacing`, run top-7 final | met |
-| netlist BIST on 14 SRAMs | passes, planted faults caught | all 14 pass; a stuck array bit in beam 2's mask SRAM fails that SRAM alone; a write enable held at 1 is not caught on these netlists, which predate the change of row F1 | `make netlist-bist`, final netlists of runs beam-9 and top-7 final | open until the rebuilt netlists are run |
-| scan chains | every chain shifts | 8 chains of 614 or 615 flops; 14 at the top, 79 to 2,460 flops | `make scan-sim` | met |
-| DRC, LVS, GDS | clean | partition: DRC (862 rules, density not checked), LVS and routing clean; top: DRC (2,382 s), LVS and routing clean, the partition and SRAMs as black boxes | sign-off, runs beam-9 and top-7 final | met |
+| partition utilization | 52% | 52.1% (cells 533,758 um2, SRAMs 250,054 um2) | `make check-layout`, beam-10 final | met |
+| channels between partitions | at most 40 um | 39.84 um | `make check-layout`, top-8 final | met |
+| die area | the lock's goal | 1.556 mm2 partition, 8.300 mm2 top | sign-off goals | met |
+| size | partition about 18,000 cells, top about 12,000 | 18,425 and 4,581 logic cells at `N_CARRIERS` = 34; 78,281 over the chip, 112,574 placed with tree, repair and tap cells | sign-off size and placement | partition as planned; top under the plan, nothing added |
+| coverage | 90% lines and branches | 100% lines and 100% branches at both levels | sign-off | met |
+| mutants | 26 of 30, 14 of 20 in control | partition 86.7% and 90%; top 90% and 80% | sign-off | met |
+| power, peak workload | about 145 mW (the plan's estimate) | 106.75 mW in all, 21.89 mW a partition (est.) | sign-off power | below the estimate |
+| static IR drop at 1.25 x peak | under 2% per rail over both levels | VDD 0.941%, VSS 0.842% (partition 0.162% and top 0.591% of VDD at 1.0 x, within their 0.6% and 0.9% shares) | `make ir-em` on sign-off's ir | met (est.) |
+| supply EM at 1.25 x peak | under 50% of the LEF limit | every wire and via of both levels passes; the highest load is 73% of the bar, on a Metal1 rail of the top's VSS, and 60% on TopMetal2 at the east VDD tap | `make ir-em` | met (est.) |
+| clock trunk width | double width from root to each partition pin | 0.4 um on Metal2 to Metal5 except one 0.42 um Metal2 pin access at 0.2 um (`clknet_leaf_8_clk` into `delaybuf_72_clk`), after three attempts | `make trunk-width`, top-8 final | open |
+| TopMetal2 spacing (TM2.bR) | 5 um | closest wide parallel runs 5.000 um | `make tm2-spacing`, top-8 final | met |
+| netlist BIST, 14 SRAMs | passes, planted faults caught | all 14 pass; a stuck array bit in beam 2's mask SRAM and a write enable held at 1 in that SRAM and in the plan SRAM each fail that SRAM alone | `make netlist-bist`, final netlists | met |
+| scan chains | every chain shifts | 8 chains of 614 or 615 flops a partition; 14 at the top, 79 to 2,460 flops | `make scan-sim`, final netlists | met |
+| reset | no control output unknown after reset | every control output known | `make netlist-xcheck` | met |
+| DRC, LVS, routing | clean, no waiver | partition: DRC (1,069 s), LVS and routing clean; top: DRC (3,382 s), LVS and routing clean, the partition and SRAMs as black boxes | sign-off | met |
 
-The constraints set no `set_max_transition -clock_path`, so the project has
-no clock-slew script of its own; sign-off's clocks check measures the slew
-at every clock pin (it passes at both levels).
+Slack, power, IR drop and electromigration rest on the kit's SRAM Liberty
+and Verilog models, and the top is timed through the partition's Liberty
+views, so they are estimates (est.).
+
+## Documents
+
+The specification is in `doc/specification.rst`, ports and registers in
+`doc/interface.rst`, the design review in `doc/design_review.rst` and the
+notes for chip integration in `doc/integration.rst`. The run table and the
+run records are in `runs/` (the clean rebuild in `runs/rebuild.rst`, the
+release in `runs/release.rst`), the developer notes in `DEVELOPERS.md`.
 
 ## Building and testing
 
@@ -114,6 +89,7 @@ Test command (what CI runs): `make ci`.
 | `make bist-fault` | the bench's BIST run with one SRAM's write enable held at 1, on the RTL |
 | `make flat-sta`, `make trunk-width`, `make check-layout` | flat timing across the hierarchy, clock trunk width, layout targets |
 | `make ir-em`, `make tm2-spacing` | IR drop over both levels and electromigration at 1.25 x peak, TopMetal2 wide-line spacing |
+| `make images` | the routed pictures of both levels and the README's small copy, from the final layouts (ImageMagick's `convert`) |
 
 `build/` holds every generated file and is never committed. The own checks
 and what each was seen to fail on are described in `runs/own_checks.rst`.
