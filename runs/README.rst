@@ -426,6 +426,8 @@ Records
   the trunk width attempts, and the partition's repair rounds.
 * ``release.rst``: release 1.0, the sign-off lines of both levels and the
   own checks on the clean rebuild.
+* ``handoff.rst``: the hand-off run on the release build, with excerpts of
+  the IR, EM and supply-tap tables and of the trunk width report.
 * ``images/``: the placed partition (run beam-4) and top (run top-2), the
   routed partition (run beam-10 final) and top (run top-8 final), and the
   README's small copy of the top (``make images``).

@@ -111,3 +111,6 @@ On the same build, at ``29cb7d2`` (``make`` targets):
    * - ``check-layout``
      - pass: partition at 52.1%, channels 39.84 um, pins, orientations and
        layers as specified
+
+The hand-off views of this build (``make handoff``) are described in
+``handoff.rst``.
