@@ -32,7 +32,8 @@ all: beam-place check-flow check-floorplan beam-early
 ci:
 	scripts/ci.sh
 
-# Both levels to GDS from a clean checkout, then sign-off and the project's own checks. It takes hours.
+# Both levels to GDS from a clean checkout, then sign-off with the release bars (nothing may be open) and
+# the project's own checks. It takes hours.
 # The partition's sign-off runs beside the top's flow, which waits only for the partition's hand-off.
 signoff:
 	$(MAKE) --no-print-directory -j2 signoff-beam signoff-top
@@ -40,11 +41,11 @@ signoff:
 
 signoff-beam: beam-final
 	mkdir -p build/signoff
-	-signoff run signoff/prs_beam.toml >build/signoff/prs_beam.log 2>&1
+	-signoff run signoff/prs_beam.toml --release >build/signoff/prs_beam.log 2>&1
 
 signoff-top: top-final
 	mkdir -p build/signoff
-	-signoff run signoff/prs_top.toml >build/signoff/prs_top.log 2>&1
+	-signoff run signoff/prs_top.toml --release >build/signoff/prs_top.log 2>&1
 
 # HAND-OFF VIEWS
 # GDS, abstracts, timing views, netlists, parasitics, constraints and power reports of both levels, for

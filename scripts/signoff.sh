@@ -26,7 +26,7 @@ step() {
 verdict() {
   local name=$1
   if [ "${SIGNOFF_LEVELS_RUN:-0}" != 1 ]; then
-    signoff run "signoff/$name.toml" || true
+    signoff run "signoff/$name.toml" --release || true
   fi
   python3 -c "import json, sys; v = json.load(open(sys.argv[1]))['verdict']; print(v); sys.exit(v != 'PASS')" \
     "build/signoff/$name/report.json"
