@@ -12,7 +12,9 @@ BEAM_ECO2_OBJECTS := build/flow/objects/ihp-sg13g2/prs_beam/$(FLOW_VARIANT)_eco2
 BEAM_ECO_VARIANT := $(FLOW_VARIANT)_eco3
 BEAM_ECO_RESULTS := build/flow/results/ihp-sg13g2/prs_beam/$(BEAM_ECO_VARIANT)
 export BEAM_GDS := $(CURDIR)/$(BEAM_ECO_RESULTS)/6_final.gds
-BEAM_FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BEAM_CONFIG)
+# -j1: the flow's do- targets of one stage have no order among them, so a parallel make (make -j, or
+# make signoff, which runs both levels side by side) must not run them at once.
+BEAM_FLOW := $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BEAM_CONFIG)
 # The partition's design file lists the top's RTL too, for the bench: synthesis depends on its own files only.
 BEAM_RTL := $(filter rtl/prs_pkg.sv rtl/prs_sync.sv rtl/prs_clock_gate.sv rtl/prs_sram_2p_% rtl/beam_% rtl/prs_beam.sv,\
   $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/prs_beam.json"))["files"]))'))
