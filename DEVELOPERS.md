@@ -63,3 +63,19 @@ single-session tools and take their own defaults.
 `make signoff` runs the partition's sign-off beside the top's flow, then the
 top's sign-off and every own check. The wall times of the clean rebuild are
 recorded in `runs/rebuild.rst`.
+
+## Landing checks
+
+`make ci` (through `.ci/run` on a clean clone) runs the lock comparison,
+the model tests, the case check, both levels' function groups of sign-off
+(design, bench, coverage, mutants), the partition to global placement with
+the flow and floorplan checks, the partition's early sign-off, and the
+top's floorplan with its early sign-off. The steps run side by side, and
+the summary gives each one's wall time. The landings of 2026-12-25 and
+2026-12-26 took 737 s and 770 s on an otherwise idle machine; a dry run
+beside a full flow took 1,628 s.
+
+`make signoff` starts the two levels side by side (`make -j2`). Each
+stage's flow make runs with `-j1`, since the do- targets of one stage have
+no order among them: without it, synthesis read its netlist before it was
+written.
