@@ -397,6 +397,19 @@ Liberty timing only (no layout of the macro clock branch yet).
      - 0
      - 0; sign-off DRC clean (3,382 s), LVS and routing clean; SIGNOFF PASS with ``--release``
      - die 4,879.68 x 1,701
+   * - top-8 antenna trial
+     - prs_top
+     - working tree of ``6456af8`` with ``boundary_diodes.tcl``, clone on
+       a copy of the release build, 4 threads
+     - routed (``top-routed``) with 1,342 diodes at the partitions' edges;
+       not repaired or signed off
+     - +0.09 (flow report)
+     - 0
+     - not read
+     - 0
+     - 0 router violations; ``make antenna-strict`` 8 gate shapes, from 76
+       on top-8 final (``antenna.rst``)
+     - die 4,879.68 x 1,701
 
 Records
 -------
@@ -426,6 +439,9 @@ Records
   the trunk width attempts, and the partition's repair rounds.
 * ``release.rst``: release 1.0, the sign-off lines of both levels and the
   own checks on the clean rebuild.
+* ``antenna.rst``: antennas read layer by layer on the release build
+  (``make antenna-strict``), the partition-edge gates that sign-off cannot
+  see, and the trial with diodes at the partitions' edges.
 * ``handoff.rst``: the hand-off run on the release build, with excerpts of
   the IR, EM and supply-tap tables and of the trunk width report.
 * ``images/``: the placed partition (run beam-4) and top (run top-2), the

@@ -279,6 +279,31 @@ without shielding, and sign-off's drc cannot stand in for it.
 Both checks have since run on the final layouts; their results are in
 ``closure.rst`` (Sign-off of the final layouts).
 
+Antennas read layer by layer
+----------------------------
+
+``make antenna-strict`` (``runs/antenna.rst``) was first run on the final
+GDS of runs beam-10 final and top-8 final, which it fails: 4 gate shapes in
+the partition, 76 in the top, "ANTENNA-STRICT FAIL", exit 1. Its other
+failures were seen on scratch inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - What it printed
+   * - a GDS path that does not exist
+     - "no such file /nonexistent.gds", "ANTENNA-STRICT FAIL", exit 1
+   * - ``PDK_ROOT`` at a scratch copy of the kit's deck with the diode
+       threshold changed to 0.2
+     - "the kit's deck has 0 matches of" the pattern of
+       ``area(d) > 0.16 ? 1 : 0``, "1 expected: it has changed", exit 1
+   * - a top cell that the GDS does not hold (``prs_nothing``)
+     - "klayout ended with status 1", exit 1
+
+It has not yet been seen to pass: no final GDS of either level is clean by
+this reading.
+
 Gate-level simulation
 ---------------------
 

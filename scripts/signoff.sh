@@ -35,7 +35,8 @@ step beam-signoff verdict prs_beam
 step top-signoff verdict prs_top
 
 # OWN CHECKS
-for target in bist-fault scan-sim netlist-xcheck netlist-bist ir-em tm2-spacing flat-sta trunk-width check-layout; do
+for target in bist-fault scan-sim netlist-xcheck netlist-bist ir-em tm2-spacing flat-sta trunk-width antenna-strict \
+  check-layout; do
   step "$target" make --no-print-directory "$target"
 done
 

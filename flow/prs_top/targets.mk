@@ -18,6 +18,15 @@ TOP_PLACE_HOOKS := flow/prs_top/scan_stitch.tcl flow/prs_top/pins_north.tcl flow
 TOP_CTS_HOOKS := $(addprefix flow/prs_top/,clock_trunk.tcl clock_balance.tcl trunk_rule.tcl) flow/common/post_cts.tcl
 TOP_ROUTE_HOOKS := $(addprefix flow/common/,global_route_layers.tcl route_reserves.tcl macro_route_blockage.tcl)
 TOP_SDC := $(wildcard flow/prs_top/*.sdc)
+# Antenna diodes at the partitions' edges before global routing (boundary_diodes.tcl). Off in release
+# 1.0, whose top was signed off without them; a trial (runs/antenna.rst) cleared every partition-edge
+# gate that make antenna-strict found. On, the top reruns from top-route.
+TOP_BOUNDARY_DIODES ?= 0
+ifeq ($(TOP_BOUNDARY_DIODES),1)
+TOP_ROUTE_HOOKS += flow/prs_top/global_route.tcl flow/prs_top/boundary_diodes.tcl
+TOP_ROUTE_SETTINGS := --settings TOP_BOUNDARY_DIODES=1
+TOP_ROUTE_FLOW_ARGS := PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/prs_top/global_route.tcl
+endif
 
 .PHONY: top top-beam-views top-synth top-floorplan top-place top-cts top-route top-routed top-eco top-patch top-final top-pin-order top-image top-early
 
@@ -70,8 +79,8 @@ top-cts: top-place
 	  $(TOP_FLOW) do-cts
 
 top-route: top-cts
-	$(STAGE) $@ --after "$^" --inputs "$(TOP_ROUTE_HOOKS)" --outputs $(TOP_RESULTS)/5_route.odb -- \
-	  $(TOP_FLOW) do-route
+	$(STAGE) $@ --after "$^" --inputs "$(TOP_ROUTE_HOOKS)" $(TOP_ROUTE_SETTINGS) --outputs $(TOP_RESULTS)/5_route.odb -- \
+	  $(TOP_FLOW) $(TOP_ROUTE_FLOW_ARGS) do-route
 
 # The GDS takes the partition's GDS in, the hand-off's unless a trial names an earlier stage
 # (BEAM_GDS_STAGE=beam-routed with BEAM_GDS set to its GDS).

@@ -1,0 +1,132 @@
+Antennas read layer by layer
+============================
+
+Sign-off's antenna check runs ``check_antennas`` on each level's database,
+and its DRC runs the kit's decks on the GDS. Both passed at both levels in
+release 1.0 (runs beam-10 final and top-8 final). Neither can see two kinds
+of gate:
+
+* At the top, the partition is an abstract without antenna area
+  (``write_abstract_lef`` writes none), so ``check_antennas`` sees no gate
+  behind a partition input and no driver behind a partition output.
+* The kit's antenna deck decides whether a net is protected from the whole
+  net: a driver's diffusion counts even where only a metal above the wire
+  joins it to the gate. While that wire is etched, the gate has no
+  discharge path.
+
+``make antenna-strict`` (``scripts/antenna_strict.py``) writes a copy of
+the kit's deck at run time in which a layer's ratio is taken with only the
+diffusion that the layers up to it join, and zero where that diffusion is
+over the deck's smallest diode of 0.16 um2. It runs that copy on each
+level's final GDS (the top's GDS holds the partitions, so the nets across a
+partition's edge are judged whole), lists each gate shape over a limit with
+its ratios and the cells under it, and fails on any. The limits are the
+kit's: 200 for the cumulative metal ratio without a diode. It takes about
+11 minutes on the partition and 26 on the top at 3 threads.
+
+Run top-8 final (release 1.0)
+-----------------------------
+
+On the GDS of runs beam-10 final and top-8 final::
+
+    antenna_strict: .../prs_top/base_eco3/6_final.gds, cell prs_top
+      rules in the deck: 31; items over a limit: 348; gate shapes: 76
+      Ant.b_Metal2      4   Ant.b_Metal3     44   Ant.b_Metal4     72
+      Ant.b_Metal5     76   Ant.b_TopMetal1  76   Ant.b_TopMetal2  76
+      gate (x, y) um in its cell   highest metal ratio   cumulative M1..M5   first rule     cells under the gate
+      ( 4496.365,  1342.635)   m3_ratio     1808.0       2006.8       Ant.b_Metal3   prs_top/prs_beam/sg13g2_dlygate4sd3_1
+      ( 4444.525,  1338.640)   m3_ratio     1795.9       1809.8       Ant.b_Metal3   prs_top/prs_beam/sg13g2_dlygate4sd3_1
+      ...
+      (  967.150,  1373.150)   m4_ratio      323.4        418.4       Ant.b_Metal4   prs_top/sg13g2_buf_2
+      ...
+      (  194.555,   805.880)   m3_ratio      120.9        227.2       Ant.b_Metal3   prs_beam/RM_IHPSG13_2P_256x16_c2_bm_bist
+    ANTENNA-STRICT FAIL
+
+(Summary lines joined here; each gate has two shapes.) The 38 cells fall
+in three groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Highest ratio
+     - Cause
+   * - partition input gates near the north edge (hold delay cells and
+       input buffers behind ``cfg_wdata``, ``cfg_addr``, ``plan_*``,
+       ``plan_valid``, ``scan_in``)
+     - 27, in all four partitions
+     - 1,808 on Metal3
+     - the top's repair buffers drive these nets from the strip's centre:
+       ``u_beam3/cfg_wdata[25]`` is driven by a buf_1 990 um away, and the
+       Metal3 run reaches the pin before the via stack that joins the
+       driver
+   * - top gates driven by partition outputs (``cfg_rdata`` buffers, one
+       read-multiplexer gate)
+     - 9
+     - 323 on Metal4
+     - the top's checker sees no driver behind the partition's pin, yet
+       no gate either: the partition's driver joins the wire inside the
+       partition, above the pin layer
+   * - SRAM input gates inside the partition
+     - 2 per partition
+     - cumulative 204 and 227 on Metal3
+     - the partition's own routing; the partition's GDS alone gives the
+       same two. ``check_antennas`` passes them with the SRAM LEF's
+       antenna model
+
+The partition input nets were traced in the top database (run top-8
+final) with OpenROAD: ``u_beam3/cfg_wdata[25]`` is net ``net4480`` from
+``place4487`` (buf_1 at x = 3,507.8 um) to the pin at x = 4,496.2 um;
+``u_beam0/cfg_addr[8]`` is ``net4503`` from ``place4510``.
+
+Attempt 1: diodes at the partitions' edges (trial)
+--------------------------------------------------
+
+``flow/prs_top/boundary_diodes.tcl``, sourced before the top's global
+route when ``TOP_BOUNDARY_DIODES=1``, puts an ``sg13g2_antennanp`` outside
+the partition's edge beside each partition input pin (the row halo plus
+one um out), and one beside each top gate that a partition output drives,
+then connects supplies and legalises. It warns about any diode that
+legalisation puts more than 24 um from its pin.
+
+Trial: a clone on a copy of the release build folder, ``make -o ... -o
+top-cts top-routed NUM_CORES=4`` (4 threads, not the pinned 8), so its
+figures are the trial's only:
+
+* ``FLW-0982 boundary diodes: 640 at partition inputs, 702 at top gates
+  that partitions drive, 0 further than 24.0 um from their pin``; largest
+  legalisation move 18.3 um.
+* Global route: no overflow. The resizer after it added 10 buffers for 6
+  fanout, 3 slew and 1 capacitance misses that the diodes' pins brought.
+  Detailed route ended with no violation, and ``check_antennas`` with
+  none.
+* Flow report at the routed stage: worst setup +0.09 ns (TNS 0), where
+  the release chain's routed stage read -0.02 ns; 8 slew and 5 fanout
+  misses, where the release chain had 1 and 7 there, which its repair
+  round cleared.
+* ``make antenna-strict`` on the trial's GDS (``scripts/antenna_strict.py``
+  on ``base/6_final.gds``)::
+
+      rules in the deck: 31; items over a limit: 42; gate shapes: 8
+      ( 1983.085,  1543.255)   m2_ratio      196.2        200.0       Ant.b_Metal2   prs_top/sg13g2_dlygate4sd3_1
+      ( 2353.195,  1397.380)   m3_ratio      191.6        200.3       Ant.b_Metal3   prs_top/sg13g2_sdfrbpq_1
+      (  347.725,   980.297)   m3_ratio      185.9        204.4       Ant.b_Metal3   prs_beam/RM_IHPSG13_2P_256x32_c2_bm_bist
+      (  194.555,   805.880)   m3_ratio      120.9        227.2       Ant.b_Metal3   prs_beam/RM_IHPSG13_2P_256x16_c2_bm_bist
+      ANTENNA-STRICT FAIL
+
+  Every partition-edge gate is cleared. Left are two top gates on the
+  top's own nets at 200.0 and 200.3, where the top's antenna repair stops
+  at the limit with no margin, and the partition's two SRAM gates.
+
+Not done: the trial's top was not taken through the repair round,
+targeted round and widening, nor signed off, so the option stays off and
+release 1.0 stands without it. What is left for a next pass:
+
+* the top with ``TOP_BOUNDARY_DIODES=1`` through the whole chain at 8
+  threads, and sign-off;
+* a ratio margin in the top's antenna repairs (the two gates at 200);
+* in the partition, a ratio margin in its antenna repair for the SRAM input
+  gates, and diodes at its own input pins, so that a chip that places the
+  partition elsewhere needs no diodes of its own; both rebuild the
+  partition and everything after it.
