@@ -676,7 +676,8 @@ snap to the site grid.
 As built
 ~~~~~~~~
 
-Figures of the clean rebuild (runs beam-10 and top-8), at the sign-off
+Figures of the clean rebuild (runs beam-10 and top-8, whose layouts the
+release rebuild, runs beam-11 and top-9, gave again), at the sign-off
 corners with sign-off's extraction. Flat figures come from ``make
 flat-sta`` on both final netlists. Every figure that passes through an
 SRAM's Liberty view is an estimate.

@@ -397,6 +397,31 @@ Liberty timing only (no layout of the macro clock branch yet).
      - 0
      - 0; sign-off DRC clean (3,382 s), LVS and routing clean; SIGNOFF PASS with ``--release``
      - die 4,879.68 x 1,701
+   * - beam-11
+     - prs_beam
+     - ``a37bdf1``, release rebuild: one ``make signoff`` from a fresh clone
+     - the keyed chain to the hand-off (8 threads), sign-off with
+       ``--release``
+     - +0.075 at sign-off
+     - 0
+     - +0.077 at sign-off
+     - 0
+     - 0; sign-off DRC clean (909 s), LVS and routing clean; SIGNOFF PASS
+       with ``--release``; final DEF and netlist equal to beam-10 final's
+     - 783,812 (cells 533,758, SRAMs 250,054), 52.1%
+   * - top-9
+     - prs_top
+     - ``a37bdf1``, the same ``make signoff``, on beam-11's views
+     - the keyed chain to the trunk widening (8 threads), sign-off with
+       ``--release``, every own check
+     - +0.068 at sign-off
+     - 0
+     - +0.065 at sign-off
+     - 0
+     - 0; sign-off DRC clean (2,578 s), LVS and routing clean; SIGNOFF PASS
+       with ``--release``; final DEF and netlist equal to top-8 final's;
+       own checks 10 of 11, trunk width open
+     - die 4,879.68 x 1,701
    * - top-8 antenna trial
      - prs_top
      - working tree of ``6456af8`` with ``boundary_diodes.tcl``, clone on
@@ -436,7 +461,9 @@ Records
 * ``rebuild.rst``: the clean rebuild (runs beam-10 and top-8): stages keyed
   by content and free of earlier runs' names, the top's clock balance, the
   flat timing reference, the partition input drivers and the views' derate,
-  the trunk width attempts, and the partition's repair rounds.
+  the trunk width attempts, and the partition's repair rounds; then the
+  release rebuild (runs beam-11 and top-9), one uninterrupted ``make
+  signoff`` with its stage times.
 * ``release.rst``: release 1.0, the sign-off lines of both levels and the
   own checks on the clean rebuild.
 * ``antenna.rst``: antennas read layer by layer on the release build

@@ -575,3 +575,140 @@ same reference register for the ports::
 
 The first line is the flat session's, the second the top's sign-off
 effective constraints (func, slow).
+
+The release rebuild (runs beam-11 and top-9)
+--------------------------------------------
+
+Release 1.0 came first from the chain of runs beam-10 and top-8, whose
+top's last two stages ran again in a second clone. This rebuild is the one
+uninterrupted ``make signoff`` that the pass asked for: a fresh clone of
+``a37bdf1`` with an empty build folder, started at 09:49 UTC on 2026-12-26
+and ended at 15:03 (5 hours 14 minutes), with no stage run by hand. Trial
+runs of ``antenna.rst`` used 3 to 4 more cores of the machine until 11:50.
+
+The first start, at ``dfd3443``, stopped after 60 s. ``make signoff``
+starts both levels with ``make -j2``; the job server reached the flow's own
+make, whose three do- targets of the synthesis stage then ran at once, and
+synthesis read its netlist before it was written::
+
+    Error: synth_odb.tcl, 4 cannot read file .../prs_beam/base/1_2_yosys.v.
+    make[1]: *** [Makefile:63: beam-synth] Error 2
+
+Each stage's flow make now runs with ``-j1`` (``a37bdf1``). The earlier
+rebuild had started its partition with a plain ``make beam-final``, which
+is why it had not met this. ``dfd3443`` also made ``make signoff`` run both
+levels' sign-off with the release bars (``--release``).
+
+Wall times of the stages (``build/keys/times.log``), 8 threads a stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Stage
+     - Wall time
+   * - ``beam-synth``
+     - 92 s
+     - ``top-beam-views``
+     - 180 s
+   * - ``beam-floorplan``
+     - 71 s
+     - ``top-synth``, ``top-floorplan``
+     - 16 s, 49 s
+   * - ``beam-place``
+     - 385 s
+     - ``top-place``
+     - 334 s
+   * - ``beam-cts``
+     - 121 s
+     - ``top-cts``
+     - 71 s
+   * - ``beam-route``
+     - 2,585 s
+     - ``top-route``
+     - 1,426 s
+   * - ``beam-routed``
+     - 195 s
+     - ``top-routed``
+     - 295 s
+   * - ``beam-eco1``
+     - 2,106 s
+     - ``top-eco``
+     - 1,887 s
+   * - ``beam-eco``
+     - 2,381 s
+     - ``top-patch``
+     - 519 s
+   * - ``beam-final``
+     - 708 s
+     - ``top-final``
+     - 275 s
+   * - partition's sign-off (beside the top's flow)
+     - 911 s
+     - top's sign-off
+     - 2,579 s
+   * - own checks, both levels
+     - 42 minutes
+     -
+     -
+
+The partition reached its hand-off 2 hours 24 minutes after the start,
+the top 1 hour 24 minutes later, and the top's sign-off and the own checks
+took the last 1 hour 25 minutes. A rerun from the cached build, with
+nothing changed, runs no stage.
+
+Every stage gave what the chain of beam-10 and top-8 gave. Compared with
+runs beam-10 final and top-8 final, the final DEF and netlist of both
+levels, the partition's abstract and its three Liberty views and the top's
+routed database are equal byte for byte (md5 sums). The two final GDS files
+have the same records apart from the library's and each cell's dates, and
+the partition's SPEF differs only in its ``*DATE`` line. The figures of
+release 1.0 therefore hold for this build unchanged, and ``signoff``'s
+record check, which compares every figure with ``runs/signoff.csv``,
+passed at both levels.
+
+Sign-off with the release bars, from the run's logs::
+
+    PASS  drc          3 of 3 items passed, 909 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS prs_beam: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  routing      6 of 6 items passed, 2220 s
+    PASS  drc          3 of 3 items passed, 2578 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS prs_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The own checks of ``a37bdf1`` (``scripts/signoff.sh``) ended::
+
+    failed: trunk-width
+    prs_beam: PASS
+    prs_top: PASS
+    signoff: 10 passed, 1 failed
+
+* ``bist-fault``: 2 of 2 faults caught (write enable held at 1 in beam 2's
+  mask SRAM and in the plan SRAM).
+* ``scan-sim``: 8 partition chains of 614 or 615 flops; 14 top chains, 8
+  of 2,456 or 2,460 flops through the four partitions, 4 of 321 or 322, one
+  of 86 on ``pclk`` and one of 79 on ``tck`` ending on the falling-edge
+  flop; 0 of 14 failed.
+* ``netlist-xcheck``: every control output known after reset at both
+  levels.
+* ``netlist-bist``: all 14 SRAMs pass clean; the stuck bit and both write
+  enable faults each fail their SRAM alone.
+* ``ir-em``: VDD 0.941% and VSS 0.842% at 1.25 x over both levels; EM
+  passes on every rail of both levels, the highest load at 73.1% of the
+  bar; top supply taps 11.8 to 25.3 mA at 1.0 x.
+* ``tm2-spacing``: closest wide TopMetal2 runs 5.000 um apart.
+* ``flat-sta``: setup +0.068 ns, hold +0.176 ns at slow and +0.065 ns at
+  fast, in func and bist, from ``REFERENCE func slow clk
+  u_cfg.cfg_wdata[7]$_DFF_PN0_/CLK``.
+* ``trunk-width``: 1 failure, the segment of ``signoff/pending``.
+* ``check-layout``: partition at 52.1%, channels 39.84 um, pins and
+  orientations as specified.
+
+``make antenna-strict`` came after ``a37bdf1``, so this run did not include
+it. Run on the same build's GDS afterwards, it gave what it gives on run
+top-8 final: 4 gate shapes in the partition and 76 in the top
+(``antenna.rst``).

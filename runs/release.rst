@@ -1,18 +1,27 @@
 Release 1.0
 ===========
 
-Release 1.0 is the clean rebuild of runs beam-10 and top-8. Its databases
-come from committed files only, through the keyed stages:
+Release 1.0 is the release rebuild of runs beam-11 and top-9: one
+uninterrupted ``make signoff`` from a fresh clone of ``a37bdf1`` with an
+empty build folder, 8 threads a stage, 5 hours 14 minutes from the start
+to the last own check (``rebuild.rst``, The release rebuild). It ran both
+levels' sign-off with the release bars.
+
+Its final DEF, netlists and partition views are equal byte for byte to
+those of runs beam-10 final and top-8 final, and its GDS files are equal
+but for their dates: that chain first gave release 1.0,
 
 * The partition's stages, its views for the top and the top's stages up
   to the repair round ran in a fresh clone of ``b3d5d9a`` with an empty
   build folder (``make signoff``, 8 threads a stage).
 * The top's targeted round and trunk widening ran again, after the fixes
-  of ``runs/rebuild.rst``, in a second clone on a copy of that build folder
+  of ``rebuild.rst``, in a second clone on a copy of that build folder
   (``make -o top-eco top-final`` at ``5fa3f4d``, then ``make -o top-patch
-  top-final`` at ``29cb7d2``). Later commits changed no stage's input for
-  the partition's behaviour: the targeted round's new load margin is set
-  for the top only.
+  top-final`` at ``29cb7d2``).
+
+The sign-off lines below are those of that first chain at ``29cb7d2``; the
+rebuild's own lines, with its DRC times (909 s and 2,578 s), are in
+``rebuild.rst``. Both ended SIGNOFF PASS at both levels.
 
 Sign-off with the release bars
 ------------------------------
@@ -76,7 +85,8 @@ release run compares with the record and cannot write it.
 Own checks
 ----------
 
-On the same build, at ``29cb7d2`` (``make`` targets):
+On the first chain's build at ``29cb7d2``, and the same on the release
+rebuild at ``a37bdf1`` (``make`` targets):
 
 .. list-table::
    :header-rows: 1
@@ -111,6 +121,10 @@ On the same build, at ``29cb7d2`` (``make`` targets):
    * - ``check-layout``
      - pass: partition at 52.1%, channels 39.84 um, pins, orientations and
        layers as specified
+   * - ``antenna-strict`` (written after ``a37bdf1``, run on its build)
+     - fail: 4 gate shapes in the partition (2 SRAM input gates), 76 in the
+       top's frame (27 partition input gates up to a ratio of 1,808, 9 top
+       gates up to 323); ``signoff/pending``, ``antenna.rst``
 
 The hand-off views of this build (``make handoff``) are described in
 ``handoff.rst``.

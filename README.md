@@ -14,33 +14,41 @@ merge, memory BIST and JTAG TAP: 14 SRAMs in all.
 
 ## Release 1.0
 
-**Both levels are signed off.** `signoff run --release` ends SIGNOFF PASS
-for `prs_beam` (30 checks passed) and `prs_top` (31 passed), at the commit
-`29cb7d2`, on the clean rebuild of runs beam-10 final and top-8 final
-(`runs/release.rst`). Every own check passes on that build except the clock
-trunk's width, where one 0.42 um Metal2 pin access of the trunk stays at
-0.2 um after three attempts; it is the only row of `signoff/pending`.
+**Both levels are signed off.** One uninterrupted `make signoff` from a
+fresh clone of `a37bdf1` with an empty build folder built both levels from
+committed files and ended `SIGNOFF PASS` with the release bars for
+`prs_beam` (30 checks passed) and `prs_top` (31 passed), runs beam-11 and
+top-9 (`runs/rebuild.rst`, The release rebuild). Their final DEF,
+netlists and partition views equal those of runs beam-10 final and top-8
+final byte for byte, and their GDS files equal them but for dates. Every
+own check of that run passes except the clock trunk's width, where one
+0.42 um Metal2 pin access of the trunk stays at 0.2 um after three
+attempts.
 
-The databases come from committed files only. The partition, its views and
-the top to its repair round ran from a fresh clone with an empty build
-folder (`make signoff`); the top's last two stages ran again in a second
-clone on a copy of that build after two fixes that sign-off called for (a
-load margin in the targeted round and a trunk drop moved onto a
-partition's pin). Stage wall times and every run on the way are in
-`runs/rebuild.rst` and `runs/README.rst`. The figures below come from
-that build at `29cb7d2`.
+**Open: antennas read layer by layer.** A check added after that run,
+`make antenna-strict`, finds gates that sign-off's antenna check cannot
+see: partition input gates reached from the top over up to a millimetre
+of Metal3 before any driver is joined (ratio up to 1,808 against the
+kit's 200), top gates driven by partition outputs (up to 323), and two
+SRAM input gates inside the partition (204 and 227). Diodes at the
+partitions' edges cleared every partition-edge gate in a trial that was
+not signed off; the option is off in release 1.0 (`runs/antenna.rst`).
+The trunk width and the antennas are the two rows of `signoff/pending`.
+
+Stage wall times and every run on the way are in `runs/rebuild.rst` and
+`runs/README.rst`. The figures below come from that build at `a37bdf1`.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| clk, partition | 133 MHz at slow, hold at fast, every mode | setup +0.075 ns, hold +0.077 ns, port skew 0.322 ns, in func, shift and bist at slow, typical and fast | sign-off, beam-10 final | met |
-| clk, top | as above | setup +0.068 ns, hold +0.065 ns, shift setup +0.182 ns, port skew 0.055 ns, in func, shift and bist at slow, typical and fast | sign-off, top-8 final | met |
-| flat timing over both levels | no negative slack | setup +0.068 ns, hold +0.176 ns (slow) and +0.065 ns (fast), func and bist | `make flat-sta`, beam-10 final and top-8 final | met |
+| clk, partition | 133 MHz at slow, hold at fast, every mode | setup +0.075 ns, hold +0.077 ns, port skew 0.322 ns, in func, shift and bist at slow, typical and fast | sign-off, beam-11 | met |
+| clk, top | as above | setup +0.068 ns, hold +0.065 ns, shift setup +0.182 ns, port skew 0.055 ns, in func, shift and bist at slow, typical and fast | sign-off, top-9 | met |
+| flat timing over both levels | no negative slack | setup +0.068 ns, hold +0.176 ns (slow) and +0.065 ns (fast), func and bist | `make flat-sta`, beam-11 and top-9 | met |
 | pclk, tck | asynchronous to clk and each other | every crossing synchronised or bounded at 7.5 ns | sign-off crossings and exceptions, both levels | met |
 | throughput | 1 sample per cycle per beam | `samples_per_cycle` 1.0 | bench `workload` | met |
 | latency, input to output register | at most 8 cycles | `latency_cycles` 7 | bench `workload` | met |
 | weight refresh | every 256 cycles | `weight_refresh_cycles` 256 | bench `workload` | met |
-| partition utilization | 52% | 52.1% (cells 533,758 um2, SRAMs 250,054 um2) | `make check-layout`, beam-10 final | met |
-| channels between partitions | at most 40 um | 39.84 um | `make check-layout`, top-8 final | met |
+| partition utilization | 52% | 52.1% (cells 533,758 um2, SRAMs 250,054 um2) | `make check-layout`, beam-11 | met |
+| channels between partitions | at most 40 um | 39.84 um | `make check-layout`, top-9 | met |
 | die area | the lock's goal | 1.556 mm2 partition, 8.300 mm2 top | sign-off goals | met |
 | size | partition about 18,000 cells, top about 12,000 | 18,425 and 4,581 logic cells at `N_CARRIERS` = 34; 78,281 over the chip, 112,574 placed with tree, repair and tap cells | sign-off size and placement | partition as planned; top under the plan, nothing added |
 | coverage | 90% lines and branches | 100% lines and 100% branches at both levels | sign-off | met |
@@ -48,12 +56,13 @@ that build at `29cb7d2`.
 | power, peak workload | about 145 mW (the plan's estimate) | 106.75 mW in all, 21.89 mW a partition (est.) | sign-off power | below the estimate |
 | static IR drop at 1.25 x peak | under 2% per rail over both levels | VDD 0.941%, VSS 0.842% (partition 0.162% and top 0.591% of VDD at 1.0 x, within their 0.6% and 0.9% shares) | `make ir-em` on sign-off's ir | met (est.) |
 | supply EM at 1.25 x peak | under 50% of the LEF limit | every wire and via of both levels passes; the highest load is 73% of the bar, on a Metal1 rail of the top's VSS, and 60% on TopMetal2 at the east VDD tap | `make ir-em` | met (est.) |
-| clock trunk width | double width from root to each partition pin | 0.4 um on Metal2 to Metal5 except one 0.42 um Metal2 pin access at 0.2 um (`clknet_leaf_8_clk` into `delaybuf_72_clk`), after three attempts | `make trunk-width`, top-8 final | open |
-| TopMetal2 spacing (TM2.bR) | 5 um | closest wide parallel runs 5.000 um | `make tm2-spacing`, top-8 final | met |
+| clock trunk width | double width from root to each partition pin | 0.4 um on Metal2 to Metal5 except one 0.42 um Metal2 pin access at 0.2 um (`clknet_leaf_8_clk` into `delaybuf_72_clk`), after three attempts | `make trunk-width`, top-9 | open |
+| antennas, read layer by layer | the kit's ratios (200 for cumulative metal without a diode) | 27 partition input gates up to 1,808 (Metal3), 9 top gates up to 323 (Metal4), 2 SRAM input gates in the partition at 204 and 227; sign-off's antenna check and DRC pass | `make antenna-strict`, top-9 | open (sign-off cannot see it; one trial) |
+| TopMetal2 spacing (TM2.bR) | 5 um | closest wide parallel runs 5.000 um | `make tm2-spacing`, top-9 | met |
 | netlist BIST, 14 SRAMs | passes, planted faults caught | all 14 pass; a stuck array bit in beam 2's mask SRAM and a write enable held at 1 in that SRAM and in the plan SRAM each fail that SRAM alone | `make netlist-bist`, final netlists | met |
 | scan chains | every chain shifts | 8 chains of 614 or 615 flops a partition; 14 at the top, 79 to 2,460 flops | `make scan-sim`, final netlists | met |
 | reset | no control output unknown after reset | every control output known | `make netlist-xcheck` | met |
-| DRC, LVS, routing | clean, no waiver | partition: DRC (1,069 s), LVS and routing clean; top: DRC (3,382 s), LVS and routing clean, the partition and SRAMs as black boxes | sign-off | met |
+| DRC, LVS, routing | clean, no waiver | partition: DRC (909 s), LVS and routing clean; top: DRC (2,578 s), LVS and routing clean, the partition and SRAMs as black boxes | sign-off | met |
 
 Slack, power, IR drop and electromigration rest on the kit's SRAM Liberty
 and Verilog models, and the top is timed through the partition's Liberty
@@ -80,7 +89,7 @@ Test command (what CI runs): `make ci`.
 | Target | What it does |
 |---|---|
 | `make ci` | lock, model tests, case check, then bench, coverage and mutants on both levels beside the partition's flow to placement with its checks, early sign-off of the placed partition and of the top's floorplan |
-| `make signoff` | both levels from a clean checkout to GDS, the partition's `signoff run` beside the top's flow, the top's, then every own check below (hours; stages keyed by content, see `DEVELOPERS.md`) |
+| `make signoff` | both levels from a clean checkout to GDS, the partition's `signoff run --release` beside the top's flow, the top's, then every own check below (about 5 hours; stages keyed by content, see `DEVELOPERS.md`) |
 | `make handoff` | every hand-off view of both levels under `build/handoff/`: GDS (the top with the partition merged), LEF abstracts, the partition's slow, typical and fast Liberty views, netlists with and without supplies, SPEF and resolved SDC per mode and corner, IR and EM tables per rail, the trunk width report and the pin orders; it reads finished results and fails on a missing, empty or stale one |
 | `make beam-final`, `make top-final` | one level to GDS through its repair rounds and the targeted repair, and at the top the trunk's widening (`beam-place`, `beam-routed`, `beam-eco`, `top-place`, `top-routed`, `top-eco`, `top-patch` and the other stages likewise) |
 | `make top-beam-views` | the partition's LEF abstract and one Liberty view a corner, each written in a session of its own |
@@ -88,6 +97,7 @@ Test command (what CI runs): `make ci`.
 | `make scan-sim`, `make netlist-xcheck`, `make netlist-bist` | scan shift, four-state reset and memory BIST simulations of the final netlists, BIST with planted faults |
 | `make bist-fault` | the bench's BIST run with one SRAM's write enable held at 1, on the RTL |
 | `make flat-sta`, `make trunk-width`, `make check-layout` | flat timing across the hierarchy, clock trunk width, layout targets |
+| `make antenna-strict` | the kit's antenna deck read layer by layer on each level's final GDS, the top's with the partitions in it (about 40 minutes) |
 | `make ir-em`, `make tm2-spacing` | IR drop over both levels and electromigration at 1.25 x peak, TopMetal2 wide-line spacing |
 | `make images` | the routed pictures of both levels and the README's small copy, from the final layouts (ImageMagick's `convert`) |
 
