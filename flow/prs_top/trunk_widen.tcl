@@ -305,9 +305,12 @@ dict for {key segments} $candidates {
 puts "tapered: $segment_count segments in [dict size $candidates] paths on [join [lmap layer [dict keys $layers] {$layer getName}] {, }]"
 
 # DROPS ONTO THE PARTITION PINS
-# The router may land the trunk's full-width drop off the centre of a partition's clk pin, so that it
-# leaves the pin and runs into the abstract's obstruction (a Metal2 short at sign-off, run top-8). Such
-# a drop is moved onto the pin's centre line, with every point of the net within 2 um of the pin.
+# The router may land the trunk's drop off the centre of a partition's clk pin. Drawn at the default
+# width it stays inside the 0.4 um pin, but the patch round's router writes the nets that it keeps
+# without their taper, so the drop comes back at the rule's width, leaves the pin and runs into the
+# abstract's obstruction (Metal2 shorts at sign-off, runs top-8 and top-11). Such a drop is moved
+# onto the pin's centre line: every point of the net on the drop's line within 2 um of the pin moves
+# with it, so that a leg that turns off the drop there is lengthened or shortened, not bent.
 set centring {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "prs_beam"} {
@@ -337,18 +340,19 @@ foreach inst [$block getInsts] {
       }
       set moved {}
       set margin [expr {2 * $dbu}]
+      set line [expr {($x0 + $x1) / 2}]
       foreach record $records {
         if {[lindex $record 0] eq "point"} {
           lassign $record - x y
-          if {$x >= $px0 - $margin && $x <= $px1 + $margin && $y >= $py0 - $margin && $y <= $py1 + $margin} {
+          if {$x == $line && $y >= $py0 - $margin && $y <= $py1 + $margin} {
             lset record 1 [expr {$x + $shift}]
           }
         }
         lappend moved $record
       }
-      # A drop whose points also start a leg away from the pin cannot move without bending that leg.
+      # A drop that runs on along its line beyond 2 um of the pin cannot move without bending.
       if {[catch {wire_shapes $moved} moved_shapes]} {
-        puts "drop of [$net getName] onto [$inst getName]/clk continues away from the pin, left as it is"
+        puts "drop of [$net getName] onto [$inst getName]/clk runs on along its line, left as it is"
         continue
       }
       dict set centring $net [list $inst $shift $moved]
