@@ -5,17 +5,35 @@
 # a round extracts its own wiring, lists every net whose resistor network misses one of its pins
 # (scripts/spef_opens.py, the same reading that found those four), routes those nets again from scratch,
 # and stops if any is still open after the second try.
+# The extraction runs in a session of its own on a copy of the database: an extraction in this session
+# rewrites every wire without the router's minimum-area patches, and on the patch trial of run top-11
+# the final then held 6,178 Metal2, 1,248 Metal3 and 753 Metal4 minimum-area violations at sign-off.
+proc route_opens_extract {round} {
+  set stem [file join $::env(OBJECTS_DIR) eco_opens_$round]
+  write_db $stem.odb
+  set script [open $stem.tcl w]
+  puts $script "read_db $stem.odb"
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $script "write_spef $stem.spef"
+  close $script
+  file delete $stem.spef
+  if {[catch {exec [info nameofexecutable] -no_init -no_splash -exit $stem.tcl >$stem.log 2>@1} message]
+      || ![file exists $stem.spef]} {
+    utl::error FLW 1015 "the extraction of $stem.odb failed (log $stem.log): $message"
+  }
+  file delete $stem.odb
+  return $stem.spef
+}
+
 proc route_opens {route_args} {
   set block [ord::get_db_block]
   set script [file normalize [file join $::env(COMMON_FLOW) .. .. scripts spef_opens.py]]
   if {![file exists $script]} {
     utl::error FLW 1010 "no $script"
   }
-  define_process_corner -ext_model_index 0 X
   for {set round 0} {1} {incr round} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef [file join $::env(OBJECTS_DIR) eco_opens_$round.spef]
-    write_spef $spef
+    set spef [route_opens_extract $round]
     set status [catch {exec python3 $script $spef --max-list 100000} report]
     set open {}
     foreach line [split $report \n] {
