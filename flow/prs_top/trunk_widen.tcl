@@ -705,11 +705,51 @@ proc widened_shapes {accepted {except ""}} {
 # With TRUNK_REROUTE_BLOCKERS=1, a path that only plain signal wires keep from its width is widened,
 # and those nets are routed again around it.
 set reroute_blockers [expr {[info exists ::env(TRUNK_REROUTE_BLOCKERS)] && $::env(TRUNK_REROUTE_BLOCKERS) == 1}]
+
+# FLUSH ENDS
+# A widened segment extends past each end by half the rule's width, 0.2 um on Metal2. Where a path
+# ends on a via, the via's own pad already encloses the cut, so the path can end flush at the via's
+# centre instead, 0.1 um shorter than the router drew its tapered end (run top-11: clknet_1_1_1_clk
+# into delaybuf_69_clk stood 0.18 um from net _0078_ at its Metal1 via, 0.21 um needed). A path
+# that does not keep its spacing at full width is tried again with its first and last points flush
+# where a via of the net stands; a point that carries its own extension keeps it.
+proc flush_variant {records path_index} {
+  set via_points {}
+  set last ""
+  foreach record $records {
+    switch [lindex $record 0] {
+      point { set last [lrange $record 1 2] }
+      via { dict set via_points $last 1 }
+    }
+  }
+  set kind [lindex $records $path_index 1]
+  set points {}
+  for {set index [expr {$path_index + 1}]} {$index < [llength $records] && [lindex $records $index 0] ne "start"} {incr index} {
+    if {[lindex $records $index 0] eq "point"} {
+      lappend points $index
+    }
+  }
+  set ends [list [lindex $points end]]
+  if {$kind ne "JUNCTION"} {
+    lappend ends [lindex $points 0]
+  }
+  set flushed 0
+  foreach index [lsort -unique $ends] {
+    set record [lindex $records $index]
+    if {[lindex $record 3] eq "" && [dict exists $via_points [lrange $record 1 2]]} {
+      lset records $index 3 0
+      incr flushed
+    }
+  }
+  return [list $flushed $records]
+}
+
 set accepted {}
 set skipped_reasons {}
 set reroute {}
+set flush {}
 dict for {key segments} $candidates {
-  lassign $key net
+  lassign $key net path_index
   set reasons {}
   set movable {}
   set fixed 0
@@ -721,6 +761,33 @@ dict for {key segments} $candidates {
     }
     lappend movable {*}$blockers
     set fixed [expr {$fixed || $blocked}]
+  }
+  if {[llength $reasons]} {
+    lassign [flush_variant [dict get $records_of $net] $path_index] flushed variant
+    if {$flushed} {
+      set narrow_shapes [wire_shapes [dict get $records_of $net]]
+      set flush_segments {}
+      foreach shape $narrow_shapes widened [wire_shapes $variant $rule] {
+        if {[lindex $shape 5] eq "segment" && [lindex $shape 6] == $path_index} {
+          lappend flush_segments [list [lindex $shape 0] [lrange $shape 1 4] [lrange $widened 1 4]]
+        }
+      }
+      set flush_reasons {}
+      foreach segment $flush_segments {
+        lassign $segment layer narrow wide
+        foreach reason [lindex [conflicts $net $layer $wide [widened_shapes $accepted]] 0] {
+          lappend flush_reasons "[um_box $wide]: $reason"
+        }
+      }
+      if {[llength $flush_reasons] == 0} {
+        puts "flush ends: [$net getName] [join [lmap segment $flush_segments {um_box [lindex $segment 2]}] {, }] keeps its spacing with $flushed ends flush at their vias"
+        set segments $flush_segments
+        dict set candidates $key $segments
+        dict set flush $key $variant
+        set reasons {}
+        set movable {}
+      }
+    }
   }
   if {[llength $reasons] && ($fixed || [llength $movable] == 0 || !$::reroute_blockers)} {
     dict set skipped_reasons $key $reasons
@@ -803,6 +870,15 @@ dict for {key segments} $candidates {
     continue
   }
   set records [dict get $records_of $net]
+  if {[dict exists $flush $key]} {
+    # Only the extensions of this path's points come from the flush variant.
+    set variant [dict get $flush $key]
+    for {set index [expr {$path_index + 1}]} {$index < [llength $records] && [lindex $records $index 0] ne "start"} {incr index} {
+      if {[lindex $records $index 0] eq "point"} {
+        lset records $index 3 [lindex $variant $index 3]
+      }
+    }
+  }
   lset records $path_index 5 [$rule getLayerRule [lindex $records $path_index 2]]
   dict set records_of $net $records
   dict set changed $net 1
