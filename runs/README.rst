@@ -525,14 +525,36 @@ Liberty timing only (no layout of the macro clock branch yet).
        kept: their inputs did not change)
      - the keyed chain from routing to the hand-off with the pin diodes
        put back on their ports' nets before global routing
-     - +0.014 (flow report of the targeted round)
+     - +0.014 (flow report of the targeted round); +0.134 at sign-off
      - 0
-     - not read
+     - +0.078 at sign-off
      - 0
      - 0 router violations; all 160 pin diodes on their ports' nets in the
        final database, and the abstract's annotation gives 160 of 161
-       inputs a diode (``clk`` aside); not signed off
-     - not read
+       inputs a diode (``clk`` aside); sign-off with ``--release`` at
+       ``4d89586`` (run afterwards, in that clone): SIGNOFF PASS (30),
+       record within 2%, 22.09 mW
+     - cell area 542,250, 52.7%
+
+   * - top-11 trial 2
+     - prs_top
+     - ``edfb5ac`` with the widening stage of ``fc417fa``, on a copy of
+       the patch trial's build (beam-14's views)
+     - the patch round again with the open-net extraction in a session of
+       its own, then the widening stage with the drops centred on their
+       own line and flush ends at vias; full sign-off with ``--release``
+     - +0.218 at sign-off
+     - 0
+     - +0.053 at sign-off
+     - 0
+     - all 7 tapered segments widened, both partition drops moved onto
+       their pins' centres, ``make trunk-width`` passes; sign-off: 30
+       passed, DRC (2,414 s), routing and LVS clean; SIGNOFF FAIL on the
+       record alone (cell area 187,180 against release 1.0's 182,781 um2,
+       6,044 excepted endpoints against 6,052); an earlier try of the
+       patch round, with the open-net extraction in the round's session, had 8,179
+       minimum-area markers at sign-off (``rebuild.rst``)
+     - die 4,879.68 x 1,701
 
 Records
 -------

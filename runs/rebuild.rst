@@ -915,3 +915,83 @@ parasitics checks on the trial's final (``--only lvs,parasitics``):
 3 items passed``, so the four opens of run top-11 are gone.
 The two drops that short the partitions are unchanged in the trial, so
 its routing check would fail as run top-11's did; it was not run.
+
+Drop, patch and widening trials on run top-11
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+**The drop shorts.** In run top-11's routed top (``top-eco``) the two
+drops onto ``u_beam2/clk`` and ``u_beam3/clk`` are tapered, 0.2 um wide at
+x 3,396.095 and 4,605.695 um, inside the 0.4 um pins (centres 3,396.000
+and 4,605.600 um, each on a Metal2 track). The patch round's detailed
+route wrote the two nets back without their taper marks (the routed top's
+DEF has 274 ``TAPER`` marks, the patch round's 82), so they came back at
+the rule's 0.4 um, 0.095 um over the pin's east edge and into the
+abstract's Metal2 obstruction. The widening stage's centring could not
+move them, since it shifted every point within 2 um of the pin and bent
+the leg that turns off the drop (``FLW-0984`` caught and reported as
+``continues away from the pin``). Since ``fb411d4`` it shifts only the
+points on the drop's own line, so that leg is lengthened. On the patch
+trial's layout::
+
+    drop of balancenet6443 onto u_beam2/clk moved by -0.095 um onto the pin's centre
+    drop of balancenet6451 onto u_beam3/clk moved by -0.095 um onto the pin's centre
+
+**The minimum-area patches.** Sign-off's routing and DRC checks
+(``--only routing,drc``) on that trial's final failed on minimum area::
+
+    fail rules/Min_Area/Metal2: 6178 in .../routing/violations.txt: _0003_ at 3017.760 1490.580 um, ...
+    fail rules/Min_Area/Metal3: 1248 ...
+    fail rules/Min_Area/Metal4: 753 ...
+    fail rules/NS_Metal/Metal2: 1 ...: beam_wdata[69] at 3257.810 1375.250 um
+
+Run top-11 itself (the patch round without ``route_opens.tcl``) had 5
+such markers, at the loose ends of the open nets. The open-net check
+extracted the wiring in the patch round's own session, and an extraction
+rewrites every wire without the router's minimum-area patches (the
+reason why the round's final extraction already comes after its database
+is written). Since ``edfb5ac`` the check extracts in a session of its own,
+on a copy of the database (``route_opens.tcl``). The patch round again on
+top-11's repair-round database: the same four nets open, routed again,
+``route opens: none after 1 rounds of routing again``.
+
+**The last tapered segment.** The router tapers ``clknet_1_1_1_clk``
+into ``delaybuf_69_clk`` on Metal2 from its Metal1 via at x 2,941.92 um
+to its Metal2 via at 2,942.88 um. At full width the segment reaches
+2,941.72 um, 0.18 um from net ``_0078_`` at 2,941.54 um, where 0.21 um is
+needed, so every widening so far skipped it. Both its ends stand on
+vias, whose pads already enclose the cuts, so the segment can end flush
+at the vias' centres, 0.1 um shorter than the router's own tapered end.
+The widening stage now tries a skipped path again with its ends flush
+where a via of the net stands. On the trial's patched layout::
+
+    flush ends: clknet_1_1_1_clk (2941.920 1460.980) to (2942.880 1461.380) keeps its spacing with 2 ends flush at their vias
+    trunk widening: 7 segments widened in 6 nets, 0 skipped, 1 widened under the rule's spacing
+
+and ``make trunk-width`` passes on it: ``trunk_width: pass``. The segment
+stands 0.380 um from ``_0078_``, above the LEF's 0.21 um and under the
+rule's 0.42 um, which the router keeps as a target and sign-off does not
+check (``nets with a non-default rule were held to the LEF's spacing``).
+
+Sign-off on that trial's final (a clone of ``edfb5ac`` with the widening
+stage of ``fc417fa``, on a copy of the patch trial's build, ``--only
+routing,drc,lvs``)::
+
+    PASS  lvs          11 of 11 items passed, 823 s
+    PASS  routing      6 of 6 items passed, 1928 s
+    PASS  drc          3 of 3 items passed, 2215 s
+
+So the drop shorts, the lost patches and the opens are gone on the same
+layout, and the trunk is at full width. The full sign-off of that layout
+with ``--release`` (run top-11 trial 2 in ``runs/README.rst``) passed 30
+checks, DRC in 2,414 s and routing in 2,079 s, and failed only the record
+against release 1.0's figures::
+
+    fail cell_area_um2: 1.8718e+05, recorded as 1.8278e+05 (within 3.66e+03)
+    fail excepted_endpoints: 6044, recorded as 6052 (within 0.02)
+    SIGNOFF FAIL prs_top (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+The cell area is 2.4% above release 1.0's; the diodes beside the 697 top
+gates that partition outputs drive are among the cells added since, and
+the rest of the difference was not broken down. The excepted endpoints
+fell from 6,052 to 6,044; which ones was not read. Both figures are
+renewed with ``--record`` on the build that is signed off.

@@ -78,7 +78,16 @@ rebuild must see, are in `runs/rebuild.rst` (Release 1.1 rebuild, first try):
   has none.
 - The patch round must leave no net open: `route_opens.tcl` extracts the
   round's wiring and routes any open net again; `scripts/spef_opens.py FILE`
-  reads any extracted SPEF the same way.
+  reads any extracted SPEF the same way. The extraction runs in a session
+  of its own on a copy of the database: `extract_parasitics` rewrites every
+  wire of the session that runs it without the router's minimum-area
+  patches, so never extract in a session that writes a routed database
+  afterwards.
+- The patch round's router writes the trunk nets back without their taper
+  marks, so a drop that the router tapered inside a partition's 0.4 um clk
+  pin comes back at the rule's width; the widening stage moves such a drop
+  onto the pin's centre line. A path that does not keep its spacing at
+  full width is tried with its ends flush at the net's vias.
 - The record check compares with `runs/signoff.csv`; after a change that
   moves the figures by more than 2%, renew the file with `--record` on the
   build that is signed off.
