@@ -556,6 +556,41 @@ Liberty timing only (no layout of the macro clock branch yet).
        minimum-area markers at sign-off (``rebuild.rst``)
      - die 4,879.68 x 1,701
 
+   * - beam-16
+     - prs_beam
+     - ``fb411d4``, fresh clone, empty build, ``make signoff``; brought to
+       ``fc417fa`` before the stages that those commits changed had run
+       (``rebuild.rst``, Release 1.1 rebuild)
+     - GDS through both repair rounds and the targeted round, 8 threads;
+       sign-off with ``--release``
+     - +0.134 at sign-off
+     - 0
+     - +0.078 at sign-off
+     - 0
+     - 0; sign-off DRC clean (733 s), LVS and routing clean, SIGNOFF PASS
+       (30), record within 2%; 160 of 161 inputs with a diode in the
+       abstract; every sign-off figure equals run beam-15's
+     - cell area 542,250, 52.7%
+
+   * - top-12
+     - prs_top
+     - the same ``make signoff`` as beam-16, on its views; the sign-off
+       again from a clone of ``bff3ed8`` (the top's record renewed on
+       this build)
+     - the keyed chain to the trunk widening (8 threads); sign-off with
+       ``--release``
+     - +0.244 at sign-off (shift +0.552)
+     - 0
+     - +0.058 at sign-off
+     - 0
+     - the patch round found 3 trunk nets open and routed them again;
+       13 of 13 tapered segments widened, one partition drop centred;
+       sign-off DRC clean (2,548 s), LVS and routing clean; SIGNOFF FAIL
+       on the record alone in ``make signoff`` (setup +0.244 against
+       +0.068), SIGNOFF PASS (31) after the record was renewed;
+       ``make flat-sta`` and ``make trunk-width`` pass
+     - cells 185,931; die 4,879.68 x 1,701
+
 Records
 -------
 
@@ -592,5 +627,5 @@ Records
 * ``handoff.rst``: the hand-off run on the release build, with excerpts of
   the IR, EM and supply-tap tables and of the trunk width report.
 * ``images/``: the placed partition (run beam-4) and top (run top-2), the
-  routed partition (run beam-10 final) and top (run top-8 final), and the
-  README's small copy of the top (``make images``).
+  routed partition (run beam-16) and top (run top-12), the release 1.1
+  rebuild, and the README's small copy of the top (``make images``).

@@ -995,3 +995,124 @@ gates that partition outputs drive are among the cells added since, and
 the rest of the difference was not broken down. The excepted endpoints
 fell from 6,052 to 6,044; which ones was not read. Both figures are
 renewed with ``--record`` on the build that is signed off.
+
+Release 1.1 rebuild (runs beam-16 and top-12)
+---------------------------------------------
+
+One ``make signoff`` in a fresh clone of ``fb411d4`` with an empty build
+folder, 8 threads a stage, started at 07:37 on an otherwise busy machine
+(the trials above ran beside it). Two fixes landed while it ran, each to a
+stage that had not started, and the clone took them by a fast-forward
+pull:
+
+* ``edfb5ac`` (``route_opens.tcl``, an input of ``beam-final`` and
+  ``top-patch``), pulled while ``beam-route`` ran;
+* ``fc417fa`` (``trunk_widen.tcl``, the input of ``top-final``), pulled
+  while the partition's first repair round ran.
+
+Each stage's key is the hash of its inputs' content, its settings and the
+keys before it, so the build is the one that a fresh clone of
+``fc417fa`` makes. A fresh clone of the README's commit, pointed at this
+build folder, reports every stage of both levels up to date with the same
+keys (``make top-final``, below).
+
+Stage wall times (build/keys/times.log):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition stage
+     - Time
+     - Top stage
+     - Time
+   * - ``beam-synth``, ``beam-floorplan``
+     - 75 s, 54 s
+     - ``top-beam-views``
+     - 167 s
+   * - ``beam-place``, ``beam-cts``
+     - 484 s, 120 s
+     - ``top-synth``, ``top-floorplan``
+     - 11 s, 40 s
+   * - ``beam-route``
+     - 2,978 s
+     - ``top-place``, ``top-cts``
+     - 718 s, 61 s
+   * - ``beam-routed``
+     - 276 s
+     - ``top-route``, ``top-routed``
+     - 1,186 s, 230 s
+   * - ``beam-eco1``
+     - 2,918 s
+     - ``top-eco``
+     - 1,160 s
+   * - ``beam-eco``
+     - 2,671 s
+     - ``top-patch``
+     - 834 s
+   * - ``beam-final``
+     - 779 s
+     - ``top-final``
+     - 272 s
+   * - partition's sign-off
+     - 733 s of DRC, 12 minutes in all
+     - top's sign-off
+     - 2,376 s (routing), 2,679 s (DRC), 45 minutes in all
+
+The top's final layout was written 4 hours 10 minutes after the start.
+
+The partition (run beam-16) signed off with the release bars, and every
+sign-off figure equals run beam-15's::
+
+    PASS  drc          3 of 3 items passed, 733 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS prs_beam: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Setup +0.134 ns, hold +0.078 ns, 22.09 mW, cells 542,250 um2 (52.7%),
+port skew 0.430 ns. All 160 pin diodes went back onto their ports' nets
+before global routing (``FLW-1006 pin diodes: 160 on their ports' nets,
+160 moved back from the port buffers' outputs``), and the abstract reads
+``160 of 161 inputs with diode diffusion`` (``clk`` has none and needs
+none at the top, where the trunk's buffer drives it). The second repair
+round sized the scan-enable tree to 0.031 ns over its 2.2 ns bound
+(``ECO scan_en within 7.390042 ns of the edge, worst slack -0.031372
+ns``); flat timing in shift below is what the bound serves. The
+targeted round's open-net check found no open net.
+
+The top (run top-12): the patch round found three trunk nets open after
+its antenna rounds and routed them again::
+
+    ECO open: clknet_leaf_5_clk in 2 pieces, the smallest with balancebuf5759/A
+    ECO open: clknet_leaf_9_clk in 3 pieces, the smallest with balancebuf6483/A
+    ECO open: delaynet_16_clk in 2 pieces, the smallest with delaybuf_17_clk/A
+    [INFO FLW-1012] route opens: none after 1 rounds of routing again
+
+and the widening stage::
+
+    drop of balancenet6484 onto u_beam3/clk moved by -0.095 um onto the pin's centre
+    trunk widening: 13 segments widened in 8 nets, 0 skipped, 0 widened under the rule's spacing
+
+The top's sign-off in that ``make signoff`` passed 30 checks and failed
+the record alone::
+
+    PASS  routing      6 of 6 items passed, 2376 s
+    PASS  drc          3 of 3 items passed, 2679 s
+    FAIL  record       19 of 20 items passed, 0 s
+            fail setup_slack_ns: 0.24391, recorded as 0.067753 (within 0.15)
+    SIGNOFF FAIL prs_top (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+Setup had moved from release 1.0's +0.068 ns to +0.244 ns. The top's
+figures were renewed on this build in a second clone (``signoff run
+signoff/prs_top.toml --only placement,slack,exceptions,constrained,power,size
+--record``, 12 figures, committed as ``bff3ed8``), and the top's full
+sign-off with the release bars ran again on the same build from a clone of
+``bff3ed8``, beside the first::
+
+    PASS  lvs          11 of 11 items passed, 1126 s
+    PASS  routing      6 of 6 items passed, 2210 s
+    PASS  drc          3 of 3 items passed, 2548 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS prs_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Setup +0.244 ns (func and bist), shift setup +0.552 ns, hold +0.058 ns,
+107.72 mW, cells 185,931 um2, port skew 0.153 ns. That second run's
+folder is the one that ``make handoff`` read.

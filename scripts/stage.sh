@@ -1,6 +1,7 @@
 #!/bin/bash
 # Runs one flow stage unless its key matches the key of its last run and its outputs exist.
 #   scripts/stage.sh NAME --after "STAGES" --inputs "FILES" --settings "TEXT" --outputs "FILES" -- COMMAND...
+# STAGE_CHECK_ONLY=1 only compares the keys (CHECK ONLY below).
 # The key is a hash of the keys of the stages named after --after, the path and content of each input,
 # and the settings text. It is written to build/keys/NAME once the command succeeds, so a checkout laid
 # anew, whose files all carry new dates, reruns only the stages whose inputs changed in content.
@@ -60,6 +61,14 @@ if [ -s "$keys/$name" ] && [ "$(cat "$keys/$name")" = "$key" ]; then
     echo "stage $name: up to date (key ${key:0:12})"
     exit 0
   fi
+fi
+
+# CHECK ONLY
+# With STAGE_CHECK_ONLY=1 a stage that is not up to date is reported and fails, and nothing runs: a
+# fresh clone pointed at a finished build folder shows that it would rebuild nothing.
+if [ "${STAGE_CHECK_ONLY:-0}" = 1 ]; then
+  echo "stage $name: not up to date (key ${key:0:12}), not run" >&2
+  exit 1
 fi
 
 # RUN
