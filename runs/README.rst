@@ -569,7 +569,8 @@ Liberty timing only (no layout of the macro clock branch yet).
      - 0
      - 0; sign-off DRC clean (733 s), LVS and routing clean, SIGNOFF PASS
        (30), record within 2%; 160 of 161 inputs with a diode in the
-       abstract; every sign-off figure equals run beam-15's
+       abstract; every sign-off figure equals run beam-15's; ``make
+       antenna-strict`` 0 gate shapes
      - cell area 542,250, 52.7%
 
    * - top-12
@@ -588,7 +589,9 @@ Liberty timing only (no layout of the macro clock branch yet).
        sign-off DRC clean (2,548 s), LVS and routing clean; SIGNOFF FAIL
        on the record alone in ``make signoff`` (setup +0.244 against
        +0.068), SIGNOFF PASS (31) after the record was renewed;
-       ``make flat-sta`` and ``make trunk-width`` pass
+       ``make flat-sta`` and ``make trunk-width`` pass; ``make
+       antenna-strict`` 6 gate shapes at 3 top gates behind ``u_beam3``'s
+       ``scan_out`` outputs (``antenna.rst``)
      - cells 185,931; die 4,879.68 x 1,701
 
 Records

@@ -321,3 +321,69 @@ Run top-11 is not signed off (``rebuild.rst``), and a partition that
 protects its own inputs, as beam-15 now does, is what the specification's
 hand-off asks for, so the pending row stays until a signed-off build
 passes.
+
+Release 1.1 rebuild (runs beam-16 and top-12)
+---------------------------------------------
+
+The partition of the release 1.1 rebuild put all 160 pin diodes back on
+their ports' nets before global routing (``FLW-1006 pin diodes: 160 on
+their ports' nets, 160 moved back from the port buffers' outputs``), and
+the abstract's annotation read ``303 signal pins annotated, 160 of 161
+inputs with diode diffusion``. The top was built on that abstract.
+``make antenna-strict`` on both final GDS files, in the same ``make
+signoff``::
+
+    antenna_strict: build/flow/results/ihp-sg13g2/prs_beam/base_eco3/6_final.gds, cell prs_beam
+      rules in the deck: 31; items over a limit: 0; gate shapes: 0
+    ANTENNA-STRICT PASS
+
+and on the top, read with the partitions in it::
+
+    antenna_strict: build/flow_top/results/ihp-sg13g2/prs_top/base_eco3/6_final.gds, cell prs_top
+      rules in the deck: 31; items over a limit: 36; gate shapes: 6
+      gate (x, y) um in its cell   highest metal ratio   cumulative M1..M5   first rule     cells under the gate
+      ( 4757.885,  1686.900)   m2_ratio     423.1        423.8       Ant.b_Metal2   prs_top/sg13g2_buf_1
+      ( 4757.885,  1688.625)   m2_ratio     423.1        423.8       Ant.b_Metal2   prs_top/sg13g2_buf_1
+      ( 4759.885,  1524.140)   m2_ratio     344.9        348.8       Ant.b_Metal2   prs_top/sg13g2_dlygate4sd3_1
+      ( 4759.885,  1526.105)   m2_ratio     344.9        348.8       Ant.b_Metal2   prs_top/sg13g2_dlygate4sd3_1
+      ( 4766.125,  1524.140)   m2_ratio     334.4        338.2       Ant.b_Metal2   prs_top/sg13g2_dlygate4sd3_1
+      ( 4766.125,  1526.105)   m2_ratio     334.4        338.2       Ant.b_Metal2   prs_top/sg13g2_dlygate4sd3_1
+    ANTENNA-STRICT FAIL
+
+The three gates, read from the final database, are all on nets that a
+partition output drives, ``u_beam3``'s ``scan_out[0]``, ``[1]`` and
+``[5]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Net
+     - Its boundary diode
+   * - ``output573`` (``buf_1``, the port buffer) at (4757.28, 1685.88)
+     - ``net572``
+     - ``boundary_diode_679`` at (4759.2, 1685.88), beside the gate
+   * - ``hold6461`` (``dlygate4sd3_1``) at (4759.2, 1523.34)
+     - ``net573``
+     - ``boundary_diode_680`` at (4758.72, 1693.44), 170 um away
+   * - ``hold6429`` (``dlygate4sd3_1``) at (4765.44, 1523.34)
+     - ``net577``
+     - ``boundary_diode_684`` at (4768.8, 1685.88), 163 um away
+
+The boundary diodes are placed beside the gates that a partition output
+drives before routing (``boundary_diodes.tcl``). The repair rounds'
+hold repair later put delay cells between the partition output and those
+gates, and each delay cell's input is now the net's only gate, far from
+the diode, so the router reaches it on Metal2 before the diode is joined.
+Sign-off's antenna check passes all three. For ``output573`` the diode
+stands beside the gate and the deck still finds the gate unprotected on
+Metal2; its routing was not read in this session.
+
+Both levels have SIGNOFF PASS with ``--release`` on this build
+(``rebuild.rst``), so the top's 6 gate shapes are what keeps release 1.1
+from being signed off as a whole; the ``antenna_strict`` row in
+``signoff/pending`` gives them. The fix that follows from the cause is to
+place the boundary diodes again beside the first gate once the repair
+rounds' hold repair is done, before their routing; it has not been made
+or tried. Sign-off's own antenna check still runs ``check_antennas``
+only.

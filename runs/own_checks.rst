@@ -252,9 +252,21 @@ the path itself must be faster. The attempts so far:
   1.77 ns plus 0.38 ns of setup to the worst clock gate, inside the 2.45 ns
   that run top-9's top leaves at the pin.
 
-The last of these has not yet been through the targeted round, the top and
-flat timing. Until it has, ``make flat-sta`` fails in shift mode and stands
-in ``signoff/pending`` (``flat_sta``).
+The last of these is in the flow. In the release 1.1 rebuild (runs beam-16
+and top-12) the second round left the tree 0.031 ns over its 2.2 ns bound,
+and ``make flat-sta`` on the sign-off outputs of both levels passed in
+every mode::
+
+    RESULT func slow setup 0.234 0.000
+    RESULT shift slow setup 0.200 0.000
+    RESULT shift slow hold 0.234 0.000
+    RESULT shift fast hold 0.058 0.000
+    RESULT bist slow setup 0.234 0.000
+    flat_sta: pass
+
+A trial before it, the patch trial of run top-11 on run beam-14's
+partition, gave shift setup +0.353 ns at slow. The ``flat_sta`` row left
+``signoff/pending`` with the release 1.1 build.
 
 Antenna areas in the partition's abstract
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,3 +1,25 @@
+Release 1.1
+===========
+
+Release 1.1 is the release 1.1 rebuild of runs beam-16 and top-12: one
+``make signoff`` from a fresh clone of ``fb411d4`` with an empty build
+folder, brought to ``fc417fa`` before the stages that those commits change
+had started, 8 threads a stage, 4 hours 10 minutes to the top's final
+layout (``rebuild.rst``, Release 1.1 rebuild).
+
+* ``SIGNOFF PASS prs_beam: 30 passed`` with ``--release`` in that run.
+* The top's sign-off in that run: 30 passed, the record failed (setup
+  +0.244 ns against release 1.0's +0.068 ns). The record was renewed on
+  that build (``bff3ed8``) and the top's sign-off with ``--release`` ran
+  again on it: ``SIGNOFF PASS prs_top: 31 passed``.
+* 9 of the 10 own checks passed on that build, ``trunk-width`` and
+  ``flat-sta`` included. ``antenna-strict`` passed on the partition and
+  failed on the top: 6 gate shapes at 3 top gates behind ``u_beam3``'s
+  ``scan_out`` outputs (``antenna.rst``). Release 1.1 therefore has
+  SIGNOFF PASS at both levels and is not signed off as a whole.
+* ``make handoff`` read that build and the second top sign-off
+  (``handoff.rst``).
+
 Release 1.0
 ===========
 

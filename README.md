@@ -12,87 +12,75 @@ merge, memory BIST and JTAG TAP: 14 SRAMs in all.
 
 ![Routed top prs_top: four partitions along the south edge, the top's logic and two SRAMs in the north strip](runs/images/prs_top_small.png)
 
-## Release 1.0
+## Release 1.1
 
-**Release 1.0 has SIGNOFF PASS at both levels and is not signed off as a
-whole.** One uninterrupted `make signoff` from a fresh clone of `a37bdf1`
-with an empty build folder built both levels from committed files and
-ended `SIGNOFF PASS` with the release bars for `prs_beam` (30 checks
-passed) and `prs_top` (31 passed), runs beam-11 and top-9
-(`runs/rebuild.rst`, The release rebuild). Their final DEF, netlists and
-partition views equal those of runs beam-10 final and top-8 final byte for
-byte, and their GDS files equal them but for dates. The design counts as
-signed off only when the same run also passes every own check, and two
-of them fail on release 1.0. Both stand in `signoff/pending`.
+**Release 1.1 has SIGNOFF PASS at both levels with `--release` and is not
+signed off as a whole: `make antenna-strict` fails on the top** (6 gate
+shapes at 3 gates). One `make signoff` from a fresh clone with an empty
+build folder built both levels from committed files (runs beam-16 and
+top-12, `runs/rebuild.rst`, Release 1.1 rebuild). The clone was of
+`fb411d4` and was brought to `fc417fa` by two fast-forward pulls while the
+partition's routing and first repair round ran, before any stage that
+those commits change had started. Stages are keyed by the content of their
+inputs, and a fresh clone of this README's commit at the build's folder
+finds every stage of that build up to date (`STAGE_CHECK_ONLY=1`).
 
-- `antenna_strict`: `make antenna-strict` reads the kit's antenna deck
-  layer by layer and finds gates that sign-off's antenna check cannot
-  see. 27 partition input gates are reached from the top over up to a
-  millimetre of Metal3 before any driver is joined (ratio up to 1,808
-  against the kit's 200), 9 top gates driven by partition outputs reach
-  323, and two SRAM input gates inside the partition reach 204 and 227
+- `SIGNOFF PASS prs_beam: 30 passed` with `--release` (run beam-16).
+- `SIGNOFF PASS prs_top: 31 passed` with `--release` (run top-12), from a
+  clone of `bff3ed8`, which renewed the top's record in
+  `runs/signoff.csv` on this build (`--record` over size, placement,
+  slack, exceptions, constrained and power). The top's sign-off inside the
+  `make signoff` itself passed 30 checks and failed the record alone:
+  setup had moved from release 1.0's +0.068 ns to +0.244 ns, past the
+  record's 0.15 ns.
+- Own checks: 9 of 10 pass on that build (bist-fault, scan-sim,
+  netlist-xcheck, netlist-bist, ir-em, tm2-spacing, flat-sta in func,
+  shift and bist, trunk-width, check-layout). `antenna-strict` passes on
+  the partition (0 gate shapes) and fails on the top: three top gates on
+  `u_beam3`'s `scan_out` nets reach a Metal2 ratio of 423, 345 and 334
+  against the kit's 200. Two are hold cells that the repair rounds put
+  between the partition output and the gate after the boundary diodes were
+  placed, 163 um from those diodes; the third, `output573`, has its diode
+  beside it, and why the deck finds it unprotected was not read yet
   (`runs/antenna.rst`).
-- `trunk_width`: one 0.42 um Metal2 pin access of the clock trunk
-  (`clknet_leaf_8_clk` into `delaybuf_72_clk`) stays at 0.2 um after
-  three attempts.
+- `make handoff` wrote the 40 hand-off views (`runs/handoff.rst`).
+- `signoff/pending` holds one row, `antenna_strict`, with these figures.
+  The `trunk_width` and `flat_sta` rows left it on this build.
 
-Flat timing in shift mode, added to `make flat-sta` after release 1.0,
-also fails on it: `scan_en` reaches the partitions' scan flops 1.02 ns
-after the specification's crossing bound of 7.5 ns (`flat_sta` in
-`signoff/pending`). The top's own sign-off passes that path because the
-partition's timing view counts its clock insertion delay into the setup
-arc at its `scan_en` pin.
-
-Stage wall times and every run on the way are in `runs/rebuild.rst` and
-`runs/README.rst`. The figures below come from the release 1.0 build at
-`a37bdf1`.
+No `make signoff` has run end to end at this README's commit: after
+`fc417fa` it adds the renewed record, the records of the run and an option
+of `scripts/stage.sh` that only compares keys (`STAGE_CHECK_ONLY=1`), none
+of them an input of a flow stage. The figures below come from that build.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| clk, partition | 133 MHz at slow, hold at fast, every mode | setup +0.075 ns, hold +0.077 ns, port skew 0.322 ns, in func, shift and bist at slow, typical and fast | sign-off, beam-11 | met |
-| clk, top | as above | setup +0.068 ns, hold +0.065 ns, shift setup +0.182 ns, port skew 0.055 ns, in func, shift and bist at slow, typical and fast | sign-off, top-9 | met |
-| flat timing over both levels | no negative slack | func and bist: setup +0.068 ns, hold +0.176 ns (slow) and +0.065 ns (fast); shift, timed after the release: setup -1.018 ns from `scan_en` into the partitions' scan flops, hold +0.176 ns and +0.065 ns | `make flat-sta`, beam-11 and top-9 | open (shift) |
+| clk, partition | 133 MHz at slow, hold at fast, every mode | setup +0.134 ns, hold +0.078 ns, port skew 0.430 ns, in func, shift and bist at slow, typical and fast | sign-off, beam-16 | met |
+| clk, top | as above | setup +0.244 ns, hold +0.058 ns, shift setup +0.552 ns, port skew 0.153 ns, in func, shift and bist at slow, typical and fast | sign-off, top-12 | met |
+| flat timing over both levels | no negative slack | setup +0.234 ns (func, bist) and +0.200 ns (shift, from `scan_en` into the partitions' scan flops), hold +0.234 ns (slow) and +0.058 ns (fast) in every mode | `make flat-sta`, beam-16 and top-12 | met |
 | pclk, tck | asynchronous to clk and each other | every crossing synchronised or bounded at 7.5 ns | sign-off crossings and exceptions, both levels | met |
 | throughput | 1 sample per cycle per beam | `samples_per_cycle` 1.0 | bench `workload` | met |
 | latency, input to output register | at most 8 cycles | `latency_cycles` 7 | bench `workload` | met |
 | weight refresh | every 256 cycles | `weight_refresh_cycles` 256 | bench `workload` | met |
-| partition utilization | 52% | 52.1% (cells 533,758 um2, SRAMs 250,054 um2) | `make check-layout`, beam-11 | met |
-| channels between partitions | at most 40 um | 39.84 um | `make check-layout`, top-9 | met |
+| partition utilization | 52% | 52.7% (cells 542,250 um2, SRAMs 250,054 um2) | sign-off placement, beam-16 | met |
+| channels between partitions | at most 40 um | 39.84 um | `make check-layout`, top-12 | met |
 | die area | the lock's goal | 1.556 mm2 partition, 8.300 mm2 top | sign-off goals | met |
-| size | partition about 18,000 cells, top about 12,000 | 18,425 and 4,581 logic cells at `N_CARRIERS` = 34; 78,281 over the chip, 112,574 placed with tree, repair and tap cells | sign-off size and placement | partition as planned; top under the plan, nothing added |
+| size | partition about 18,000 cells, top about 12,000 | 18,425 and 4,581 logic cells at `N_CARRIERS` = 34 | sign-off size | partition as planned; top under the plan, nothing added |
 | coverage | 90% lines and branches | 100% lines and 100% branches at both levels | sign-off | met |
 | mutants | 26 of 30, 14 of 20 in control | partition 86.7% and 90%; top 90% and 80% | sign-off | met |
-| power, peak workload | about 145 mW (the plan's estimate) | 106.75 mW in all, 21.89 mW a partition (est.) | sign-off power | below the estimate |
-| static IR drop at 1.25 x peak | under 2% per rail over both levels | VDD 0.941%, VSS 0.842% (partition 0.162% and top 0.591% of VDD at 1.0 x, within their 0.6% and 0.9% shares) | `make ir-em` on sign-off's ir | met (est.) |
-| supply EM at 1.25 x peak | under 50% of the LEF limit | every wire and via of both levels passes; the highest load is 73% of the bar, on a Metal1 rail of the top's VSS, and 60% on TopMetal2 at the east VDD tap | `make ir-em` | met (est.) |
-| clock trunk width | double width from root to each partition pin | 0.4 um on Metal2 to Metal5 except one 0.42 um Metal2 pin access at 0.2 um (`clknet_leaf_8_clk` into `delaybuf_72_clk`), after three attempts | `make trunk-width`, top-9 | open |
-| antennas, read layer by layer | the kit's ratios (200 for cumulative metal without a diode) | 27 partition input gates up to 1,808 (Metal3), 9 top gates up to 323 (Metal4), 2 SRAM input gates in the partition at 204 and 227; sign-off's antenna check and DRC pass | `make antenna-strict`, top-9 | open (sign-off cannot see it) |
-| TopMetal2 spacing (TM2.bR) | 5 um | closest wide parallel runs 5.000 um | `make tm2-spacing`, top-9 | met |
-| netlist BIST, 14 SRAMs | passes, planted faults caught | all 14 pass; a stuck array bit in beam 2's mask SRAM and a write enable held at 1 in that SRAM and in the plan SRAM each fail that SRAM alone | `make netlist-bist`, final netlists | met |
-| scan chains | every chain shifts | 8 chains of 614 or 615 flops a partition; 14 at the top, 79 to 2,460 flops | `make scan-sim`, final netlists | met |
-| reset | no control output unknown after reset | every control output known | `make netlist-xcheck` | met |
-| DRC, LVS, routing | clean, no waiver | partition: DRC (909 s), LVS and routing clean; top: DRC (2,578 s), LVS and routing clean, the partition and SRAMs as black boxes | sign-off | met |
+| power, peak workload | about 145 mW (the plan's estimate) | 107.72 mW in all, 22.09 mW a partition (est.) | sign-off power | below the estimate |
+| static IR drop at 1.25 x peak | under 2% per rail over both levels | VDD 0.868%, VSS 0.812% | `make ir-em` on sign-off's ir | met (est.) |
+| supply EM at 1.25 x peak | under 50% of the LEF limit | every wire and via of both levels passes; the highest load is 71% of the bar, on a 0.26 um Metal1 wire of the partition's VDD, and 60% on TopMetal2 at the top's east VDD tap | `make ir-em` | met (est.) |
+| clock trunk width | double width from root to each partition pin | 0.4 um on Metal2 to Metal5 on every trunk segment: the router tapered 13 Metal2 pin-access segments and the widening stage widened all 13 | `make trunk-width`, top-12 | met |
+| antennas, read layer by layer | the kit's ratios (200 for cumulative metal without a diode) | partition: 0 gate shapes, 160 of 161 inputs with a diode in the abstract (`clk` aside); top, read with the partitions in it: 6 gate shapes at 3 top gates behind `u_beam3/scan_out`, Metal2 ratios 423, 345 and 334; sign-off's antenna check and DRC pass | `make antenna-strict`, beam-16 and top-12 | open (sign-off cannot see it) |
+| TopMetal2 spacing (TM2.bR) | 5 um | closest wide parallel runs 5.000 um | `make tm2-spacing`, top-12 | met |
+| netlist BIST, 14 SRAMs | passes, planted faults caught | all 14 pass; a stuck array bit in beam 2's mask SRAM and a write enable held at 1 in that SRAM and in the plan SRAM each fail that SRAM alone | `make netlist-bist`, final netlists of beam-16 and top-12 | met |
+| scan chains | every chain shifts | 0 of 8 partition chains and 0 of 14 top chains failed | `make scan-sim`, final netlists | met |
+| reset | no control output unknown after reset | every control output known at both levels | `make netlist-xcheck` | met |
+| DRC, LVS, routing | clean, no waiver | partition: DRC (733 s, the kit's extra rules left out by sign-off at a release over 10,000 cells), LVS and routing clean; top: DRC (2,548 s), LVS and routing clean, the partition and SRAMs as black boxes | sign-off, beam-16 and top-12 | met |
 
 Slack, power, IR drop and electromigration rest on the kit's SRAM Liberty
 and Verilog models, and the top is timed through the partition's Liberty
 views, so they are estimates (est.).
-
-## Release 1.1, in progress
-
-Release 1.1 fixes the antennas at their cause, sizes the partition's
-scan-enable tree and widens the last trunk segments. It is **not signed
-off**. The first clean rebuild for it, one `make signoff` from a fresh
-clone of `ec5e836` with an empty build folder (runs beam-14 and top-11,
-`runs/rebuild.rst`, Release 1.1 rebuild, first try), gave:
-
-| Item | Run | Result |
-|---|---|---|
-| partition sign-off with `--release` | beam-14 | `SIGNOFF PASS prs_beam: 30 passed`, setup +0.177 ns, hold +0.078 ns, 22.21 mW, 52.7%, DRC 855 s, record within 2% |
-| partition input diodes | beam-14 | all 160 ended behind the port buffers, so the abstract gave 0 of 161 inputs a diode; fixed in `4d89586` (not yet through a whole chain) |
-| top sign-off with `--release` | top-11 | `SIGNOFF FAIL`: 4 clock trunk nets open after the patch round (LVS, routing, parasitics, and 5 minimum-area markers at their loose ends), 2 Metal2 shorts of trunk drops with the partitions; the record check fails against release 1.0 (setup +0.223 ns) |
-| opens after the patch round | patch trial on top-11 | found in the round's own extraction and routed again, 0 open (`bfd901c`); the widening stage, after two fixes for the rerouted nets (`43f1f4b`, `09a470d`), widened 6 of 7 segments; sign-off's LVS (11 of 11) and parasitics pass on that final; routing and DRC not run |
-| partition with the pin diodes on the port nets | beam-15 (trial from beam-14's tree) | 160 of 161 inputs with a diode in the abstract, setup +0.014 ns in the flow's report; `make antenna-strict` on its GDS: 0 gate shapes; not signed off |
-| own checks | top-11 | bist-fault, scan-sim, netlist-xcheck, netlist-bist, ir-em, tm2-spacing and check-layout pass; flat-sta stops on the open nets, so shift was not timed flat; trunk-width 1 segment; antenna-strict passes at both levels (0 gate shapes), the first top to pass it; `make signoff` ended 9 passed, 3 failed |
 
 What changed, in the flow:
 
@@ -113,16 +101,40 @@ What changed, in the flow:
   (`flow/common/antenna_margin.tcl`).
 - After its second repair round's own repair, the partition sizes its
   scan-enable tree until `scan_en` reaches every scan flop and clock gate
-  within 2.2 ns of the pin (`flow/prs_beam/scan_enable.tcl`); run beam-14
-  ended 0.008 ns over that bound.
-- The patch round extracts its own wiring and routes any open net again
-  (`flow/common/route_opens.tcl`, `scripts/spef_opens.py`).
+  within 2.2 ns of the pin (`flow/prs_beam/scan_enable.tcl`).
+- The patch round extracts its wiring in a session of its own and routes
+  any open net again (`flow/common/route_opens.tcl`,
+  `scripts/spef_opens.py`); run top-12's patch round found three trunk
+  nets open and left none.
+- The trunk widening moves a drop that the patch round wrote back at full
+  width onto its partition pin's centre, and ends a segment flush at its
+  vias where the full end would come too close to another net
+  (`flow/prs_top/trunk_widen.tcl`); run top-12 widened all 13 tapered
+  segments.
 - `make signoff` runs the own checks side by side.
 
-Still open for release 1.1: the two trunk drops that short the partitions,
-the record renewed for the top, then one `make signoff` from a fresh clone
-with the release bars at both levels and every own check, `make handoff`,
-and the records.
+Open and noticed, none of them a sign-off item:
+
+- The partition's port skew rose from 0.322 ns (release 1.0) to 0.430 ns;
+  sign-off passes it.
+- The partition's scan-enable tree ends 0.031 ns over the flow's own
+  2.2 ns sizing bound; flat timing in shift meets the specification's
+  bound with 0.200 ns to spare.
+- `beam-eco` and `top-routed` name the checkout's folder in their settings,
+  so their keys depend on where a clone lies (`DEVELOPERS.md`).
+- The patch round's router drops the taper marks of the trunk nets that it
+  writes back; the widening stage corrects the drops that this puts over a
+  partition's obstruction, and sign-off's routing and DRC pass.
+
+## Release 1.0
+
+Release 1.0 (runs beam-11 and top-9, `a37bdf1`) had SIGNOFF PASS with the
+release bars at both levels and was not signed off as a whole: `make
+antenna-strict` found partition input gates up to a ratio of 1,808 on
+Metal3, `make trunk-width` one 0.2 um Metal2 pin access of the trunk, and
+flat timing in shift mode, added after it, -1.018 ns from `scan_en` into
+the partitions' scan flops. Its record is `runs/release.rst` and
+`runs/rebuild.rst` (The release rebuild).
 
 ## Documents
 
@@ -145,7 +157,7 @@ Test command (what CI runs): `make ci`.
 | Target | What it does |
 |---|---|
 | `make ci` | lock, model tests, case check, then bench, coverage and mutants on both levels beside the partition's flow to placement with its checks, early sign-off of the placed partition and of the top's floorplan |
-| `make signoff` | both levels from a clean checkout to GDS, the partition's `signoff run --release` beside the top's flow, the top's, then every own check below (about 5 hours at release 1.0, 4 hours to the top's layout in run top-11; with `--release`, sign-off 1.6d leaves out the extra DRC rules, and the partition's DRC took 855 s; stages keyed by content, see `DEVELOPERS.md`); the own checks run side by side, their logs in `build/own_checks/` |
+| `make signoff` | both levels from a clean checkout to GDS, the partition's `signoff run --release` beside the top's flow, the top's, then every own check below (4 hours 10 minutes to the top's layout and about 6 hours in all in the release 1.1 rebuild, with trials running beside it; with `--release`, sign-off 1.6d leaves out the extra DRC rules, and the partition's DRC took 733 s; stages keyed by content, see `DEVELOPERS.md`); the own checks run side by side, their logs in `build/own_checks/` |
 | `make handoff` | every hand-off view of both levels under `build/handoff/`: GDS (the top with the partition merged), LEF abstracts, the partition's slow, typical and fast Liberty views, netlists with and without supplies, SPEF and resolved SDC per mode and corner, IR and EM tables per rail, the trunk width report and the pin orders; it reads finished results and fails on a missing, empty or stale one |
 | `make beam-final`, `make top-final` | one level to GDS through its repair rounds and the targeted repair, and at the top the trunk's widening (`beam-place`, `beam-routed`, `beam-eco`, `top-place`, `top-routed`, `top-eco`, `top-patch` and the other stages likewise) |
 | `make top-beam-views` | the partition's LEF abstract and one Liberty view a corner, each written in a session of its own |
