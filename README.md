@@ -22,8 +22,9 @@ top-12, `runs/rebuild.rst`, Release 1.1 rebuild). The clone was of
 `fb411d4` and was brought to `fc417fa` by two fast-forward pulls while the
 partition's routing and first repair round ran, before any stage that
 those commits change had started. Stages are keyed by the content of their
-inputs, and a fresh clone of this README's commit at the build's folder
-finds every stage of that build up to date (`STAGE_CHECK_ONLY=1`).
+inputs, and a fresh clone of this README's commit, laid in the folder
+where the build ran and pointed at its build folder, finds all 19 stages
+up to date (`STAGE_CHECK_ONLY=1`).
 
 - `SIGNOFF PASS prs_beam: 30 passed` with `--release` (run beam-16).
 - `SIGNOFF PASS prs_top: 31 passed` with `--release` (run top-12), from a
