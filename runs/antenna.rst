@@ -377,7 +377,7 @@ gates, and each delay cell's input is now the net's only gate, far from
 the diode, so the router reaches it on Metal2 before the diode is joined.
 Sign-off's antenna check passes all three. For ``output573`` the diode
 stands beside the gate and the deck still finds the gate unprotected on
-Metal2; its routing was not read in this session.
+Metal2; its routing has not been read.
 
 Both levels have SIGNOFF PASS with ``--release`` on this build
 (``rebuild.rst``), so the top's 6 gate shapes are what keeps release 1.1
