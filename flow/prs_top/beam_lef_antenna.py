@@ -72,7 +72,14 @@ for line in lines:
     out.append(line)
     if pin in pins and re.match(r"^\s*USE\s+SIGNAL\s*;", line):
         gate, diffusion = pins[pin]
-        if diffusion > 0.0:
+        # An output's driver joins its pin through the partition's own wiring, which may climb above the
+        # pin's layer, so the top's metal on that layer can lie outside the driver's reach while it is
+        # etched. The top's antenna checker applies a pin's diffusion at every layer (a LAYER on
+        # ANTENNADIFFAREA is not read), and with it checked three top gates behind u_beam3's scan
+        # outputs clean that the kit's deck, read layer by layer, found at Metal2 ratios of 334 to 423
+        # (run top-12). An output therefore carries no diffusion: the top repairs its own gates as if
+        # the pin were bare. Its driver is still required above, so that an output without one stops.
+        if diffusion > 0.0 and block.findBTerm(pin).getIoType() == "INPUT":
             out.append(f"    ANTENNADIFFAREA {diffusion:.4f} ;")
         if gate > 0.0:
             out.append("    ANTENNAMODEL OXIDE1 ;")
@@ -94,4 +101,6 @@ if os.environ.get("ANTENNA_REQUIRE_DIODES") == "1":
 inputs = sum(1 for name in pins if block.findBTerm(name).getIoType() == "INPUT")
 protected = sum(1 for name, (gate, diffusion) in pins.items()
                 if block.findBTerm(name).getIoType() == "INPUT" and diffusion > 0.0)
-print(f"beam_lef_antenna: {len(pins)} signal pins annotated, {protected} of {inputs} inputs with diode diffusion")
+outputs = len(pins) - inputs
+print(f"beam_lef_antenna: {len(pins)} signal pins annotated, {protected} of {inputs} inputs with diode diffusion,"
+      f" {outputs} outputs without diffusion")
