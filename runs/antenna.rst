@@ -387,3 +387,57 @@ place the boundary diodes again beside the first gate once the repair
 rounds' hold repair is done, before their routing; it has not been made
 or tried. Sign-off's own antenna check still runs ``check_antennas``
 only.
+
+The three gates read again, and the fix in the abstract
+-------------------------------------------------------
+
+The routing of the three nets in run top-12's final database
+(``dbWireDecoder``, read in an OpenROAD session):
+
+* ``net572`` runs on Metal2 from ``u_beam3``'s ``scan_out[0]`` pin at
+  y = 1356.6 um to y = 1687.6 um, 330 um, and drops to ``output573``'s
+  input by Via1. ``boundary_diode_679``, 2 um to the side, is joined by a
+  Metal3 jog between two Via2: on Metal2 the gate sees the whole wire and
+  no diode.
+* ``net573`` and ``net577`` run on Metal2 from the pin to the delay
+  cells' inputs, 170 um, and on Metal4 on to their boundary diodes.
+* The delay cells ``hold6461`` and ``hold6429`` are already in the routed
+  database of the route stage (``base/6_final.odb``): the route stage's own
+  timing repair after global routing put them in, after
+  ``boundary_diodes.tcl`` had run in its pre-global-route hook. The record
+  above put them in the repair rounds; that was not read at the time.
+
+Why the top's own antenna repair left them: the abstract gave each
+partition output the diffusion area of its driver (``ANTENNADIFFAREA
+0.7086``). OpenROAD's ``check_antennas`` applies that area to the pin's
+net on every layer, so it judged all three nets protected, while in the
+layout the driver joins the pin through the partition's wiring above
+Metal2. Four abstracts were read into a copy of run top-12's final layout
+(``write_def``; the kit's LEFs and each abstract read into a new database;
+``check_antennas`` on the whole design), differing only in the antenna
+lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Abstract
+     - ``check_antennas``
+   * - As handed off (outputs with ``ANTENNADIFFAREA``, no layer)
+     - 0 nets
+   * - Every pin's diffusion area given for Metal3 to TopMetal2 only (``LAYER``)
+     - 0 nets: the required ratio on Metal2 stays 14,172 for
+       ``net577``, so the layer is not read
+   * - Outputs without ``ANTENNADIFFAREA``
+     - 3 nets: ``net572``, ``net573``, ``net577``, the three that
+       ``make antenna-strict`` fails
+   * - No ``ANTENNADIFFAREA`` on any pin
+     - 55 nets (the inputs' diodes taken away too)
+
+So the partition's abstract now gives its outputs no diffusion area
+(``beam_lef_antenna.py``, since ``76c4c79``): the top, and a chip, then
+judge their gates behind a partition output as if the pin were bare, and
+the top's antenna repair in the route stage and the repair rounds, and
+sign-off's antenna check, see the gates that only ``make antenna-strict``
+showed. The inputs keep their diodes' areas; the three variants above
+leave them unchanged except the last. The annotation still stops on an
+output without a driver.
