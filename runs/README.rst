@@ -594,6 +594,60 @@ Liberty timing only (no layout of the macro clock branch yet).
        ``scan_out`` outputs (``antenna.rst``)
      - cells 185,931; die 4,879.68 x 1,701
 
+   * - beam-17
+     - prs_beam
+     - ``4b44751``, fresh clone, empty build, ``make signoff``
+       (``rebuild.rst``, Release 1.1, second rebuild)
+     - GDS through both repair rounds and the targeted round, 8 threads;
+       sign-off with ``--release``
+     - +0.134 at sign-off
+     - 0
+     - +0.078 at sign-off
+     - 0
+     - 0; the stage keys to ``beam-eco1`` and every sign-off figure equal
+       run beam-16's (``beam-eco`` and later name the checkout's folder);
+       SIGNOFF PASS (30), DRC 370 s; ``make antenna-strict`` 0 gate shapes
+     - cell area 542,250, 52.7%
+
+   * - top-13
+     - prs_top
+     - the same ``make signoff`` as beam-17, on its views, whose abstract
+       gives outputs no antenna diffusion area; the sign-off again from a
+       clone of ``cf06e92`` (the top's record renewed on this build)
+     - the keyed chain to the trunk widening (8 threads); sign-off with
+       ``--release``
+     - +0.105 at sign-off (shift +0.476)
+     - 0
+     - +0.050 at sign-off
+     - 0
+     - 687 boundary diodes; antenna repair at global routing 75 -> 0
+       violations (10 diodes), then with the 25% margin 50 -> 0 (27
+       diodes); after detailed routing 3 -> 1 -> 0 nets; repair round
+       9 -> 3 -> 1 -> 0 nets; the patch
+       round found 5 trunk nets open and routed them again; 14 of 23
+       tapered segments widened, ``make trunk-width`` 3 failures; sign-off
+       DRC clean (863 s), LVS and routing clean; SIGNOFF FAIL on the record
+       alone in ``make signoff`` (6,044 excepted endpoints against 6,052),
+       SIGNOFF PASS (31) after the record was renewed; ``make
+       antenna-strict`` 0 gate shapes at both levels
+     - cells 185,784; die 4,879.68 x 1,701
+
+   * - top-13 trunk trials
+     - prs_top
+     - ``4b44751``, the widening stage alone on copies of run top-13's
+       patch round
+     - ``TRUNK_FILL_NOTCHES=1``; then ``TRUNK_REROUTE_BLOCKERS=1`` as well
+     - not timed
+     - 
+     - 
+     - 
+     - notch fill: 8 notches of ``clk`` filled, ``make trunk-width`` 2
+       failures (``balancenet6477``, ``balancenet6478``), sign-off DRC and
+       routing on it pass (DRC 955 s); with the blocking nets routed again: 22 of
+       23 widened, but the router repaired 30 violations over the die and
+       changed trunk net ``balancenet6480`` (FLW-0989), no layout written
+     - 
+
 Records
 -------
 
@@ -630,5 +684,5 @@ Records
 * ``handoff.rst``: the hand-off run on the release build, with excerpts of
   the IR, EM and supply-tap tables and of the trunk width report.
 * ``images/``: the placed partition (run beam-4) and top (run top-2), the
-  routed partition (run beam-16) and top (run top-12), the release 1.1
-  rebuild, and the README's small copy of the top (``make images``).
+  routed partition (run beam-17) and top (run top-13), the release 1.1
+  second rebuild, and the README's small copy of the top (``make images``).

@@ -14,70 +14,64 @@ merge, memory BIST and JTAG TAP: 14 SRAMs in all.
 
 ## Release 1.1
 
-**Release 1.1 has SIGNOFF PASS at both levels with `--release` and is not
-signed off as a whole: `make antenna-strict` fails on the top** (6 gate
-shapes at 3 gates). One `make signoff` from a fresh clone with an empty
-build folder built both levels from committed files (runs beam-16 and
-top-12, `runs/rebuild.rst`, Release 1.1 rebuild). The clone was of
-`fb411d4` and was brought to `fc417fa` by two fast-forward pulls while the
-partition's routing and first repair round ran, before any stage that
-those commits change had started. Stages are keyed by the content of their
-inputs, and a fresh clone of this README's commit, laid in the folder
-where the build ran and pointed at its build folder, finds all 19 stages
-up to date (`STAGE_CHECK_ONLY=1`).
+**Release 1.1 has SIGNOFF PASS at both levels with `--release`, and every
+own check passes but one: `make trunk-width` finds 3 Metal2 pin-access
+segments of the clock trunk at 0.2 um, so the trunk rule is not met at
+those segments** (`signoff/pending`, `trunk_width`). The antennas, read
+layer by layer, pass at both levels (`make antenna-strict`: 0 gate
+shapes), and the `antenna_strict` row has left `signoff/pending`.
 
-- `SIGNOFF PASS prs_beam: 30 passed` with `--release` (run beam-16).
-- `SIGNOFF PASS prs_top: 31 passed` with `--release` (run top-12), from a
-  clone of `bff3ed8`, which renewed the top's record in
-  `runs/signoff.csv` on this build (`--record` over size, placement,
-  slack, exceptions, constrained and power). The top's sign-off inside the
-  `make signoff` itself passed 30 checks and failed the record alone:
-  setup had moved from release 1.0's +0.068 ns to +0.244 ns, past the
-  record's 0.15 ns.
+One `make signoff` in a fresh clone of `4b44751` with an empty build
+folder built both levels from committed files (runs beam-17 and top-13,
+`runs/rebuild.rst`, Release 1.1, second rebuild), on an otherwise idle
+machine: the top's final layout 1 hour 53 minutes after the start, the
+whole target 2 hours 55 minutes.
+
+- `SIGNOFF PASS prs_beam: 30 passed` with `--release` (run beam-17),
+  inside that `make signoff`.
+- `SIGNOFF PASS prs_top: 31 passed` with `--release` (run top-13), from a
+  clone of `cf06e92`, which renewed the top's record in `runs/signoff.csv`
+  on this build (`--record` over size, placement, slack, exceptions,
+  constrained and power). The top's sign-off inside the `make signoff`
+  itself passed 30 checks and failed the record alone: 6,044 excepted
+  endpoints against the 6,052 of run top-12, a count that the record
+  takes exactly (setup +0.105 ns against +0.244 ns was within its
+  0.15 ns).
 - Own checks: 9 of 10 pass on that build (bist-fault, scan-sim,
   netlist-xcheck, netlist-bist, ir-em, tm2-spacing, flat-sta in func,
-  shift and bist, trunk-width, check-layout). `antenna-strict` passes on
-  the partition (0 gate shapes) and fails on the top: three top gates on
-  `u_beam3`'s `scan_out` nets reach a Metal2 ratio of 423, 345 and 334
-  against the kit's 200. Two are hold cells that the repair rounds put
-  between the partition output and the gate after the boundary diodes were
-  placed, 163 um from those diodes; the third, `output573`, has its diode
-  beside it, and why the deck finds it unprotected was not read yet
-  (`runs/antenna.rst`).
-- `make handoff` wrote the 40 hand-off views (`runs/handoff.rst`).
-- `signoff/pending` holds one row, `antenna_strict`, with these figures.
-  The `trunk_width` and `flat_sta` rows left it on this build.
+  shift and bist, antenna-strict, check-layout); `trunk-width` fails with
+  3 segments (`runs/rebuild.rst`, Clock trunk width, attempt 5).
+- `make handoff` wrote the hand-off views (`runs/handoff.rst`).
 
-No `make signoff` has run end to end at this README's commit: after
-`fc417fa` it adds the renewed record, the records of the run and an option
-of `scripts/stage.sh` that only compares keys (`STAGE_CHECK_ONLY=1`), none
-of them an input of a flow stage. The figures below come from that build.
+The figures below come from that build. After `4b44751` this README's
+commit adds the renewed record and the records of the run, none of them
+an input of a flow stage.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| clk, partition | 133 MHz at slow, hold at fast, every mode | setup +0.134 ns, hold +0.078 ns, port skew 0.430 ns, in func, shift and bist at slow, typical and fast | sign-off, beam-16 | met |
-| clk, top | as above | setup +0.244 ns, hold +0.058 ns, shift setup +0.552 ns, port skew 0.153 ns, in func, shift and bist at slow, typical and fast | sign-off, top-12 | met |
-| flat timing over both levels | no negative slack | setup +0.234 ns (func, bist) and +0.200 ns (shift, from `scan_en` into the partitions' scan flops), hold +0.234 ns (slow) and +0.058 ns (fast) in every mode | `make flat-sta`, beam-16 and top-12 | met |
+| clk, partition | 133 MHz at slow, hold at fast, every mode | setup +0.134 ns, hold +0.078 ns, port skew 0.430 ns, in func, shift and bist at slow, typical and fast | sign-off, beam-17 | met |
+| clk, top | as above | setup +0.105 ns, hold +0.050 ns, shift setup +0.476 ns, port skew 0.153 ns, in func, shift and bist at slow, typical and fast | sign-off, top-13 | met |
+| flat timing over both levels | no negative slack | setup +0.105 ns (func, bist) and +0.062 ns (shift, from `scan_en` into the partitions' scan flops), hold +0.240 ns (slow) and +0.050 ns (fast) in every mode | `make flat-sta`, beam-17 and top-13 | met |
 | pclk, tck | asynchronous to clk and each other | every crossing synchronised or bounded at 7.5 ns | sign-off crossings and exceptions, both levels | met |
 | throughput | 1 sample per cycle per beam | `samples_per_cycle` 1.0 | bench `workload` | met |
 | latency, input to output register | at most 8 cycles | `latency_cycles` 7 | bench `workload` | met |
 | weight refresh | every 256 cycles | `weight_refresh_cycles` 256 | bench `workload` | met |
-| partition utilization | 52% | 52.7% (cells 542,250 um2, SRAMs 250,054 um2) | sign-off placement, beam-16 | met |
-| channels between partitions | at most 40 um | 39.84 um | `make check-layout`, top-12 | met |
+| partition utilization | 52% | 52.7% (cells 542,250 um2, SRAMs 250,054 um2) | sign-off placement, beam-17 | met |
+| channels between partitions | at most 40 um | 39.84 um | `make check-layout`, top-13 | met |
 | die area | the lock's goal | 1.556 mm2 partition, 8.300 mm2 top | sign-off goals | met |
 | size | partition about 18,000 cells, top about 12,000 | 18,425 and 4,581 logic cells at `N_CARRIERS` = 34 | sign-off size | partition as planned; top under the plan, nothing added |
 | coverage | 90% lines and branches | 100% lines and 100% branches at both levels | sign-off | met |
 | mutants | 26 of 30, 14 of 20 in control | partition 86.7% and 90%; top 90% and 80% | sign-off | met |
-| power, peak workload | about 145 mW (the plan's estimate) | 107.72 mW in all, 22.09 mW a partition (est.) | sign-off power | below the estimate |
-| static IR drop at 1.25 x peak | under 2% per rail over both levels | VDD 0.868%, VSS 0.812% | `make ir-em` on sign-off's ir | met (est.) |
-| supply EM at 1.25 x peak | under 50% of the LEF limit | every wire and via of both levels passes; the highest load is 71% of the bar, on a 0.26 um Metal1 wire of the partition's VDD, and 60% on TopMetal2 at the top's east VDD tap | `make ir-em` | met (est.) |
-| clock trunk width | double width from root to each partition pin | 0.4 um on Metal2 to Metal5 on every trunk segment: the router tapered 13 Metal2 pin-access segments and the widening stage widened all 13 | `make trunk-width`, top-12 | met |
-| antennas, read layer by layer | the kit's ratios (200 for cumulative metal without a diode) | partition: 0 gate shapes, 160 of 161 inputs with a diode in the abstract (`clk` aside); top, read with the partitions in it: 6 gate shapes at 3 top gates behind `u_beam3/scan_out`, Metal2 ratios 423, 345 and 334; sign-off's antenna check and DRC pass | `make antenna-strict`, beam-16 and top-12 | open (sign-off cannot see it) |
-| TopMetal2 spacing (TM2.bR) | 5 um | closest wide parallel runs 5.000 um | `make tm2-spacing`, top-12 | met |
-| netlist BIST, 14 SRAMs | passes, planted faults caught | all 14 pass; a stuck array bit in beam 2's mask SRAM and a write enable held at 1 in that SRAM and in the plan SRAM each fail that SRAM alone | `make netlist-bist`, final netlists of beam-16 and top-12 | met |
-| scan chains | every chain shifts | 0 of 8 partition chains and 0 of 14 top chains failed | `make scan-sim`, final netlists | met |
+| power, peak workload | about 145 mW (the plan's estimate) | 107.72 mW in all, 22.09 mW a partition (est.) | sign-off power, beam-17 and top-13 | below the estimate |
+| static IR drop at 1.25 x peak | under 2% per rail over both levels | VDD 0.868%, VSS 0.812% | `make ir-em` on sign-off's ir, beam-17 and top-13 | met (est.) |
+| supply EM at 1.25 x peak | under 50% of the LEF limit | every wire and via of both levels passes; the highest load is 71% of the bar, on a 0.26 um Metal1 wire of the partition's VDD, and 60% on TopMetal2 at the top's east VDD tap | `make ir-em`, beam-17 and top-13 | met (est.) |
+| clock trunk width | double width from root to each partition pin | 0.4 um on Metal2 to Metal5 except 3 Metal2 pin-access segments at 0.2 um (on `clk` at its root's pin access, `balancenet6477` at its drop onto `u_beam1/clk`, `balancenet6478`): the router tapered 23 and the widening stage widened 14, the others too close to another shape; run top-12 had all 13 of its tapered segments widened | `make trunk-width`, top-13 | open (`signoff/pending`) |
+| antennas, read layer by layer | the kit's ratios (200 for cumulative metal without a diode) | partition: 0 gate shapes, 160 of 161 inputs with a diode in the abstract (`clk` aside); top, read with the partitions in it: 0 gate shapes; sign-off's antenna check and DRC pass | `make antenna-strict`, beam-17 and top-13 | met |
+| TopMetal2 spacing (TM2.bR) | 5 um | closest wide parallel runs 5.000 um | `make tm2-spacing`, top-13 | met |
+| netlist BIST, 14 SRAMs | passes, planted faults caught | all 14 pass; a stuck array bit in beam 2's mask SRAM and a write enable held at 1 in that SRAM and in the plan SRAM each fail that SRAM alone | `make netlist-bist`, final netlists of beam-17 and top-13 | met |
+| scan chains | every chain shifts | 0 of 8 partition chains and 0 of 14 top chains failed | `make scan-sim`, final netlists of beam-17 and top-13 | met |
 | reset | no control output unknown after reset | every control output known at both levels | `make netlist-xcheck` | met |
-| DRC, LVS, routing | clean, no waiver | partition: DRC (733 s, the kit's extra rules left out by sign-off at a release over 10,000 cells), LVS and routing clean; top: DRC (2,548 s), LVS and routing clean, the partition and SRAMs as black boxes | sign-off, beam-16 and top-12 | met |
+| DRC, LVS, routing | clean, no waiver | partition: DRC (370 s, the kit's extra rules left out by sign-off at a release over 10,000 cells), LVS and routing clean; top: DRC (863 s), LVS and routing clean, the partition and SRAMs as black boxes | sign-off, beam-17 and top-13 | met |
 
 Slack, power, IR drop and electromigration rest on the kit's SRAM Liberty
 and Verilog models, and the top is timed through the partition's Liberty
@@ -92,9 +86,16 @@ What changed, in the flow:
   behind the buffer (`flow/prs_beam/pin_diode_nets.tcl`). Every SRAM input
   on a net that spans over 100 um has one below its pin
   (`flow/prs_beam/input_diodes.tcl`).
-- The partition's abstract carries each signal pin's antenna gate and
-  diffusion area (`flow/prs_top/beam_lef_antenna.py`), and the views stage
-  stops on a signal input other than `clk` without a diode.
+- The partition's abstract carries each signal pin's antenna gate area,
+  and each input the diffusion area of its diode
+  (`flow/prs_top/beam_lef_antenna.py`); the views stage stops on a signal
+  input other than `clk` without a diode. An output carries no diffusion
+  area: the top's antenna checker applies a pin's diffusion at every
+  layer, while the partition's driver joins the pin only through wiring
+  above the pin's layer, so with it the top's repair passed three top
+  gates that the kit's deck, read layer by layer, found at Metal2 ratios
+  of 334 to 423 (run top-12, `runs/antenna.rst`). Without it the top's
+  repair protects them (run top-13: 0 gate shapes).
 - The top puts a diode beside each of its gates that a partition output
   drives (`flow/prs_top/boundary_diodes.tcl`).
 - Both levels repair antennas with a ratio margin of 25%, applied to the
@@ -105,13 +106,13 @@ What changed, in the flow:
   within 2.2 ns of the pin (`flow/prs_beam/scan_enable.tcl`).
 - The patch round extracts its wiring in a session of its own and routes
   any open net again (`flow/common/route_opens.tcl`,
-  `scripts/spef_opens.py`); run top-12's patch round found three trunk
+  `scripts/spef_opens.py`); run top-13's patch round found five trunk
   nets open and left none.
 - The trunk widening moves a drop that the patch round wrote back at full
   width onto its partition pin's centre, and ends a segment flush at its
   vias where the full end would come too close to another net
-  (`flow/prs_top/trunk_widen.tcl`); run top-12 widened all 13 tapered
-  segments.
+  (`flow/prs_top/trunk_widen.tcl`); run top-13 widened 14 of 23 tapered
+  segments (run top-12: 13 of 13).
 - `make signoff` runs the own checks side by side.
 
 Open and noticed, none of them a sign-off item:
@@ -120,7 +121,11 @@ Open and noticed, none of them a sign-off item:
   sign-off passes it.
 - The partition's scan-enable tree ends 0.031 ns over the flow's own
   2.2 ns sizing bound; flat timing in shift meets the specification's
-  bound with 0.200 ns to spare.
+  bound with 0.062 ns to spare (run top-12: 0.200 ns).
+- The top's excepted endpoints, under the same constraints, number 6,044
+  in runs top-11 (trial 2) and top-13 and 6,052 in runs top-9 and top-12,
+  and its timed endpoints 18,043 against 18,047; which endpoints differ was
+  not read.
 - `beam-eco` and `top-routed` name the checkout's folder in their settings,
   so their keys depend on where a clone lies (`DEVELOPERS.md`).
 - The patch round's router drops the taper marks of the trunk nets that it
