@@ -213,13 +213,18 @@ F2 was found after release 1.0 and changed the flow at both levels.
        the partition, fixed at its pin from the floorplan on and put
        back on the port's net before global routing (the port buffering
        moves it behind the buffer), and the
-       partition's abstract carries each pin's gate and diffusion area, so
-       the top's repair and sign-off see them. The top puts a diode beside
-       each of its gates that a partition output drives, and both levels
+       partition's abstract carries each pin's gate area and each input's
+       diode diffusion area, so the top's repair and sign-off see them.
+       Outputs carry no diffusion area, since the top's checker applies it
+       on every layer while the driver joins the pin only above the
+       pin's layer (run top-12: three top gates behind partition outputs
+       at Metal2 ratios of 334 to 423). The top puts a diode beside each
+       of its gates that a partition output drives, and both levels
        repair antennas with a ratio margin of 25%.
-     - ``make antenna-strict`` on both levels' final GDS (run top-9 fails;
+     - ``make antenna-strict`` on both levels' final GDS: run top-9 fails;
        runs beam-12 and top-10, with the diodes placed at global routing,
-       leave 4 shapes of 76; in run beam-14, the first with the diodes
-       fixed at the pins, all 160 had been moved behind the port buffers,
-       which the abstract's annotation now stops on; no whole chain with
-       the diodes on the port nets yet)
+       leave 4 shapes of 76; in run beam-14 the port buffering had moved
+       all 160 pin diodes behind the buffers, which the abstract's
+       annotation now stops on; runs beam-16 and top-12, one clean
+       rebuild: 0 and 6 shapes; runs beam-17 and top-13, the second clean
+       rebuild with outputs bare in the abstract: 0 and 0, passes

@@ -441,3 +441,27 @@ sign-off's antenna check, see the gates that only ``make antenna-strict``
 showed. The inputs keep their diodes' areas; the three variants above
 leave them unchanged except the last. The annotation still stops on an
 output without a driver.
+
+The second release 1.1 rebuild (runs beam-17 and top-13)
+--------------------------------------------------------
+
+One ``make signoff`` from a fresh clone of ``4b44751`` with an empty
+build folder (``rebuild.rst``, Release 1.1, second rebuild). The views
+stage wrote ``160 of 161 inputs with diode diffusion, 142 outputs without
+diffusion``. With the outputs bare, the top's repairs protected more
+gates than in run top-12 (at global routing 75 and then, with the margin,
+50 violations, 37 diodes; after detailed routing 3 -> 1 -> 0 nets; in the
+repair round 9 -> 3 -> 1 -> 0 nets), and ``make antenna-strict`` passes
+at both levels::
+
+    antenna_strict: build/flow_top/results/ihp-sg13g2/prs_top/base_eco3/6_final.gds, cell prs_top
+      rules in the deck: 31; items over a limit: 0; gate shapes: 0
+    ANTENNA-STRICT PASS
+
+The partition's GDS also reads 0 gate shapes. The same reading of the
+top's GDS ran once more beside the top's sign-off, into its own folder,
+with the same result. The ``antenna_strict`` row has left
+``signoff/pending``. Sign-off's antenna check (``check_antennas``) and DRC
+pass at both levels; sign-off 1.6d's antenna check still runs
+``check_antennas`` only, so the layer-by-layer reading stays a project
+check (``make antenna-strict``), run by ``make signoff``.

@@ -252,7 +252,10 @@ the path itself must be faster. The attempts so far:
   1.77 ns plus 0.38 ns of setup to the worst clock gate, inside the 2.45 ns
   that run top-9's top leaves at the pin.
 
-The last of these is in the flow. In the release 1.1 rebuild (runs beam-16
+The last of these is in the flow. In the second release 1.1 rebuild (runs
+beam-17 and top-13) ``make flat-sta`` gave setup +0.105 ns in func and
+bist, +0.062 ns in shift (``scan_en`` into ``u_beam0``'s scan flops) and
+hold +0.050 ns, and passed. In the first (runs beam-16
 and top-12) the second round left the tree 0.031 ns over its 2.2 ns bound,
 and ``make flat-sta`` on the sign-off outputs of both levels passed in
 every mode::
@@ -295,7 +298,15 @@ inputs it was given:
        net, the first: bist_addr[0]", exit 1
 
 The same stop passed on run beam-12's final partition and on run
-beam-15's (160 of 161 inputs with diode diffusion).
+beam-15's (160 of 161 inputs with diode diffusion). Since ``76c4c79`` an
+output carries no ``ANTENNADIFFAREA`` (``runs/antenna.rst``, The three
+gates read again), while its driver is still required, so an output
+without one still stops the script; on run beam-17 it wrote "303 signal
+pins annotated, 160 of 161 inputs with diode diffusion, 142 outputs
+without diffusion". The change was not run on a bad input of its own: an
+abstract with an output's diffusion area left in passes the top's flow
+and sign-off, and only ``make antenna-strict`` on the top would show it,
+as it did on run top-12.
 
 Opens in an extracted SPEF
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -430,8 +441,10 @@ failures were seen on scratch inputs:
    * - a top cell that the GDS does not hold (``prs_nothing``)
      - "klayout ended with status 1", exit 1
 
-It has not yet been seen to pass: no final GDS of either level is clean by
-this reading.
+It was first seen to pass on run beam-12's partition and run top-11's
+top, neither signed off, and then in ``make signoff`` on the second release
+1.1 rebuild (runs beam-17 and top-13): 0 gate shapes at both levels,
+"ANTENNA-STRICT PASS", exit 0 (``runs/antenna.rst``).
 
 Gate-level simulation
 ---------------------

@@ -23,9 +23,10 @@ shapes), and the `antenna_strict` row has left `signoff/pending`.
 
 One `make signoff` in a fresh clone of `4b44751` with an empty build
 folder built both levels from committed files (runs beam-17 and top-13,
-`runs/rebuild.rst`, Release 1.1, second rebuild), on an otherwise idle
-machine: the top's final layout 1 hour 53 minutes after the start, the
-whole target 2 hours 55 minutes.
+`runs/rebuild.rst`, Release 1.1, second rebuild), on an idle machine
+until trials started beside it at the top's final layout: the top's final
+layout 1 hour 54 minutes after the start, the whole target 2 hours 32
+minutes.
 
 - `SIGNOFF PASS prs_beam: 30 passed` with `--release` (run beam-17),
   inside that `make signoff`.
@@ -163,7 +164,7 @@ Test command (what CI runs): `make ci`.
 | Target | What it does |
 |---|---|
 | `make ci` | lock, model tests, case check, then bench, coverage and mutants on both levels beside the partition's flow to placement with its checks, early sign-off of the placed partition and of the top's floorplan |
-| `make signoff` | both levels from a clean checkout to GDS, the partition's `signoff run --release` beside the top's flow, the top's, then every own check below (4 hours 10 minutes to the top's layout and about 6 hours in all in the release 1.1 rebuild, with trials running beside it; with `--release`, sign-off 1.6d leaves out the extra DRC rules, and the partition's DRC took 733 s; stages keyed by content, see `DEVELOPERS.md`); the own checks run side by side, their logs in `build/own_checks/` |
+| `make signoff` | both levels from a clean checkout to GDS, the partition's `signoff run --release` beside the top's flow, the top's, then every own check below (1 hour 54 minutes to the top's layout and 2 hours 32 minutes in all in the release 1.1 second rebuild, 8 threads a stage on an idle machine; 4 hours 10 minutes and about 6 hours in the first, with trials running beside it; with `--release`, sign-off 1.6d leaves out the extra DRC rules, and the partition's DRC took 370 s; stages keyed by content, see `DEVELOPERS.md`); the own checks run side by side, their logs in `build/own_checks/` |
 | `make handoff` | every hand-off view of both levels under `build/handoff/`: GDS (the top with the partition merged), LEF abstracts, the partition's slow, typical and fast Liberty views, netlists with and without supplies, SPEF and resolved SDC per mode and corner, IR and EM tables per rail, the trunk width report and the pin orders; it reads finished results and fails on a missing, empty or stale one |
 | `make beam-final`, `make top-final` | one level to GDS through its repair rounds and the targeted repair, and at the top the trunk's widening (`beam-place`, `beam-routed`, `beam-eco`, `top-place`, `top-routed`, `top-eco`, `top-patch` and the other stages likewise) |
 | `make top-beam-views` | the partition's LEF abstract and one Liberty view a corner, each written in a session of its own |
@@ -171,7 +172,7 @@ Test command (what CI runs): `make ci`.
 | `make scan-sim`, `make netlist-xcheck`, `make netlist-bist` | scan shift, four-state reset and memory BIST simulations of the final netlists, BIST with planted faults |
 | `make bist-fault` | the bench's BIST run with one SRAM's write enable held at 1, on the RTL |
 | `make flat-sta`, `make trunk-width`, `make check-layout` | flat timing across the hierarchy in func, shift and bist, clock trunk width, layout targets |
-| `make antenna-strict` | the kit's antenna deck read layer by layer on each level's final GDS, the top's with the partitions in it (about 40 minutes) |
+| `make antenna-strict` | the kit's antenna deck read layer by layer on each level's final GDS, the top's with the partitions in it (20 to 40 minutes) |
 | `make ir-em`, `make tm2-spacing` | IR drop over both levels and electromigration at 1.25 x peak, TopMetal2 wide-line spacing |
 | `make images` | the routed pictures of both levels and the README's small copy, from the final layouts (ImageMagick's `convert`) |
 
