@@ -125,7 +125,11 @@ top-patch: top-eco
 # The router tapers the trunk's rule to the default width where it reaches a pin. A metal-only stage
 # writes each trunk wire again with the rule on every tapered path whose widened segments keep the
 # spacing to all other shapes (trunk_widen.tcl), and routes nothing. Its 6_final is the top's hand-off.
-TOP_WIDEN := TRUNK_REROUTE_BLOCKERS=0 TRUNK_FILL_NOTCHES=0
+# A notch that widened legs of one trunk net would leave between them is filled with the net's metal
+# where the fill keeps its spacing to every other net (run top-13's trial: the 8 notches of clk's pin
+# access filled, sign-off's DRC and routing clean). Routing the blocking signal nets again stays off:
+# the router then changes trunk nets as well (runs top-8 and top-13, FLW-0989).
+TOP_WIDEN := TRUNK_REROUTE_BLOCKERS=0 TRUNK_FILL_NOTCHES=1
 
 top-final: top-patch
 	$(STAGE) $@ --after "$^" --inputs flow/prs_top/trunk_widen.tcl --settings "$(TOP_WIDEN)" \
