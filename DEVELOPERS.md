@@ -61,11 +61,11 @@ single-session tools and take their own defaults.
 | `beam-synth` to `beam-routed` | partition | synthesis, floorplan, placement with scan stitching, tree, routing (antenna diodes at the signal inputs and at SRAM inputs on long nets first, antenna repair with a ratio margin after global routing), GDS |
 | `beam-eco1`, `beam-eco` | partition | two repair rounds on the extraction, every signal net routed again, antenna repair with the ratio margin; the second sizes the scan-enable tree after its repair |
 | `beam-final` | partition | targeted repair, only changed nets routed again; the hand-off |
-| `top-beam-views` | top | the partition's abstract with each pin's antenna areas, and one Liberty view a corner, from its hand-off |
+| `top-beam-views` | top | the partition's abstract with each pin's antenna gate area and each input's diode diffusion area (outputs none), and one Liberty view a corner, from its hand-off |
 | `top-synth` to `top-routed` | top | synthesis, floorplan with the supply grid, placement with the partition input drivers, tree with its balance, routing (antenna diodes beside the top gates that partition outputs drive first, antenna repair with a ratio margin after global routing), GDS |
 | `top-eco` | top | clock balance on the routed trunk, one repair round, every signal net and the trunk routed once |
 | `top-patch` | top | targeted repair, only changed nets routed again |
-| `top-final` | top | the trunk's tapered pin-access segments written again at the rule's width, nothing routed; the hand-off |
+| `top-final` | top | the trunk's tapered pin-access segments written again at the rule's width and same-net notches filled, nothing routed; the hand-off |
 
 `make signoff` runs the partition's sign-off beside the top's flow, then the
 top's sign-off, then every own check, four queues side by side (their logs in
