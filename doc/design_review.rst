@@ -227,4 +227,5 @@ F2 was found after release 1.0 and changed the flow at both levels.
        all 160 pin diodes behind the buffers, which the abstract's
        annotation now stops on; runs beam-16 and top-12, one clean
        rebuild: 0 and 6 shapes; runs beam-17 and top-13, the second clean
-       rebuild with outputs bare in the abstract: 0 and 0, passes
+       rebuild with outputs bare in the abstract: 0 and 0, passes, as in
+       runs beam-18 and top-14, the release 1.1 hand-off

@@ -648,6 +648,36 @@ Liberty timing only (no layout of the macro clock branch yet).
        changed trunk net ``balancenet6480`` (FLW-0989), no layout written
      - 
 
+   * - beam-18
+     - prs_beam
+     - ``fd84a1c``, fresh clone, empty build, ``make signoff``
+       (``rebuild.rst``, Release 1.1, third rebuild)
+     - as beam-17
+     - +0.134 at sign-off
+     - 0
+     - +0.078 at sign-off
+     - 0
+     - 0; every sign-off figure equals run beam-17's; SIGNOFF PASS (30),
+       DRC 329 s; ``make antenna-strict`` 0 gate shapes
+     - cell area 542,250, 52.7%
+
+   * - top-14
+     - prs_top
+     - the same ``make signoff`` as beam-18, with the widening stage's
+       notch fill (``TRUNK_FILL_NOTCHES=1``)
+     - the keyed chain to the trunk widening (8 threads); sign-off with
+       ``--release``
+     - +0.105 at sign-off (shift +0.476)
+     - 0
+     - +0.050 at sign-off
+     - 0
+     - the patch round's database byte for byte run top-13's; 8 notches
+       filled, 18 of 23 tapered segments widened, ``make trunk-width`` 2
+       failures; SIGNOFF PASS (31) inside ``make signoff``, record
+       included, DRC 1,008 s, routing 728 s; ``make antenna-strict`` 0
+       gate shapes at both levels; the release 1.1 hand-off
+     - cells 185,784; die 4,879.68 x 1,701
+
 Records
 -------
 
@@ -684,5 +714,5 @@ Records
 * ``handoff.rst``: the hand-off run on the release build, with excerpts of
   the IR, EM and supply-tap tables and of the trunk width report.
 * ``images/``: the placed partition (run beam-4) and top (run top-2), the
-  routed partition (run beam-17) and top (run top-13), the release 1.1
-  second rebuild, and the README's small copy of the top (``make images``).
+  routed partition (run beam-18) and top (run top-14), the release 1.1
+  third rebuild, and the README's small copy of the top (``make images``).

@@ -465,3 +465,8 @@ with the same result. The ``antenna_strict`` row has left
 pass at both levels; sign-off 1.6d's antenna check still runs
 ``check_antennas`` only, so the layer-by-layer reading stays a project
 check (``make antenna-strict``), run by ``make signoff``.
+
+The third rebuild (runs beam-18 and top-14, ``fd84a1c``), whose only flow
+change fills same-net notches of the clock trunk in the top's last stage,
+reads the same in its ``make signoff``: 0 gate shapes in the partition's
+GDS and 0 in the top's, ``ANTENNA-STRICT PASS`` at both levels.

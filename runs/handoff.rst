@@ -1,13 +1,12 @@
 Hand-off views
 ==============
 
-``make handoff`` on the release 1.1 second rebuild (runs beam-17 and
-top-13, the top's sign-off from the clone of ``cf06e92``: ``make handoff
-HANDOFF_TOP_SIGNOFF=<that run's folder>``) wrote 40 views under
-``build/handoff/``. Its last lines::
+``make handoff`` on the release 1.1 third rebuild (runs beam-18 and
+top-14, the sign-off folders of the same ``make signoff``) wrote 40 views
+under ``build/handoff/``. Its last lines::
 
     handoff: GDS prs_top holds 4 prs_beam of 447988 instances and 255634 shapes, as in the partition's GDS; 70 child cells in all
-    handoff: sign-off prs_beam PASS, prs_top PASS; IR/EM PASS; trunk width 3 failures
+    handoff: sign-off prs_beam PASS, prs_top PASS; IR/EM PASS; trunk width 2 failures
 
 No view is committed. The excerpts below are from the IR and EM tables and
 the trunk width report of that run (``scripts/handoff.py``, whose tables
@@ -108,13 +107,10 @@ The first lines, the failing segments and the end::
     u_beam3/clk <- balancenet6484 <- balancenet6483 <- balancenet6482 <- balancenet6479 <- balancenet5752 <- clknet_leaf_5_clk <- clknet_1_1_2_clk <- clknet_1_1_1_clk <- clknet_1_1_0_clk <- clknet_0_clk <- clk
     net                      layer        width um   least um  narrowest
     ...
-    clk                      Metal2          0.200      0.400  (2472.915 1551.900) to (2472.960 1551.900)
-    FAIL: net clk has a 0.200 um segment on Metal2, under twice the layer's 0.200 um, (2472.915 1551.900) to (2472.960 1551.900)
     balancenet6477           Metal2          0.200      0.400  (2186.495 1356.600) to (2186.495 1357.440)
     FAIL: net balancenet6477 has a 0.200 um segment on Metal2, under twice the layer's 0.200 um, (2186.495 1356.600) to (2186.495 1357.440)
     balancenet6478           Metal2          0.200      0.400  (3415.680 1381.445) to (3415.680 1382.220)
     FAIL: net balancenet6478 has a 0.200 um segment on Metal2, under twice the layer's 0.200 um, (3415.680 1381.445) to (3415.680 1382.220)
     ...
     balancenet5752           Metal5          0.400      0.400  (4607.520 1372.980) to (4616.160 1372.980)
-    trunk_width: 3 failures
-
+    trunk_width: 2 failures

@@ -252,8 +252,8 @@ the path itself must be faster. The attempts so far:
   1.77 ns plus 0.38 ns of setup to the worst clock gate, inside the 2.45 ns
   that run top-9's top leaves at the pin.
 
-The last of these is in the flow. In the second release 1.1 rebuild (runs
-beam-17 and top-13) ``make flat-sta`` gave setup +0.105 ns in func and
+The last of these is in the flow. In the second and third release 1.1
+rebuilds (runs beam-17 and top-13, beam-18 and top-14) ``make flat-sta`` gave setup +0.105 ns in func and
 bist, +0.062 ns in shift (``scan_en`` into ``u_beam0``'s scan flops) and
 hold +0.050 ns, and passed. In the first (runs beam-16
 and top-12) the second round left the tree 0.031 ns over its 2.2 ns bound,
@@ -444,7 +444,8 @@ failures were seen on scratch inputs:
 It was first seen to pass on run beam-12's partition and run top-11's
 top, neither signed off, and then in ``make signoff`` on the second release
 1.1 rebuild (runs beam-17 and top-13): 0 gate shapes at both levels,
-"ANTENNA-STRICT PASS", exit 0 (``runs/antenna.rst``).
+"ANTENNA-STRICT PASS", exit 0 (``runs/antenna.rst``), and again on the
+third (runs beam-18 and top-14).
 
 Gate-level simulation
 ---------------------

@@ -15,64 +15,64 @@ merge, memory BIST and JTAG TAP: 14 SRAMs in all.
 ## Release 1.1
 
 **Release 1.1 has SIGNOFF PASS at both levels with `--release`, and every
-own check passes but one: `make trunk-width` finds 3 Metal2 pin-access
+own check passes but one: `make trunk-width` finds 2 Metal2 pin-access
 segments of the clock trunk at 0.2 um, so the trunk rule is not met at
 those segments** (`signoff/pending`, `trunk_width`). The antennas, read
 layer by layer, pass at both levels (`make antenna-strict`: 0 gate
 shapes), and the `antenna_strict` row has left `signoff/pending`.
 
-One `make signoff` in a fresh clone of `4b44751` with an empty build
-folder built both levels from committed files (runs beam-17 and top-13,
-`runs/rebuild.rst`, Release 1.1, second rebuild), on an idle machine
-until trials started beside it at the top's final layout: the top's final
-layout 1 hour 54 minutes after the start, the whole target 2 hours 32
-minutes.
+One `make signoff` in a fresh clone of `fd84a1c` with an empty build
+folder built both levels from committed files and signed them off (runs
+beam-18 and top-14, `runs/rebuild.rst`, Release 1.1, third rebuild), 8
+threads a stage: the top's final layout 1 hour 50 minutes after the
+start, the whole target 2 hours 30 minutes.
 
-- `SIGNOFF PASS prs_beam: 30 passed` with `--release` (run beam-17),
-  inside that `make signoff`.
-- `SIGNOFF PASS prs_top: 31 passed` with `--release` (run top-13), from a
-  clone of `cf06e92`, which renewed the top's record in `runs/signoff.csv`
-  on this build (`--record` over size, placement, slack, exceptions,
-  constrained and power). The top's sign-off inside the `make signoff`
-  itself passed 30 checks and failed the record alone: 6,044 excepted
-  endpoints against the 6,052 of run top-12, a count that the record
-  takes exactly (setup +0.105 ns against +0.244 ns was within its
-  0.15 ns).
+- `SIGNOFF PASS prs_beam: 30 passed` with `--release` (run beam-18).
+- `SIGNOFF PASS prs_top: 31 passed` with `--release` (run top-14), the
+  record included.
 - Own checks: 9 of 10 pass on that build (bist-fault, scan-sim,
   netlist-xcheck, netlist-bist, ir-em, tm2-spacing, flat-sta in func,
   shift and bist, antenna-strict, check-layout); `trunk-width` fails with
-  3 segments (`runs/rebuild.rst`, Clock trunk width, attempt 5).
-- `make handoff` wrote the hand-off views (`runs/handoff.rst`).
+  2 segments (`runs/rebuild.rst`, Clock trunk width, attempt 5).
+  `make signoff` ended `signoff: 11 passed, 1 failed`, the failure
+  `trunk-width`.
+- `make handoff` wrote the 40 hand-off views (`runs/handoff.rst`).
 
-The figures below come from that build. After `4b44751` this README's
-commit adds the renewed record and the records of the run, none of them
-an input of a flow stage.
+The run before it, the same `make signoff` at `4b44751` (runs beam-17 and
+top-13), gave the same figures with 3 trunk segments left narrow, before
+the widening stage filled same-net notches (`fd84a1c`); its top sign-off
+failed the record alone on the count of excepted endpoints, and the
+record was renewed on that build (`cf06e92`).
+
+The figures below come from runs beam-18 and top-14. After `fd84a1c`
+this README's commit adds the records of the run, none of them an input
+of a flow stage.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| clk, partition | 133 MHz at slow, hold at fast, every mode | setup +0.134 ns, hold +0.078 ns, port skew 0.430 ns, in func, shift and bist at slow, typical and fast | sign-off, beam-17 | met |
-| clk, top | as above | setup +0.105 ns, hold +0.050 ns, shift setup +0.476 ns, port skew 0.153 ns, in func, shift and bist at slow, typical and fast | sign-off, top-13 | met |
-| flat timing over both levels | no negative slack | setup +0.105 ns (func, bist) and +0.062 ns (shift, from `scan_en` into the partitions' scan flops), hold +0.240 ns (slow) and +0.050 ns (fast) in every mode | `make flat-sta`, beam-17 and top-13 | met |
+| clk, partition | 133 MHz at slow, hold at fast, every mode | setup +0.134 ns, hold +0.078 ns, port skew 0.430 ns, in func, shift and bist at slow, typical and fast | sign-off, beam-18 | met |
+| clk, top | as above | setup +0.105 ns, hold +0.050 ns, shift setup +0.476 ns, port skew 0.153 ns, in func, shift and bist at slow, typical and fast | sign-off, top-14 | met |
+| flat timing over both levels | no negative slack | setup +0.105 ns (func, bist) and +0.062 ns (shift, from `scan_en` into the partitions' scan flops), hold +0.240 ns (slow) and +0.050 ns (fast) in every mode | `make flat-sta`, beam-18 and top-14 | met |
 | pclk, tck | asynchronous to clk and each other | every crossing synchronised or bounded at 7.5 ns | sign-off crossings and exceptions, both levels | met |
 | throughput | 1 sample per cycle per beam | `samples_per_cycle` 1.0 | bench `workload` | met |
 | latency, input to output register | at most 8 cycles | `latency_cycles` 7 | bench `workload` | met |
 | weight refresh | every 256 cycles | `weight_refresh_cycles` 256 | bench `workload` | met |
-| partition utilization | 52% | 52.7% (cells 542,250 um2, SRAMs 250,054 um2) | sign-off placement, beam-17 | met |
-| channels between partitions | at most 40 um | 39.84 um | `make check-layout`, top-13 | met |
+| partition utilization | 52% | 52.7% (cells 542,250 um2, SRAMs 250,054 um2) | sign-off placement, beam-18 | met |
+| channels between partitions | at most 40 um | 39.84 um | `make check-layout`, top-14 | met |
 | die area | the lock's goal | 1.556 mm2 partition, 8.300 mm2 top | sign-off goals | met |
 | size | partition about 18,000 cells, top about 12,000 | 18,425 and 4,581 logic cells at `N_CARRIERS` = 34 | sign-off size | partition as planned; top under the plan, nothing added |
 | coverage | 90% lines and branches | 100% lines and 100% branches at both levels | sign-off | met |
 | mutants | 26 of 30, 14 of 20 in control | partition 86.7% and 90%; top 90% and 80% | sign-off | met |
-| power, peak workload | about 145 mW (the plan's estimate) | 107.72 mW in all, 22.09 mW a partition (est.) | sign-off power, beam-17 and top-13 | below the estimate |
-| static IR drop at 1.25 x peak | under 2% per rail over both levels | VDD 0.868%, VSS 0.812% | `make ir-em` on sign-off's ir, beam-17 and top-13 | met (est.) |
-| supply EM at 1.25 x peak | under 50% of the LEF limit | every wire and via of both levels passes; the highest load is 71% of the bar, on a 0.26 um Metal1 wire of the partition's VDD, and 60% on TopMetal2 at the top's east VDD tap | `make ir-em`, beam-17 and top-13 | met (est.) |
-| clock trunk width | double width from root to each partition pin | 0.4 um on Metal2 to Metal5 except 3 Metal2 pin-access segments at 0.2 um (on `clk` at its root's pin access, `balancenet6477` at its drop onto `u_beam1/clk`, `balancenet6478`): the router tapered 23 and the widening stage widened 14, the others too close to another shape; run top-12 had all 13 of its tapered segments widened | `make trunk-width`, top-13 | open (`signoff/pending`) |
-| antennas, read layer by layer | the kit's ratios (200 for cumulative metal without a diode) | partition: 0 gate shapes, 160 of 161 inputs with a diode in the abstract (`clk` aside); top, read with the partitions in it: 0 gate shapes; sign-off's antenna check and DRC pass | `make antenna-strict`, beam-17 and top-13 | met |
-| TopMetal2 spacing (TM2.bR) | 5 um | closest wide parallel runs 5.000 um | `make tm2-spacing`, top-13 | met |
-| netlist BIST, 14 SRAMs | passes, planted faults caught | all 14 pass; a stuck array bit in beam 2's mask SRAM and a write enable held at 1 in that SRAM and in the plan SRAM each fail that SRAM alone | `make netlist-bist`, final netlists of beam-17 and top-13 | met |
-| scan chains | every chain shifts | 0 of 8 partition chains and 0 of 14 top chains failed | `make scan-sim`, final netlists of beam-17 and top-13 | met |
+| power, peak workload | about 145 mW (the plan's estimate) | 107.72 mW in all, 22.09 mW a partition (est.) | sign-off power, beam-18 and top-14 | below the estimate |
+| static IR drop at 1.25 x peak | under 2% per rail over both levels | VDD 0.868%, VSS 0.812% | `make ir-em` on sign-off's ir, beam-18 and top-14 | met (est.) |
+| supply EM at 1.25 x peak | under 50% of the LEF limit | every wire and via of both levels passes; the highest load is 71% of the bar, on a 0.26 um Metal1 wire of the partition's VDD, and 60% on TopMetal2 at the top's east VDD tap | `make ir-em`, beam-18 and top-14 | met (est.) |
+| clock trunk width | double width from root to each partition pin | 0.4 um on Metal2 to Metal5 except 2 Metal2 pin-access segments at 0.2 um (`balancenet6477` at its drop onto `u_beam1/clk`, `balancenet6478`), each 0.18 um from a signal wire: the router tapered 23 and the widening stage widened 18, filling 8 same-net notches; run top-12 had all 13 of its tapered segments widened | `make trunk-width`, top-14 | open (`signoff/pending`) |
+| antennas, read layer by layer | the kit's ratios (200 for cumulative metal without a diode) | partition: 0 gate shapes, 160 of 161 inputs with a diode in the abstract (`clk` aside); top, read with the partitions in it: 0 gate shapes; sign-off's antenna check and DRC pass | `make antenna-strict`, beam-18 and top-14 | met |
+| TopMetal2 spacing (TM2.bR) | 5 um | closest wide parallel runs 5.000 um | `make tm2-spacing`, top-14 | met |
+| netlist BIST, 14 SRAMs | passes, planted faults caught | all 14 pass; a stuck array bit in beam 2's mask SRAM and a write enable held at 1 in that SRAM and in the plan SRAM each fail that SRAM alone | `make netlist-bist`, final netlists of beam-18 and top-14 | met |
+| scan chains | every chain shifts | 0 of 8 partition chains and 0 of 14 top chains failed | `make scan-sim`, final netlists of beam-18 and top-14 | met |
 | reset | no control output unknown after reset | every control output known at both levels | `make netlist-xcheck` | met |
-| DRC, LVS, routing | clean, no waiver | partition: DRC (370 s, the kit's extra rules left out by sign-off at a release over 10,000 cells), LVS and routing clean; top: DRC (863 s), LVS and routing clean, the partition and SRAMs as black boxes | sign-off, beam-17 and top-13 | met |
+| DRC, LVS, routing | clean, no waiver | partition: DRC (329 s, the kit's extra rules left out by sign-off at a release over 10,000 cells), LVS and routing clean; top: DRC (1,008 s), LVS and routing clean, the partition and SRAMs as black boxes | sign-off, beam-18 and top-14 | met |
 
 Slack, power, IR drop and electromigration rest on the kit's SRAM Liberty
 and Verilog models, and the top is timed through the partition's Liberty
@@ -96,7 +96,7 @@ What changed, in the flow:
   above the pin's layer, so with it the top's repair passed three top
   gates that the kit's deck, read layer by layer, found at Metal2 ratios
   of 334 to 423 (run top-12, `runs/antenna.rst`). Without it the top's
-  repair protects them (run top-13: 0 gate shapes).
+  repair protects them (runs top-13 and top-14: 0 gate shapes).
 - The top puts a diode beside each of its gates that a partition output
   drives (`flow/prs_top/boundary_diodes.tcl`).
 - Both levels repair antennas with a ratio margin of 25%, applied to the
@@ -107,13 +107,16 @@ What changed, in the flow:
   within 2.2 ns of the pin (`flow/prs_beam/scan_enable.tcl`).
 - The patch round extracts its wiring in a session of its own and routes
   any open net again (`flow/common/route_opens.tcl`,
-  `scripts/spef_opens.py`); run top-13's patch round found five trunk
-  nets open and left none.
+  `scripts/spef_opens.py`); runs top-13 and top-14's patch rounds found
+  five trunk nets open and left none.
 - The trunk widening moves a drop that the patch round wrote back at full
   width onto its partition pin's centre, and ends a segment flush at its
   vias where the full end would come too close to another net
-  (`flow/prs_top/trunk_widen.tcl`); run top-13 widened 14 of 23 tapered
-  segments (run top-12: 13 of 13).
+  (`flow/prs_top/trunk_widen.tcl`). It now also fills a notch that
+  widened legs of one trunk net leave between them, where the fill keeps
+  its spacing to every other net (`TRUNK_FILL_NOTCHES`); run top-14
+  widened 18 of 23 tapered segments (run top-13, before the fill: 14; run
+  top-12: 13 of 13).
 - `make signoff` runs the own checks side by side.
 
 Open and noticed, none of them a sign-off item:
@@ -124,7 +127,7 @@ Open and noticed, none of them a sign-off item:
   2.2 ns sizing bound; flat timing in shift meets the specification's
   bound with 0.062 ns to spare (run top-12: 0.200 ns).
 - The top's excepted endpoints, under the same constraints, number 6,044
-  in runs top-11 (trial 2) and top-13 and 6,052 in runs top-9 and top-12,
+  in runs top-11 (trial 2), top-13 and top-14 and 6,052 in runs top-9 and top-12,
   and its timed endpoints 18,043 against 18,047; which endpoints differ was
   not read.
 - `beam-eco` and `top-routed` name the checkout's folder in their settings,
@@ -164,7 +167,7 @@ Test command (what CI runs): `make ci`.
 | Target | What it does |
 |---|---|
 | `make ci` | lock, model tests, case check, then bench, coverage and mutants on both levels beside the partition's flow to placement with its checks, early sign-off of the placed partition and of the top's floorplan |
-| `make signoff` | both levels from a clean checkout to GDS, the partition's `signoff run --release` beside the top's flow, the top's, then every own check below (1 hour 54 minutes to the top's layout and 2 hours 32 minutes in all in the release 1.1 second rebuild, 8 threads a stage on an idle machine; 4 hours 10 minutes and about 6 hours in the first, with trials running beside it; with `--release`, sign-off 1.6d leaves out the extra DRC rules, and the partition's DRC took 370 s; stages keyed by content, see `DEVELOPERS.md`); the own checks run side by side, their logs in `build/own_checks/` |
+| `make signoff` | both levels from a clean checkout to GDS, the partition's `signoff run --release` beside the top's flow, the top's, then every own check below (1 hour 50 minutes to the top's layout and 2 hours 30 minutes in all in the release 1.1 third rebuild, 8 threads a stage; 4 hours 10 minutes and about 6 hours in the first, with trials running beside it; with `--release`, sign-off 1.6d leaves out the extra DRC rules, and the partition's DRC took 329 s; stages keyed by content, see `DEVELOPERS.md`); the own checks run side by side, their logs in `build/own_checks/` |
 | `make handoff` | every hand-off view of both levels under `build/handoff/`: GDS (the top with the partition merged), LEF abstracts, the partition's slow, typical and fast Liberty views, netlists with and without supplies, SPEF and resolved SDC per mode and corner, IR and EM tables per rail, the trunk width report and the pin orders; it reads finished results and fails on a missing, empty or stale one |
 | `make beam-final`, `make top-final` | one level to GDS through its repair rounds and the targeted repair, and at the top the trunk's widening (`beam-place`, `beam-routed`, `beam-eco`, `top-place`, `top-routed`, `top-eco`, `top-patch` and the other stages likewise) |
 | `make top-beam-views` | the partition's LEF abstract and one Liberty view a corner, each written in a session of its own |
