@@ -46,7 +46,9 @@ record was renewed on that build (`cf06e92`).
 
 The figures below come from runs beam-18 and top-14. After `fd84a1c`
 this README's commit adds the records of the run, none of them an input
-of a flow stage.
+of a flow stage: a fresh clone of `23bacaa`, laid in the folder where the
+build ran and pointed at its build folder, finds all 19 stages up to date
+(`STAGE_CHECK_ONLY=1`).
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
