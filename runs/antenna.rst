@@ -253,7 +253,7 @@ every input net: on run beam-11's floorplan the 160 diodes stand within
 it yet.
 
 Clean rebuild at ``ec5e836`` (run beam-14): the pin diodes behind the port buffers
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first chain with the diodes fixed at the pins placed all 160 within
 10 um of their pins (``FLW-1004``), but the views stage read::
