@@ -28,6 +28,11 @@ if [ $# -eq 0 ]; then
   exit 2
 fi
 
+# Settings name scripts and results by absolute path. The checkout's folder is taken out, so that a
+# clone in another folder finds the same keys.
+root=$(pwd -P)
+settings=${settings//"$root/"/}
+
 keys=${STAGE_KEYS:-build/keys}
 mkdir -p "$keys"
 

@@ -183,27 +183,145 @@ proc balance_report {label} {
 
 lassign [balance_report "as built"] arrivals mean
 
+# CLOCK PIN CORRIDORS
+# The trunk's last cells stand one a row in the corridor above each partition's clk pin (floorplan.tcl),
+# fixed, with the midpoint of their input and output pins over the pin, so that every trunk wire there
+# runs at full width clear of signal wires. The cell that drives the pin has its output over the pin, so
+# the drop runs straight down.
+set ::balance_corridor_half [expr {round($::env(TOP_CLK_CORRIDOR_HALF_WIDTH) * $dbu)}]
+
+proc balance_pin_centre {master pin_name} {
+  set box [[$master findMTerm $pin_name] getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+proc balance_corridor_rows {partition} {
+  lassign [[$partition findITerm clk] getAvgXY] found clk_x clk_y
+  set half $::balance_corridor_half
+  set rows {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= [[$partition getBBox] yMax] && [$box xMin] <= $clk_x - $half && [$box xMax] >= $clk_x + $half} {
+      lappend rows [list [$box yMin] $row]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $rows] { lindex $entry 1 }]
+}
+
+proc balance_corridor_place {inst partition slot} {
+  lassign [[$partition findITerm clk] getAvgXY] found clk_x clk_y
+  set rows [balance_corridor_rows $partition]
+  if {$slot >= min([llength $rows], $::env(TOP_CLK_CORRIDOR_ROWS))} {
+    utl::error FLW 974 "[$partition getName]: the clk corridor has no row for trunk cell $slot"
+  }
+  set row [lindex $rows $slot]
+  set master [$inst getMaster]
+  set output [lindex [lmap mterm [$master getMTerms] { expr {[$mterm getIoType] eq "OUTPUT" ? [$mterm getName] : [continue]} }] 0]
+  set output_x [balance_pin_centre $master $output]
+  if {$slot == 0} {
+    set offset $output_x
+  } else {
+    set offset [expr {($output_x + [balance_pin_centre $master A]) / 2}]
+  }
+  set site [[$row getSite] getWidth]
+  set origin [[$row getBBox] xMin]
+  set x [expr {$origin + round(($clk_x - $offset - $origin) / double($site)) * $site}]
+  if {$x < $clk_x - $::balance_corridor_half || $x + [$master getWidth] > $clk_x + $::balance_corridor_half} {
+    utl::error FLW 975 "[$inst getName] ([$master getName]) does not fit the clk corridor of [$partition getName]"
+  }
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [[$row getBBox] yMin]
+  $inst setPlacementStatus FIXED
+}
+
+# Cells of a partition's corridor, from the one that drives its clk pin up the trunk
+proc balance_corridor_cells {partition} {
+  set cells {}
+  set net [[$partition findITerm clk] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[$inst getPlacementStatus] ne "FIXED" || ![string match {balancebuf*} [$inst getName]]} {
+      break
+    }
+    lappend cells $inst
+    set net [[balance_input $inst] getNet]
+  }
+  return $cells
+}
+
+# PIN DRIVERS
+# Placed once, in the tree step. The routed trunk keeps them.
+foreach inst $::balance_partitions {
+  if {[llength [balance_corridor_cells $inst]] == 0} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$inst getName]/clk] -buffer_name balancebuf \
+      -net_name balancenet
+    set net [[$inst findITerm clk] getNet]
+    $net setSigType CLOCK
+    balance_corridor_place [[$net getFirstOutput] getInst] $inst 0
+    utl::info FLW 976 "[$inst getName]/clk: pin driver [[[$net getFirstOutput] getInst] getName]"
+  }
+}
+lassign [balance_report "pin drivers"] arrivals mean
+
 # PARTITION PINS
-# A buffer adds 0.1 to 0.13 ns, so one at a time goes in front of each pin more than 0.06 ns before the
-# latest one, until none is. All at once, three buffers overshot by 0.08 ns (trial of the repair round).
+# Each pin more than balance_step ns before the latest one gets a cell at the head of its corridor, whose
+# master is the one of balance_masters that brings the pin nearest the latest arrival. A buf_16 step
+# is up to 0.17 ns on the routed trunk (run top-14), which left the pins 0.108 ns apart; with a choice of
+# buffers and delay cells the step can be fitted to the gap. A cell whose output edge is slower than
+# balance_slew ns is passed over, to keep the clock edges sharp. On the routed trunk the incremental global
+# router follows added buffers but not removed or moved ones (GRT-0703, second trial), so there the
+# partitions come up to the top's registers when those are late, and a cell that brings the pin no
+# nearer is the only one taken out again.
+set balance_step 0.04
+set balance_slew 0.12
+set balance_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
 set latest [tcl::mathfunc::max {*}$arrivals]
-# On the routed trunk the incremental global router follows added buffers but not removed or moved ones
-# (GRT-0703, second trial), so there the partitions come up to the top's registers when those are late.
 set insert_only [expr {[info exists ::balance_insert_only] && $::balance_insert_only}]
 if {$insert_only} {
   set latest [expr {max($latest, $mean - $insertion)}]
 }
-for {set step 0} {$step < 10} {incr step} {
+for {set step 0} {$step < 12} {incr step} {
   set added 0
   foreach inst $::balance_partitions arrival $arrivals {
-    if {$latest - $arrival > 0.06} {
-      set iterm [$inst findITerm clk]
-      lassign [$iterm getAvgXY] found x y
-      set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 15.0}]]
-      balance_insert [get_pins [$inst getName]/clk] 1 $location
-      utl::info FLW 966 "[$inst getName]/clk: a buffer for [format %.3f [expr {$latest - $arrival}]] ns"
-      incr added
+    set gap [expr {$latest - $arrival}]
+    if {$gap <= $balance_step} {
+      continue
     }
+    set cells [balance_corridor_cells $inst]
+    set head [lindex $cells end]
+    set head_input [balance_input $head]
+    set pin [get_pins [$inst getName]/clk]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$head getName]/[[$head_input getMTerm] getName]] \
+      -buffer_name balancebuf -net_name balancenet
+    [$head_input getNet] setSigType CLOCK
+    set cell [[[$head_input getNet] getFirstOutput] getInst]
+    balance_corridor_place $cell $inst [llength $cells]
+    set best ""
+    foreach master_name $balance_masters {
+      $cell swapMaster [[ord::get_db] findMaster $master_name]
+      set remaining [expr {$latest - [balance_arrival $pin]}]
+      if {[get_property [get_pins [$cell getName]/X] slew_max_rise] > $balance_slew} {
+        continue
+      }
+      if {$best eq "" || abs($remaining) < abs([lindex $best 1])} {
+        set best [list $master_name $remaining]
+      }
+    }
+    lassign $best master_name remaining
+    if {$best eq "" || abs($remaining) >= $gap} {
+      balance_bypass $cell
+      utl::info FLW 977 "[$inst getName]/clk: no cell brings it nearer than [format %.3f $gap] ns"
+      continue
+    }
+    $cell swapMaster [[ord::get_db] findMaster $master_name]
+    balance_corridor_place $cell $inst [llength $cells]
+    utl::info FLW 966 "[$inst getName]/clk: $master_name [$cell getName] for [format %.3f $gap] ns,\
+      [format %.3f $remaining] ns left"
+    incr added
   }
   if {$added == 0} {
     break

@@ -56,6 +56,9 @@ export TOP_CHANNEL = 40
 export TOP_SPINE_BAND_ROWS = 5
 export TOP_NORTH_STRIP = 340
 export TOP_ROW_HALO = 3.0
+# Above each partition's clk pin a column of eight rows, 10 um wide, holds only the trunk's last cells.
+export TOP_CLK_CORRIDOR_HALF_WIDTH = 5.0
+export TOP_CLK_CORRIDOR_ROWS = 8
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan_die.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export SPINE_PIN_ORDER = $(PROJECT_ROOT)/flow/pin_order/prs_top.txt

@@ -99,4 +99,16 @@ set gap_west [tcl::mathfunc::min {*}[lmap box $ram_boxes { $box xMax }]]
 set gap_east [tcl::mathfunc::max {*}[lmap box $ram_boxes { $box xMin }]]
 remove_rows $gap_west [expr {[[lindex $ram_boxes 0] yMin] - $row_halo}] $gap_east [$core yMax]
 
+# CLOCK PIN CORRIDORS
+# The trunk's last cells stand in a column above each partition's clk pin, which has no signal pin
+# within 5.76 um, so that their pin access and the drop keep the trunk's full width. The column is
+# blocked to every other cell (clock_balance.tcl places the trunk's cells there).
+set corridor_half [expr {round($::env(TOP_CLK_CORRIDOR_HALF_WIDTH) * $dbu)}]
+set corridor_top [expr {$beam_top + $row_halo + $::env(TOP_CLK_CORRIDOR_ROWS) * $row_height}]
+foreach inst $beams {
+  lassign [[$inst findITerm clk] getAvgXY] found clk_x clk_y
+  odb::dbBlockage_create $block [expr {$clk_x - $corridor_half}] $beam_top [expr {$clk_x + $corridor_half}] \
+    $corridor_top
+}
+
 source $::env(TOP_FLOW_DIR)/pins.tcl
