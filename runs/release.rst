@@ -1,11 +1,51 @@
 Release 1.1
 ===========
 
-Release 1.1 is the release 1.1 rebuild of runs beam-16 and top-12: one
-``make signoff`` from a fresh clone of ``fb411d4`` with an empty build
-folder, brought to ``fc417fa`` before the stages that those commits change
-had started, 8 threads a stage, 4 hours 10 minutes to the top's final
-layout (``rebuild.rst``, Release 1.1 rebuild).
+Release 1.1 has SIGNOFF PASS at both levels with ``--release``, and every
+own check passes but one. ``make trunk-width`` finds 2 Metal2 pin-access
+segments of the clock trunk at 0.2 um, so the trunk rule is not met at
+those segments (``signoff/pending``, ``trunk_width``). The antennas, read
+layer by layer, pass at both levels (``make antenna-strict``: 0 gate
+shapes), and the ``antenna_strict`` row has left ``signoff/pending``.
+
+The release is the third release 1.1 rebuild, runs beam-18 and top-14.
+One ``make signoff`` in a fresh clone of ``fd84a1c`` with an empty build
+folder built both levels from committed files and signed them off, 8
+threads a stage (``rebuild.rst``, Release 1.1, third rebuild). The top's
+final layout was written 1 hour 50 minutes after the start, and the whole
+target took 2 hours 30 minutes. With ``--release``, sign-off 1.6d leaves
+out the kit's extra DRC rules, and the partition's DRC took 329 s.
+
+* ``SIGNOFF PASS prs_beam: 30 passed`` with ``--release`` (run beam-18).
+* ``SIGNOFF PASS prs_top: 31 passed`` with ``--release`` (run top-14), the
+  record included.
+* Own checks: 9 of 10 pass on that build (bist-fault, scan-sim,
+  netlist-xcheck, netlist-bist, ir-em, tm2-spacing, flat-sta in func,
+  shift and bist, antenna-strict, check-layout). ``trunk-width`` fails
+  with 2 segments (``rebuild.rst``, Clock trunk width, attempt 5).
+  ``make signoff`` ended ``signoff: 11 passed, 1 failed``, the failure
+  ``trunk-width``.
+* ``make handoff`` wrote the 40 hand-off views (``handoff.rst``).
+
+The README's figures come from runs beam-18 and top-14. The records of
+that run were committed after ``fd84a1c``, and none of them is an input of
+a flow stage. A fresh clone of ``23bacaa``, laid in the folder where the
+build ran and pointed at its build folder, finds all 19 stages up to date
+(``STAGE_CHECK_ONLY=1``).
+
+The second release 1.1 rebuild, the same ``make signoff`` at ``4b44751``
+(runs beam-17 and top-13), gave the same figures with 3 trunk segments
+left narrow, before the widening stage filled same-net notches
+(``fd84a1c``). Its top sign-off failed the record alone on the count of
+excepted endpoints, and the record was renewed on that build
+(``cf06e92``).
+
+The first release 1.1 rebuild, runs beam-16 and top-12, was one ``make
+signoff`` from a fresh clone of ``fb411d4`` with an empty build folder,
+brought to ``fc417fa`` before the stages that those commits change had
+started, 8 threads a stage (``rebuild.rst``, Release 1.1 rebuild). With
+trials running beside it, the top's final layout was written 4 hours 10
+minutes after the start, and the whole target took about 6 hours.
 
 * ``SIGNOFF PASS prs_beam: 30 passed`` with ``--release`` in that run.
 * The top's sign-off in that run: 30 passed, the record failed (setup
@@ -14,11 +54,74 @@ layout (``rebuild.rst``, Release 1.1 rebuild).
   again on it: ``SIGNOFF PASS prs_top: 31 passed``.
 * 9 of the 10 own checks passed on that build, ``trunk-width`` and
   ``flat-sta`` included. ``antenna-strict`` passed on the partition and
-  failed on the top: 6 gate shapes at 3 top gates behind ``u_beam3``'s
-  ``scan_out`` outputs (``antenna.rst``). Release 1.1 therefore has
-  SIGNOFF PASS at both levels and is not signed off as a whole.
-* ``make handoff`` read that build and the second top sign-off
-  (``handoff.rst``).
+  failed on the top, with 6 gate shapes at 3 top gates behind
+  ``u_beam3``'s ``scan_out`` outputs (``antenna.rst``). That build
+  therefore had SIGNOFF PASS at both levels and was not signed off as a
+  whole.
+* ``make handoff`` read that build and the second top sign-off.
+
+What changed in the flow
+------------------------
+
+* Every partition signal input has an antenna diode inside the partition,
+  fixed in the row along the core's edge opposite its pin from the
+  floorplan on (``flow/prs_beam/pin_diodes.tcl``). The diode is put back
+  on the port's net before global routing, since the port buffering moves
+  it behind the buffer (``flow/prs_beam/pin_diode_nets.tcl``). Every SRAM
+  input on a net that spans over 100 um has one below its pin
+  (``flow/prs_beam/input_diodes.tcl``).
+* The partition's abstract carries each signal pin's antenna gate area,
+  and each input the diffusion area of its diode
+  (``flow/prs_top/beam_lef_antenna.py``). The views stage stops on a
+  signal input other than ``clk`` without a diode. An output carries no
+  diffusion area, because the top's antenna checker applies a pin's
+  diffusion at every layer while the partition's driver joins the pin
+  only through wiring above the pin's layer. With that area, the top's
+  repair passed three top gates that the kit's deck, read layer by layer,
+  found at Metal2 ratios of 334 to 423 (run top-12, ``antenna.rst``).
+  Without it the top's repair protects them (runs top-13 and top-14, 0
+  gate shapes).
+* The top puts a diode beside each of its gates that a partition output
+  drives (``flow/prs_top/boundary_diodes.tcl``).
+* Both levels repair antennas with a ratio margin of 25%, applied to the
+  rule, since the installed ``repair_antennas`` ignores ``-ratio_margin``
+  (``flow/common/antenna_margin.tcl``).
+* After its second repair round's own repair, the partition sizes its
+  scan-enable tree until ``scan_en`` reaches every scan flop and clock
+  gate within 2.2 ns of the pin (``flow/prs_beam/scan_enable.tcl``).
+* The patch round extracts its wiring in a session of its own and routes
+  any open net again (``flow/common/route_opens.tcl``,
+  ``scripts/spef_opens.py``). The patch rounds of runs top-13 and top-14
+  found five trunk nets open and left none.
+* The trunk widening moves a drop that the patch round wrote back at full
+  width onto its partition pin's centre, and ends a segment flush at its
+  vias where the full end would come too close to another net
+  (``flow/prs_top/trunk_widen.tcl``). It now also fills a notch that
+  widened legs of one trunk net leave between them, where the fill keeps
+  its spacing to every other net (``TRUNK_FILL_NOTCHES``). Run top-14
+  widened 18 of 23 tapered segments (run top-13, before the fill, 14; run
+  top-12, 13 of 13).
+* ``make signoff`` runs the own checks side by side.
+
+Open and noticed
+----------------
+
+None of these is a sign-off item.
+
+* The partition's port skew rose from 0.322 ns (release 1.0) to 0.430 ns,
+  and sign-off passes it.
+* The partition's scan-enable tree ends 0.031 ns over the flow's own
+  2.2 ns sizing bound. Flat timing in shift meets the specification's
+  bound with 0.062 ns to spare (run top-12: 0.200 ns).
+* The top's excepted endpoints, under the same constraints, number 6,044
+  in runs top-11 (trial 2), top-13 and top-14 and 6,052 in runs top-9 and
+  top-12, and its timed endpoints 18,043 against 18,047. Which endpoints
+  differ was not read.
+* ``beam-eco`` and ``top-routed`` name the checkout's folder in their
+  settings, so their keys depend on where a clone lies (``DEVELOPERS.md``).
+* The patch round's router drops the taper marks of the trunk nets that it
+  writes back. The widening stage corrects the drops that this puts over a
+  partition's obstruction, and sign-off's routing and DRC pass.
 
 Release 1.0
 ===========
@@ -39,6 +142,10 @@ whole, because two of the project's own checks fail on that run:
 * ``make trunk-width`` (pending row ``trunk_width``): one 0.42 um Metal2
   pin access of ``clknet_leaf_8_clk`` into ``delaybuf_72_clk`` at 0.2 um,
   after three attempts.
+
+Flat timing in shift mode, a check added after release 1.0, gives
+-1.018 ns on that build from ``scan_en`` into the partitions' scan flops
+(``own_checks.rst``, Flat timing in shift mode).
 
 Its final DEF, netlists and partition views are equal byte for byte to
 those of runs beam-10 final and top-8 final, and its GDS files are equal
