@@ -231,7 +231,7 @@ proc balance_corridor_place {inst partition slot} {
   }
   $inst setOrient [$row getOrient]
   $inst setLocation $x [[$row getBBox] yMin]
-  $inst setPlacementStatus FIXED
+  $inst setPlacementStatus FIRM
 }
 
 # Cells of a partition's corridor, from the one that drives its clk pin up the trunk
@@ -244,7 +244,7 @@ proc balance_corridor_cells {partition} {
       break
     }
     set inst [$driver getInst]
-    if {[$inst getPlacementStatus] ne "FIXED" || ![string match {balancebuf*} [$inst getName]]} {
+    if {[$inst getPlacementStatus] ne "FIRM" || ![string match {balancebuf*} [$inst getName]]} {
       break
     }
     lappend cells $inst
