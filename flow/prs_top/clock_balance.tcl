@@ -234,6 +234,42 @@ proc balance_corridor_place {inst partition slot} {
   $inst setPlacementStatus FIRM
 }
 
+# The corridor's blockage is cut again around the trunk cells in it, since the placer takes a cell on
+# blocked sites for one outside the rows (DPL-0004).
+proc balance_corridor_blockages {partition} {
+  set block [ord::get_db_block]
+  lassign [[$partition findITerm clk] getAvgXY] found clk_x clk_y
+  set x0 [expr {$clk_x - $::balance_corridor_half}]
+  set x1 [expr {$clk_x + $::balance_corridor_half}]
+  set top [[$partition getBBox] yMax]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $top} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+  set rows [lrange [balance_corridor_rows $partition] 0 [expr {$::env(TOP_CLK_CORRIDOR_ROWS) - 1}]]
+  set row_top [[[lindex $rows end] getBBox] yMax]
+  odb::dbBlockage_create $block $x0 $top $x1 [[[lindex $rows 0] getBBox] yMin]
+  foreach row $rows {
+    set y0 [[$row getBBox] yMin]
+    set y1 [[$row getBBox] yMax]
+    set free [list $x0 $x1]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$inst getPlacementStatus] eq "FIRM" && [string match {balancebuf*} [$inst getName]] && [$box yMin] == $y0
+          && [$box xMin] >= $x0 && [$box xMax] <= $x1} {
+        set free [list [lindex $free 0] [$box xMin] [$box xMax] [lindex $free end]]
+      }
+    }
+    foreach {left right} $free {
+      if {$right > $left} {
+        odb::dbBlockage_create $block $left $y0 $right $y1
+      }
+    }
+  }
+}
+
 # Cells of a partition's corridor, from the one that drives its clk pin up the trunk
 proc balance_corridor_cells {partition} {
   set cells {}
@@ -304,7 +340,9 @@ for {set step 0} {$step < 12} {incr step} {
     foreach master_name $balance_masters {
       $cell swapMaster [[ord::get_db] findMaster $master_name]
       set remaining [expr {$latest - [balance_arrival $pin]}]
-      if {[get_property [get_pins [$cell getName]/X] slew_max_rise] > $balance_slew} {
+      set slew [get_property [get_pins [$cell getName]/X] slew_max_rise]
+      puts "clock balance: [$inst getName]/clk with $master_name, [format %.3f $remaining] ns left, slew [format %.3f $slew] ns"
+      if {$slew > $balance_slew} {
         continue
       }
       if {$best eq "" || abs($remaining) < abs([lindex $best 1])} {
@@ -327,6 +365,9 @@ for {set step 0} {$step < 12} {incr step} {
     break
   }
   lassign [balance_report "partitions, step [expr {$step + 1}]"] arrivals mean
+}
+foreach inst $::balance_partitions {
+  balance_corridor_blockages $inst
 }
 lassign [balance_report "partitions equal"] arrivals mean
 
