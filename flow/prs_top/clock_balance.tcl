@@ -307,7 +307,8 @@ lassign [balance_report "pin drivers"] arrivals mean
 # Each pin more than balance_step ns before the latest one gets a cell at the head of its corridor, whose
 # master is the one of balance_masters that brings the pin nearest the latest arrival. A buf_16 step
 # is up to 0.17 ns on the routed trunk (run top-14), which left the pins 0.108 ns apart; with a choice of
-# buffers and delay cells the step can be fitted to the gap. A cell whose output edge is slower than
+# buffers and delay cells the step can be fitted to the gap. The new cell's nets are estimated before
+# the tries, or the long net into the corridor reads as ideal and the pin 0.2 ns early. A cell whose output edge is slower than
 # balance_slew ns is passed over, to keep the clock edges sharp. On the routed trunk the incremental global
 # router follows added buffers but not removed or moved ones (GRT-0703, second trial), so there the
 # partitions come up to the top's registers when those are late, and a cell that brings the pin no
@@ -336,6 +337,7 @@ for {set step 0} {$step < 12} {incr step} {
     [$head_input getNet] setSigType CLOCK
     set cell [[[$head_input getNet] getFirstOutput] getInst]
     balance_corridor_place $cell $inst [llength $cells]
+    balance_parasitics
     set best ""
     foreach master_name $balance_masters {
       $cell swapMaster [[ord::get_db] findMaster $master_name]
