@@ -32,17 +32,14 @@ records each stage's finish time and wall time in seconds.
 The flow's own scripts in `$FLOW_HOME` and the kit are not part of the keys.
 After a tool or kit update, remove `build/keys` to rebuild everything.
 
-`top-routed` takes the partition's GDS by its absolute path as a setting, and
-`beam-eco` its scan-enable script (`ECO_POST_REPAIR_TCL`), so their keys,
-and those after them, depend on the checkout's folder: a clone at another
-path with a copy of the build folder reruns the partition from `beam-eco`
-and the top from `top-routed`. Not changed, since a new key derivation
-would also make every finished build out of date.
+Settings name some files by absolute path (`top-routed` the partition's GDS,
+`beam-eco` its scan-enable script, the top's repair round its clock balance).
+`stage.sh` takes the checkout's folder out of the settings text before it
+hashes it, so a clone in any folder finds the same keys.
 `STAGE_CHECK_ONLY=1 make TARGET` compares the keys only: a stage that is
-not up to date is reported and fails, and nothing runs. A fresh clone at
-another folder than the build's stops at `beam-eco` that way; one at the
-same folder found every stage of the release 1.1 build up to date
-(`runs/rebuild.rst`). `make -o STAGE TARGET` takes STAGE and everything before it
+not up to date is reported and fails, and nothing runs. Before the folder was taken out of the keys,
+a fresh clone at another folder than the build's stopped at `beam-eco` that
+way (release 1.1, `runs/rebuild.rst`). `make -o STAGE TARGET` takes STAGE and everything before it
 as they are, which is how the last top stages of the clean rebuild were run
 again in a second clone (`runs/rebuild.rst`).
 
