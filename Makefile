@@ -159,8 +159,10 @@ images:
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -gui flow/common/image.tcl
 	IMAGE_DB=$(TOP_FINAL_RESULTS)/6_final.odb IMAGE_OUT=build/images/prs_top_routed.png IMAGE_NETS=1 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -gui flow/common/image.tcl
+	IMAGE_DB=$(TOP_FINAL_RESULTS)/6_final.odb IMAGE_OUT=build/images/prs_top_clk_drop.png IMAGE_NETS=1 IMAGE_WIDTH=900 \
+	  IMAGE_PIN=u_beam1/clk QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -gui flow/common/image.tcl
 	convert build/images/prs_top_routed.png -resize 1000x -colors 64 build/images/prs_top_small.png
-	for image in prs_beam_routed prs_top_routed; do convert build/images/$$image.png -colors 64 build/images/$$image.png; done
+	for image in prs_beam_routed prs_top_routed prs_top_clk_drop; do convert build/images/$$image.png -colors 64 build/images/$$image.png; done
 
 # CHECKS
 flow_setting = $(shell $(BEAM_FLOW) print-$(1) | sed -n 's/^$(1): //p')
