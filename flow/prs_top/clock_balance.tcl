@@ -229,6 +229,7 @@ proc balance_corridor_place {inst partition slot} {
   if {$x < $clk_x - $::balance_corridor_half || $x + [$master getWidth] > $clk_x + $::balance_corridor_half} {
     utl::error FLW 975 "[$inst getName] ([$master getName]) does not fit the clk corridor of [$partition getName]"
   }
+  $inst setPlacementStatus PLACED
   $inst setOrient [$row getOrient]
   $inst setLocation $x [[$row getBBox] yMin]
   $inst setPlacementStatus FIRM
@@ -290,10 +291,11 @@ proc balance_corridor_cells {partition} {
 }
 
 # PIN DRIVERS
-# Placed once, in the tree step. The routed trunk keeps them.
+# Placed once, in the tree step. The routed trunk keeps them. The partition's clk pin is 0.156 pF in its
+# view, which a buf_4 drives with a 0.26 ns edge at slow, so the driver is a buf_8.
 foreach inst $::balance_partitions {
   if {[llength [balance_corridor_cells $inst]] == 0} {
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$inst getName]/clk] -buffer_name balancebuf \
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [$inst getName]/clk] -buffer_name balancebuf \
       -net_name balancenet
     set net [[$inst findITerm clk] getNet]
     $net setSigType CLOCK
@@ -307,8 +309,9 @@ lassign [balance_report "pin drivers"] arrivals mean
 # Each pin more than balance_step ns before the latest one gets a cell at the head of its corridor, whose
 # master is the one of balance_masters that brings the pin nearest the latest arrival. A buf_16 step
 # is up to 0.17 ns on the routed trunk (run top-14), which left the pins 0.108 ns apart; with a choice of
-# buffers and delay cells the step can be fitted to the gap. The new cell's nets are estimated before
-# the tries, or the long net into the corridor reads as ideal and the pin 0.2 ns early. A cell whose output edge is slower than
+# buffers and delay cells the step can be fitted to the gap. The nets are estimated again after each
+# try, since a swapped master drops the parasitics of its nets: the long net into the corridor then
+# reads as ideal and the pin 0.2 ns early. A cell whose output edge is slower than
 # balance_slew ns is passed over, to keep the clock edges sharp. On the routed trunk the incremental global
 # router follows added buffers but not removed or moved ones (GRT-0703, second trial), so there the
 # partitions come up to the top's registers when those are late, and a cell that brings the pin no
@@ -341,6 +344,7 @@ for {set step 0} {$step < 12} {incr step} {
     set best ""
     foreach master_name $balance_masters {
       $cell swapMaster [[ord::get_db] findMaster $master_name]
+      balance_parasitics
       set remaining [expr {$latest - [balance_arrival $pin]}]
       set slew [get_property [get_pins [$cell getName]/X] slew_max_rise]
       puts "clock balance: [$inst getName]/clk with $master_name, [format %.3f $remaining] ns left, slew [format %.3f $slew] ns"
@@ -353,12 +357,15 @@ for {set step 0} {$step < 12} {incr step} {
     }
     lassign $best master_name remaining
     if {$best eq "" || abs($remaining) >= $gap} {
+      $cell swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
+      balance_parasitics
       balance_bypass $cell
       utl::info FLW 977 "[$inst getName]/clk: no cell brings it nearer than [format %.3f $gap] ns"
       continue
     }
     $cell swapMaster [[ord::get_db] findMaster $master_name]
     balance_corridor_place $cell $inst [llength $cells]
+    balance_parasitics
     utl::info FLW 966 "[$inst getName]/clk: $master_name [$cell getName] for [format %.3f $gap] ns,\
       [format %.3f $remaining] ns left"
     incr added
