@@ -306,16 +306,18 @@ foreach inst $::balance_partitions {
 lassign [balance_report "pin drivers"] arrivals mean
 
 # PARTITION PINS
-# Each pin more than balance_step ns before the latest one gets a cell at the head of its corridor, whose
-# master is the one of balance_masters that brings the pin nearest the latest arrival. A buf_16 step
-# is up to 0.17 ns on the routed trunk (run top-14), which left the pins 0.108 ns apart; with a choice of
-# buffers and delay cells the step can be fitted to the gap. The nets are estimated again after each
-# try, since a swapped master drops the parasitics of its nets: the long net into the corridor then
-# reads as ideal and the pin 0.2 ns early. A cell whose output edge is slower than
-# balance_slew ns is passed over, to keep the clock edges sharp. On the routed trunk the incremental global
-# router follows added buffers but not removed or moved ones (GRT-0703, second trial), so there the
-# partitions come up to the top's registers when those are late, and a cell that brings the pin no
-# nearer is the only one taken out again.
+# Each pin more than balance_step ns before the latest one gets a cell at the head of its corridor. A
+# buf_16 step is up to 0.17 ns on the routed trunk (run top-14), which left the pins 0.108 ns apart, so
+# the cell's master is chosen from balance_masters, whose delays here run from about 0.08 to 0.35 ns:
+# the one that brings the pin nearest the latest arrival, alone or with one more cell of the set, whose
+# delay is taken from the same tries. Each new cell's master is tried again at the end with the others
+# in place. The nets are estimated again after each try, since a swapped master drops the parasitics of
+# its nets: the long net into the corridor then reads as ideal and the pin 0.2 ns early. A cell whose
+# output edge is slower than balance_slew ns is passed over, to keep the clock edges sharp.
+# On the routed trunk the incremental global router follows added buffers but not removed or moved
+# ones (GRT-0703, second trial), so there the partitions come up to the top's registers when those are
+# late, no cell is put in where the last tries show that none can bring the pin 0.01 ns nearer, and a
+# cell that does not is the only one taken out again.
 set balance_step 0.04
 set balance_slew 0.12
 set balance_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
@@ -324,11 +326,33 @@ set insert_only [expr {[info exists ::balance_insert_only] && $::balance_insert_
 if {$insert_only} {
   set latest [expr {max($latest, $mean - $insertion)}]
 }
+
+# Remaining gap at a partition's pin with each master on one cell, the masters that fail the edge left out
+proc balance_tries {cell pin latest masters slew_limit} {
+  set tries {}
+  foreach master_name $masters {
+    $cell swapMaster [[ord::get_db] findMaster $master_name]
+    balance_parasitics
+    set remaining [expr {$latest - [balance_arrival $pin]}]
+    set slew [get_property [get_pins [$cell getName]/X] slew_max_rise]
+    puts "clock balance: [get_full_name $pin] with $master_name, [format %.3f $remaining] ns left, slew [format %.3f $slew] ns"
+    if {$slew <= $slew_limit} {
+      dict set tries $master_name $remaining
+    }
+  }
+  return $tries
+}
+
+set least_delay {}
+set new_cells {}
 for {set step 0} {$step < 12} {incr step} {
   set added 0
   foreach inst $::balance_partitions arrival $arrivals {
     set gap [expr {$latest - $arrival}]
     if {$gap <= $balance_step} {
+      continue
+    }
+    if {[dict exists $least_delay $inst] && 2 * $gap - 0.01 <= [dict get $least_delay $inst]} {
       continue
     }
     set cells [balance_corridor_cells $inst]
@@ -340,23 +364,25 @@ for {set step 0} {$step < 12} {incr step} {
     [$head_input getNet] setSigType CLOCK
     set cell [[[$head_input getNet] getFirstOutput] getInst]
     balance_corridor_place $cell $inst [llength $cells]
-    balance_parasitics
+    set tries [balance_tries $cell $pin $latest $balance_masters $balance_slew]
+
+    # Best master alone, or as the first of two cells
     set best ""
-    foreach master_name $balance_masters {
-      $cell swapMaster [[ord::get_db] findMaster $master_name]
-      balance_parasitics
-      set remaining [expr {$latest - [balance_arrival $pin]}]
-      set slew [get_property [get_pins [$cell getName]/X] slew_max_rise]
-      puts "clock balance: [$inst getName]/clk with $master_name, [format %.3f $remaining] ns left, slew [format %.3f $slew] ns"
-      if {$slew > $balance_slew} {
-        continue
+    dict for {master_name remaining} $tries {
+      set delay [expr {$gap - $remaining}]
+      if {![dict exists $least_delay $inst] || $delay < [dict get $least_delay $inst]} {
+        dict set least_delay $inst $delay
       }
-      if {$best eq "" || abs($remaining) < abs([lindex $best 1])} {
-        set best [list $master_name $remaining]
+      set score [expr {abs($remaining)}]
+      dict for {second second_remaining} $tries {
+        set score [expr {min($score, abs($remaining - ($gap - $second_remaining)) + 0.01)}]
+      }
+      if {$best eq "" || $score < [lindex $best 1]} {
+        set best [list $master_name $score $remaining]
       }
     }
-    lassign $best master_name remaining
-    if {$best eq "" || abs($remaining) >= $gap} {
+    lassign $best master_name score remaining
+    if {$best eq "" || abs($remaining) > $gap - 0.01 && $remaining <= $balance_step} {
       $cell swapMaster [[ord::get_db] findMaster sg13g2_buf_4]
       balance_parasitics
       balance_bypass $cell
@@ -366,6 +392,7 @@ for {set step 0} {$step < 12} {incr step} {
     $cell swapMaster [[ord::get_db] findMaster $master_name]
     balance_corridor_place $cell $inst [llength $cells]
     balance_parasitics
+    dict lappend new_cells $inst $cell
     utl::info FLW 966 "[$inst getName]/clk: $master_name [$cell getName] for [format %.3f $gap] ns,\
       [format %.3f $remaining] ns left"
     incr added
@@ -375,6 +402,33 @@ for {set step 0} {$step < 12} {incr step} {
   }
   lassign [balance_report "partitions, step [expr {$step + 1}]"] arrivals mean
 }
+
+# Each new cell's master once more, with the partition's other new cells in place
+dict for {inst cells} $new_cells {
+  set pin [get_pins [$inst getName]/clk]
+  foreach cell $cells {
+    set slot [lsearch -exact [balance_corridor_cells $inst] $cell]
+    set kept [[$cell getMaster] getName]
+    set tries [balance_tries $cell $pin $latest $balance_masters $balance_slew]
+    set best $kept
+    if {[dict exists $tries $kept]} {
+      set best_remaining [dict get $tries $kept]
+    } else {
+      set best_remaining 1e9
+    }
+    dict for {master_name remaining} $tries {
+      if {abs($remaining) < abs($best_remaining) - 0.002} {
+        set best $master_name
+        set best_remaining $remaining
+      }
+    }
+    $cell swapMaster [[ord::get_db] findMaster $best]
+    balance_corridor_place $cell $inst $slot
+    balance_parasitics
+    utl::info FLW 978 "[$inst getName]/clk: [$cell getName] $kept -> $best, [format %.3f $best_remaining] ns left"
+  }
+}
+
 foreach inst $::balance_partitions {
   balance_corridor_blockages $inst
 }
