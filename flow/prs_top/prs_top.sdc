@@ -115,7 +115,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
 # RESETS
 # Each reset is asserted asynchronously and released through its domain's synchronizer, or
-# straight from the pin in test mode. The pins are bounded like a crossing.
+# straight from the pin in test mode. The pins are bounded like a crossing, up to the registers'
+# asynchronous pins and the partitions' reset pins. Bounded without an end, every load on the reset
+# nets was an endpoint, antenna diodes included, so the count followed the routing.
 set reset_pins [get_ports {rst_n preset_n trst_n}]
-set_max_delay 7.5 -ignore_clock_latency -from $reset_pins
-set_false_path -hold -from $reset_pins
+set reset_ends [concat [all_registers -async_pins] [get_pins u_beam*/rst_n]]
+set_max_delay 7.5 -ignore_clock_latency -from $reset_pins -to $reset_ends
+set_false_path -hold -from $reset_pins -to $reset_ends
