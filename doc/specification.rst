@@ -574,9 +574,8 @@ Partition
 * East of the stack a column of about 340 um holds the configuration, plan,
   report and BIST collar logic, below the control ports and ``clk`` on the
   north edge.
-* The north pins stand at a pitch of 1.44 um. ``clk``, 0.4 um wide, sits in
-  their middle with three free slots on each side, so the nearest signal
-  pin is 5.76 um from it (see Margins).
+* The north pins stand at a pitch of 1.44 um, with ``clk``, 0.4 um wide,
+  in their middle.
 * South of the stack the datapath runs west to east between the sample
   ports in the middle of the south edge, with the carrier accumulators
   beside the S3 and S4 registers that feed them.
@@ -613,7 +612,7 @@ which cannot cross the partitions below TopMetal2. The die is
 nets from it to each partition's ``clk`` pin carry a non-default rule of
 twice the minimum width and spacing on Metal2 to TopMetal1. Above each
 partition's ``clk`` pin a corridor 10 um wide and eight rows high is
-blocked to every cell but the trunk's last ones: a ``buf_4`` whose output
+blocked to every cell but the trunk's last ones: a ``buf_8`` whose output
 stands over the pin, so the drop runs straight down, and above it the
 cells that balance the four pins, one a row, each centred on its pins. The top's
 own registers are balanced to the partitions' clock latency, which their
@@ -671,16 +670,9 @@ setup, 50 ps hold) and the 5% OCV that sign-off applies.
      - 0.4 um wide with 0.42 um spacing on Metal2 to TopMetal1
      - twice the minimum width and spacing, as the specification asks;
        TopMetal2 carries the supply straps
-   * - free pin slots beside the partition's ``clk``
-     - three on each side, 5.76 um to the nearest signal pin
-     - the trunk's last cells keep their pins within 3 um of the pin's
-       centre, the trunk wire's half width is 0.2 um and its spacing
-       0.42 um, and a signal's pin access jogged up to 1.16 um off its pin
-       on Metal2 (run top-14), with 0.1 um of half width: 4.88 um, which
-       two free slots (4.32 um) miss and three meet
    * - ``clk`` corridor at the top
      - 10 um wide, eight rows (33.24 um) from the partition's edge
-     - a ``buf_4`` pin driver and up to seven balance cells, one a row; the
+     - a ``buf_8`` pin driver and up to seven balance cells, one a row; the
        widest balance cell, a ``buf_8`` of 6.24 um, fits centred on its
        pins
 

@@ -52,30 +52,15 @@ set column_west [expr {([$core xMin] + $stack_width) / double($dbu)}]
 set column_east [expr {[$core xMax] / double($dbu)}]
 set north [dict get $edges north]
 set pitch [expr {3 * $track}]
-
-# The top's trunk drop onto clk and the pins of its last cells stand within 3 um of the pin's centre,
-# at 0.4 um with 0.42 um spacing, and a signal's pin access jogs up to 1.2 um off its pin. Three free
-# slots on each side put the nearest signal pin 5.76 um from clk, clear of that by 0.9 um.
-set clk_guard 3
-set slots {}
-foreach port $north {
-  if {$port eq "clk"} {
-    lappend slots {*}[lrepeat $clk_guard ""] clk {*}[lrepeat $clk_guard ""]
-  } else {
-    lappend slots $port
-  }
-}
-set span [expr {([llength $slots] - 1) * $pitch}]
+set span [expr {([llength $north] - 1) * $pitch}]
 if {$span > $column_east - $column_west} {
   utl::error FLW 913 "north pins need $span um, the east column is [expr {$column_east - $column_west}] um"
 }
 set x [expr {round((($column_west + $column_east) / 2.0 - $span / 2.0) / $track) * $track}]
 # The top's clock trunk arrives at twice the minimum width, so the clk pin is as wide as the trunk.
-foreach port $slots {
-  if {$port ne ""} {
-    set size [expr {$port eq "clk" ? {0.4 1.0} : {0.2 1.0}}]
-    place_pin -pin_name $port -layer Metal2 -location [list $x [expr {[$die yMax] / $dbu}]] \
-      -pin_size $size -force_to_die_boundary
-  }
+foreach port $north {
+  set size [expr {$port eq "clk" ? {0.4 1.0} : {0.2 1.0}}]
+  place_pin -pin_name $port -layer Metal2 -location [list $x [expr {[$die yMax] / $dbu}]] \
+    -pin_size $size -force_to_die_boundary
   set x [expr {$x + $pitch}]
 }
