@@ -678,6 +678,35 @@ Liberty timing only (no layout of the macro clock branch yet).
        gate shapes at both levels; the release 1.1 hand-off
      - cells 185,784; die 4,879.68 x 1,701
 
+   * - beam-19
+     - prs_beam
+     - ``feaf355``, fresh clone, empty build, ``make signoff`` (stopped
+       after the partition), with three free pin slots on each side of
+       ``clk`` (``rebuild.rst``, Release 1.2)
+     - as beam-18
+     - -0.075 at sign-off (``bist_en`` to ``u_weight_ram``'s ``B_MEN``)
+     - -0.199
+     - +0.070 at sign-off
+     - 0
+     - SIGNOFF FAIL on slack and electrical (a 2.79 ns edge on a 614 um
+       ``u_config`` net); the pin plan went back to release 1.1's
+     - cell area about 537,000
+
+   * - top-15 trial
+     - prs_top
+     - ``32f76fe``, the top alone from ``top-floorplan`` on a copy of run
+       top-14's build, so on run beam-18's views
+     - the clk corridor and the pin drivers, 7 threads, to the trunk
+       widening
+     - +0.154 at sign-off (no DRC)
+     - 0
+     - +0.063 at sign-off
+     - 0
+     - 12 tapered segments widened in 9 nets, none skipped, ``make
+       trunk-width`` passes; 6,070 excepted endpoints with the old reset
+       bound, 6,026 with its end at the reset pins' checks
+     - 
+
 Records
 -------
 
