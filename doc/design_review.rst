@@ -10,7 +10,9 @@ in this project. Runs named in the last column are bench runs
 (``+test=NAME``), sign-off checks or project scripts. Covers that need a
 routed database name the first full pass's runs (beam-8 and top-5) unless
 a later run is given. F1 was found after RTL freeze and changed the RTL.
-F2 was found after release 1.0 and changed the flow at both levels.
+F2 was found after release 1.0 and changed the flow at both levels. F3 was
+found in releases 1.0 and 1.1 and changed the top's floorplan and clock
+balance.
 
 .. list-table::
    :header-rows: 1
@@ -229,3 +231,22 @@ F2 was found after release 1.0 and changed the flow at both levels.
        rebuild: 0 and 6 shapes; runs beam-17 and top-13, the second clean
        rebuild with outputs bare in the abstract: 0 and 0, passes, as in
        runs beam-18 and top-14, the release 1.1 hand-off
+   * - F3
+     - The clock trunk carries a rule of twice the minimum width and
+       spacing, and the installed router tapers such a net to the default
+       width where it reaches a pin. A metal-only stage widens each taper
+       where its spacing allows, but where a signal wire runs within
+       0.21 um of the trunk's pin access it stays at 0.2 um. After the
+       widening, runs top-7 to top-14 left up to 4 such Metal2 segments
+       (run top-12 none, run top-14 2), each at a partition's ``clk``
+       drop or at a trunk buffer's pin among the signal columns above the
+       partitions' pins.
+     - medium
+     - A corridor 10 um wide and eight rows high above each partition's
+       ``clk`` pin is blocked to every other cell from the floorplan on. A
+       ``buf_8`` with its output over the pin drives the pin, so the drop
+       runs straight, and the clock balance puts its cells above it, one a
+       row, fixed and centred on their pins, choosing each cell's master
+       from buffers and delay cells to fit the gap.
+     - ``make trunk-width`` on the trial of the top on run beam-18's views
+       (run top-15 trial): 0 failures, every tapered segment widened
