@@ -277,26 +277,30 @@ proc wire_shapes {records {force_rule NULL}} {
 # TAPERED SEGMENTS
 # A tapered path is one without a rule that draws a segment on a layer where the rule is wider than
 # the layer's default.
+proc add_candidates {net records} {
+  set narrow [wire_shapes $records]
+  set wide [wire_shapes $records $::rule]
+  foreach shape $narrow widened $wide {
+    lassign $shape layer x0 y0 x1 y1 kind path_index
+    if {$kind ne "segment" || [lindex $records $path_index 5] ne "NULL"} {
+      continue
+    }
+    set layer_rule [$::rule getLayerRule $layer]
+    if {$layer_rule eq "NULL" || [$layer_rule getWidth] <= [$layer getWidth]} {
+      continue
+    }
+    dict lappend ::candidates [list $net $path_index] [list $layer [lrange $shape 1 4] [lrange $widened 1 4]]
+    dict set ::layers $layer 1
+  }
+}
+
 set records_of {}
 set candidates {}
 set layers {}
 foreach net $trunk {
   set records [read_wire [$net getWire]]
   dict set records_of $net $records
-  set narrow [wire_shapes $records]
-  set wide [wire_shapes $records $rule]
-  foreach shape $narrow widened $wide {
-    lassign $shape layer x0 y0 x1 y1 kind path_index
-    if {$kind ne "segment" || [lindex $records $path_index 5] ne "NULL"} {
-      continue
-    }
-    set layer_rule [$rule getLayerRule $layer]
-    if {$layer_rule eq "NULL" || [$layer_rule getWidth] <= [$layer getWidth]} {
-      continue
-    }
-    dict lappend candidates [list $net $path_index] [list $layer [lrange $shape 1 4] [lrange $widened 1 4]]
-    dict set layers $layer 1
-  }
+  add_candidates $net $records
 }
 set segment_count 0
 dict for {key segments} $candidates {
@@ -330,10 +334,14 @@ foreach inst [$block getInsts] {
       if {$layer ne $pin_layer || $kind ne "segment" || $x1 <= $px0 || $x0 >= $px1 || $y1 <= $py0 || $y0 >= $py1} {
         continue
       }
-      if {$x0 >= $px0 && $x1 <= $px1} {
+      # A tapered drop inside the pin but off its centre would leave the pin once widened (run top-15
+      # trial 2), so it moves as well.
+      set half [expr {max($x1 - $x0, [[$rule getLayerRule $layer] getWidth]) / 2}]
+      set centre [expr {($x0 + $x1) / 2}]
+      if {$centre - $half >= $px0 && $centre + $half <= $px1} {
         continue
       }
-      set shift [expr {($px0 + $px1) / 2 - ($x0 + $x1) / 2}]
+      set shift [expr {($px0 + $px1) / 2 - $centre}]
       if {$x1 - $x0 > $px1 - $px0 || $shift == 0} {
         puts "drop of [$net getName] onto [$inst getName]/clk is wider than the pin, left as it is"
         continue
@@ -681,6 +689,14 @@ dict for {net entry} $centring {
   dict set records_of $net $moved
   dict set changed $net 1
   puts "drop of [$net getName] onto [$inst getName]/clk moved by [um $shift] um onto the pin's centre"
+
+  # The net's tapered segments, taken again from the moved wire
+  foreach key [dict keys $candidates] {
+    if {[lindex $key 0] eq $net} {
+      dict unset candidates $key
+    }
+  }
+  add_candidates $net $moved
 }
 
 # WIDEN
