@@ -500,10 +500,13 @@ for {set round 0} {$round < 3} {incr round} {
       # head takes the clock from the input of the shared buffer that drove it.
       set parent [balance_parent $root]
       if {$removed == 0 && $offset > 0.1 && $parent ne "" && [balance_is_buffer $parent]} {
-        set head_input [balance_input $root]
-        set upper_net [[balance_input $parent] getNet]
-        $head_input disconnect
-        $head_input connect $upper_net
+        # Through the timer's network edits, so that the estimated parasitics follow (EST-0104 after
+        # an odb reconnection, run top-16's first tree step).
+        set head_pin [get_pins [$root getName]/[[[balance_input $root] getMTerm] getName]]
+        set upper_net [[[balance_input $parent] getNet] getName]
+        disconnect_pin [get_full_name [get_nets -of_objects $head_pin]] $head_pin
+        connect_pin $upper_net $head_pin
+        balance_parasitics
         utl::info FLW 972 "branch of [llength $branch_arrivals] registers at [format %.3f $branch_mean] ns: head\
           [$root getName] moved above [$parent getName]"
         incr moved
