@@ -258,7 +258,7 @@ proc balance_corridor_blockages {partition} {
     set free [list $x0 $x1]
     foreach inst [$block getInsts] {
       set box [$inst getBBox]
-      if {[$inst getPlacementStatus] eq "FIRM" && [string match {balancebuf*} [$inst getName]] && [$box yMin] == $y0
+      if {[string match {balancebuf*} [$inst getName]] && [$box yMin] == $y0
           && [$box xMin] >= $x0 && [$box xMax] <= $x1} {
         set free [list [lindex $free 0] [$box xMin] [$box xMax] [lindex $free end]]
       }
@@ -271,8 +271,13 @@ proc balance_corridor_blockages {partition} {
   }
 }
 
-# Cells of a partition's corridor, from the one that drives its clk pin up the trunk
+# Cells of a partition's corridor, from the one that drives its clk pin up the trunk. A cell is known by
+# its place, since a repair can leave it PLACED (run top-16: a buf_1 of the tree step was PLACED on the
+# routed top, and the next cell went onto its row), and it is set FIRM again.
 proc balance_corridor_cells {partition} {
+  lassign [[$partition findITerm clk] getAvgXY] found clk_x clk_y
+  set rows [balance_corridor_rows $partition]
+  set top [[[lindex $rows [expr {min([llength $rows], $::env(TOP_CLK_CORRIDOR_ROWS)) - 1}]] getBBox] yMax]
   set cells {}
   set net [[$partition findITerm clk] getNet]
   while {1} {
@@ -281,9 +286,13 @@ proc balance_corridor_cells {partition} {
       break
     }
     set inst [$driver getInst]
-    if {[$inst getPlacementStatus] ne "FIRM" || ![string match {balancebuf*} [$inst getName]]} {
+    set box [$inst getBBox]
+    if {![string match {balancebuf*} [$inst getName]] || [$box xMin] < $clk_x - $::balance_corridor_half
+        || [$box xMax] > $clk_x + $::balance_corridor_half || [$box yMin] < [[$partition getBBox] yMax]
+        || [$box yMax] > $top} {
       break
     }
+    $inst setPlacementStatus FIRM
     lappend cells $inst
     set net [[balance_input $inst] getNet]
   }
