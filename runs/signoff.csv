@@ -21,16 +21,16 @@ prs_top,bench_samples_per_cycle,1
 prs_top,bench_weight_refresh_cycles,256
 prs_top,bench_workload_end_ns,374116
 prs_top,bench_workload_start_ns,358719
-prs_top,cell_area_um2,185784
+prs_top,cell_area_um2,186831
 prs_top,core_area_um2,8.12689e+06
 prs_top,die_area_um2,8.30034e+06
-prs_top,excepted_endpoints,6044
+prs_top,excepted_endpoints,6026
 prs_top,exceptions,15
-prs_top,hold_slack_ns,0.049598
+prs_top,hold_slack_ns,0.07179
 prs_top,max_delays_ns,7.5
 prs_top,period_ns,7.518
-prs_top,power_mw,107.723
-prs_top,setup_slack_ns,0.104676
+prs_top,power_mw,107.571
+prs_top,setup_slack_ns,0.156157
 prs_top,synth_cells,4866
-prs_top,timed_endpoints,18043
+prs_top,timed_endpoints,18034
 prs_top,wire_length_um,1.51633e+06
