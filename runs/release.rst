@@ -1,3 +1,43 @@
+Release 1.2
+===========
+
+Release 1.2 brings the clock trunk to its full width into every partition
+``clk`` pin. ``make trunk-width`` passes on run top-16 with every tapered
+trunk segment widened, and ``signoff/pending`` has no row.
+
+The release is the release 1.2 rebuild, runs beam-20 and top-16
+(``rebuild.rst``, Release 1.2). One ``make signoff`` ran in a fresh clone of
+``72a3040`` with an empty build folder, 8 threads a stage. The clone was
+brought to ``3acaa42``, ``b560df5`` and ``4815897`` before the stages those
+commits change had started (the widening stage, and twice the top from its
+tree step after the clock balance stopped), and no result of a stopped
+stage was kept. The partition's layout is byte for byte run beam-18's.
+
+What changed in the flow
+------------------------
+
+* The top's floorplan blocks a corridor 10 um wide and eight rows high
+  above each partition's ``clk`` pin to every other cell
+  (``flow/prs_top/floorplan.tcl``, ``TOP_CLK_CORRIDOR_*``).
+* The tree step puts a ``buf_8`` in front of each partition's ``clk`` pin,
+  fixed in the corridor's first row with its output over the pin, and the
+  clock balance puts its cells above it, one a row, fixed and centred on
+  their pins, each cell's master chosen from ``buf_1`` to ``buf_8`` and two
+  delay cells to fit the gap (``flow/prs_top/clock_balance.tcl``).
+* The trunk widening moves every drop onto its pin's centre line whose
+  widened form would leave the pin (``flow/prs_top/trunk_widen.tcl``).
+* The reset pins' bound ends at the registers' asynchronous pins and the
+  partitions' reset pins, so antenna diodes on the reset nets are no longer
+  endpoints (``flow/prs_top/prs_top.sdc``).
+* Stage keys no longer name the checkout's folder (``scripts/stage.sh``).
+* ``make images`` writes a close picture of the trunk's drop onto
+  ``u_beam1/clk`` (``runs/images/prs_top_clk_drop.png``).
+
+The partition's pin plan is release 1.1's. Three free pin slots on each
+side of its ``clk`` were hardened as run beam-19 and failed the
+partition's own sign-off (``rebuild.rst``, Release 1.2), so they were taken
+out again.
+
 Release 1.1
 ===========
 

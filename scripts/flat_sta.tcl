@@ -118,6 +118,31 @@ if {![file readable $reference_file]} {
     fail "no reference register in $reference_file"
   }
 }
+# PARTITION PORTS AS ENDPOINTS
+# The top's constraints end some exceptions at a partition's ports, which are cell pins in the top's
+# own view and hierarchical pins here, where no path ends and the timer warns and ignores them. They
+# are left out of an exception's -to list, so the warning check stays on every other line; the
+# registers behind them are in all_registers here.
+proc flat_leaf_objects {objects} {
+  set kept {}
+  foreach object $objects {
+    if {[catch {get_property $object is_hierarchical} hierarchical] || !$hierarchical} {
+      lappend kept $object
+    }
+  }
+  return $kept
+}
+foreach command {set_max_delay set_min_delay set_false_path set_multicycle_path} {
+  rename $command flat_$command
+  proc $command {args} [format {
+    set to [lsearch -exact $args -to]
+    if {$to >= 0 && $to + 1 < [llength $args]} {
+      lset args [expr {$to + 1}] [flat_leaf_objects [lindex $args [expr {$to + 1}]]]
+    }
+    uplevel 1 [list %s {*}$args]
+  } flat_$command]
+}
+
 set here [pwd]
 cd $::env(FLAT_ROOT)
 foreach file $sdc_files {
