@@ -132,15 +132,16 @@ proc flat_leaf_objects {objects} {
   }
   return $kept
 }
+proc flat_exception {command args} {
+  set to [lsearch -exact $args -to]
+  if {$to >= 0 && $to + 1 < [llength $args]} {
+    lset args [expr {$to + 1}] [flat_leaf_objects [lindex $args [expr {$to + 1}]]]
+  }
+  uplevel 1 [linsert $args 0 $command]
+}
 foreach command {set_max_delay set_min_delay set_false_path set_multicycle_path} {
   rename $command flat_$command
-  proc $command {args} [format {
-    set to [lsearch -exact $args -to]
-    if {$to >= 0 && $to + 1 < [llength $args]} {
-      lset args [expr {$to + 1}] [flat_leaf_objects [lindex $args [expr {$to + 1}]]]
-    }
-    uplevel 1 [list %s {*}$args]
-  } flat_$command]
+  interp alias {} $command {} flat_exception flat_$command
 }
 
 set here [pwd]
