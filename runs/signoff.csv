@@ -33,4 +33,4 @@ prs_top,power_mw,107.571
 prs_top,setup_slack_ns,0.156157
 prs_top,synth_cells,4866
 prs_top,timed_endpoints,18034
-prs_top,wire_length_um,1.51633e+06
+prs_top,wire_length_um,1.58681e+06
