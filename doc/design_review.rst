@@ -249,4 +249,6 @@ balance.
        row, fixed and centred on their pins, choosing each cell's master
        from buffers and delay cells to fit the gap.
      - ``make trunk-width`` on the trial of the top on run beam-18's views
-       (run top-15 trial): 0 failures, every tapered segment widened
+       (run top-15 trial) and on the release 1.2 rebuild (run top-16, and
+       its second build): 0 failures, every tapered segment widened, the
+       four drops onto the partitions' ``clk`` pins among them

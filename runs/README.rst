@@ -707,6 +707,51 @@ Liberty timing only (no layout of the macro clock branch yet).
        bound, 6,026 with its end at the reset pins' checks
      - 
 
+   * - beam-20
+     - prs_beam
+     - ``72a3040``, fresh clone, empty build, ``make signoff``
+       (``rebuild.rst``, Release 1.2)
+     - as beam-18
+     - +0.134 at sign-off
+     - 0
+     - +0.078 at sign-off
+     - 0
+     - the layout byte for byte run beam-18's; SIGNOFF PASS (30), DRC
+       494 s; ``make antenna-strict`` 0 gate shapes
+     - cell area 542,250, 52.7%
+
+   * - top-16
+     - prs_top
+     - the same ``make signoff`` as beam-20, brought to ``4815897``
+       before the top's tree step; the record renewed on this build
+       (``509bc12``, ``8279784``)
+     - the keyed chain to the trunk widening (8 threads); sign-off with
+       ``--release``
+     - +0.156 at sign-off (shift +0.177)
+     - 0
+     - +0.072 at sign-off
+     - 0
+     - clk corridor and pin drivers; partition clk pins 0.045 ns apart;
+       16 tapered segments widened in 9 nets, none skipped, ``make
+       trunk-width`` passes; 6,026 excepted endpoints; DRC 1,334 s,
+       routing 980 s; flat shift setup -0.150 ns
+     - cells 186,831; wire 1.587 m; die 4,879.68 x 1,701
+
+   * - top-16 second build
+     - prs_top
+     - ``4815897``, the top from its tree step on a copy of run top-15
+       trial's build with run top-16's placement, 6 threads
+     - to the trunk widening; sign-off's exceptions, constrained, slack
+       and clocks
+     - +0.156 at sign-off
+     - 0
+     - +0.072 at sign-off
+     - 0
+     - the tree step's database byte for byte run top-16's; 16 segments
+       widened, ``make trunk-width`` passes; 6,026 excepted and 18,034
+       timed endpoints, as run top-16
+     - 
+
 Records
 -------
 
@@ -743,5 +788,7 @@ Records
 * ``handoff.rst``: the hand-off run on the release build, with excerpts of
   the IR, EM and supply-tap tables and of the trunk width report.
 * ``images/``: the placed partition (run beam-4) and top (run top-2), the
-  routed partition (run beam-18) and top (run top-14), the release 1.1
-  third rebuild, and the README's small copy of the top (``make images``).
+  routed partition (run beam-20) and top (run top-16), the release 1.2
+  rebuild, a close picture of the trunk's drop onto ``u_beam1/clk``
+  (``prs_top_clk_drop.png``) and the README's small copy of the top
+  (``make images``).

@@ -271,6 +271,16 @@ A trial before it, the patch trial of run top-11 on run beam-14's
 partition, gave shift setup +0.353 ns at slow. The ``flat_sta`` row left
 ``signoff/pending`` with the release 1.1 build.
 
+In release 1.2 the top's reset bound ends at the partitions' ``rst_n``
+pins, which are hierarchical pins in the flat netlist. The timer warned
+that they are no endpoints (Warning 1551), and the check's rule that any
+warning fails stopped every mode on run top-16. The flat session now
+leaves hierarchical pins out of an exception's ``-to`` list, the warning
+rule stays on every other line, and the run failed on its timing instead:
+shift setup -0.150 ns from ``scan_en`` into ``u_beam0``'s scan flops
+(runs beam-20 and top-16, ``rebuild.rst``, Release 1.2 rebuild). The
+``flat_sta`` row is back in ``signoff/pending``.
+
 Antenna areas in the partition's abstract
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -3,7 +3,9 @@ Release 1.2
 
 Release 1.2 brings the clock trunk to its full width into every partition
 ``clk`` pin. ``make trunk-width`` passes on run top-16 with every tapered
-trunk segment widened, and ``signoff/pending`` has no row.
+trunk segment widened, and the ``trunk_width`` row has left
+``signoff/pending``. The one row there is now ``flat_sta``: flat timing in
+shift mode misses the crossing bound by 0.150 ns.
 
 The release is the release 1.2 rebuild, runs beam-20 and top-16
 (``rebuild.rst``, Release 1.2). One ``make signoff`` ran in a fresh clone of
@@ -12,6 +14,23 @@ brought to ``3acaa42``, ``b560df5`` and ``4815897`` before the stages those
 commits change had started (the widening stage, and twice the top from its
 tree step after the clock balance stopped), and no result of a stopped
 stage was kept. The partition's layout is byte for byte run beam-18's.
+``make flat-sta`` ran again by hand on that build after the flat session's
+fix for partition ports in exceptions (``c464cbc``, ``rebuild.rst``).
+
+* ``SIGNOFF PASS prs_beam: 30 passed`` with ``--release`` inside that
+  ``make signoff`` (run beam-20, the same figures as run beam-18).
+* The top's sign-off inside it passed 30 checks and failed its record,
+  since the top's figures had changed. The record was renewed on the
+  build in two steps (``509bc12``, then the wire length, which the first
+  ``--record`` run did not measure, ``8279784``), and the top's
+  ``--release`` sign-off from a clone of ``8279784`` gave SIGNOFF PASS
+  (run top-16).
+* Own checks on that build: 9 of 10 pass, ``trunk-width`` and
+  ``antenna-strict`` included. ``flat-sta`` finds shift setup -0.150 ns
+  from ``scan_en`` into ``u_beam0``'s scan flops (``signoff/pending``,
+  ``flat_sta``), so release 1.2 is not signed off as a whole.
+* ``make handoff`` read that build and the top's second ``--release``
+  sign-off (``handoff.rst``).
 
 What changed in the flow
 ------------------------

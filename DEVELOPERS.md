@@ -59,8 +59,8 @@ single-session tools and take their own defaults.
 | `beam-eco1`, `beam-eco` | partition | two repair rounds on the extraction, every signal net routed again, antenna repair with the ratio margin; the second sizes the scan-enable tree after its repair |
 | `beam-final` | partition | targeted repair, only changed nets routed again; the hand-off |
 | `top-beam-views` | top | the partition's abstract with each pin's antenna gate area and each input's diode diffusion area (outputs none), and one Liberty view a corner, from its hand-off |
-| `top-synth` to `top-routed` | top | synthesis, floorplan with the supply grid, placement with the partition input drivers, tree with its balance, routing (antenna diodes beside the top gates that partition outputs drive first, antenna repair with a ratio margin after global routing), GDS |
-| `top-eco` | top | clock balance on the routed trunk, one repair round, every signal net and the trunk routed once |
+| `top-synth` to `top-routed` | top | synthesis, floorplan with the supply grid and a clk corridor above each partition's clk pin, placement with the partition input drivers, tree with the partitions' pin drivers and its balance, routing (antenna diodes beside the top gates that partition outputs drive first, antenna repair with a ratio margin after global routing), GDS |
+| `top-eco` | top | clock balance on the routed trunk (cells fitted to each gap, in the corridors), one repair round, every signal net and the trunk routed once |
 | `top-patch` | top | targeted repair, only changed nets routed again |
 | `top-final` | top | the trunk's tapered pin-access segments written again at the rule's width and same-net notches filled, nothing routed; the hand-off |
 
@@ -89,12 +89,15 @@ rebuild must see, are in `runs/rebuild.rst` (Release 1.1 rebuild, first try):
   afterwards.
 - The patch round's router writes the trunk nets back without their taper
   marks, so a drop that the router tapered inside a partition's 0.4 um clk
-  pin comes back at the rule's width; the widening stage moves such a drop
-  onto the pin's centre line. A path that does not keep its spacing at
+  pin comes back at the rule's width; the widening stage moves such a drop,
+  and any tapered drop whose widened form would leave the pin, onto the
+  pin's centre line. A path that does not keep its spacing at
   full width is tried with its ends flush at the net's vias.
 - The record check compares with `runs/signoff.csv`; after a change that
   moves the figures by more than 2%, renew the file with `--record` on the
-  build that is signed off.
+  build that is signed off, with the routing check among the `--only`
+  checks: wire length is a figure of the record, and only that check
+  measures it (release 1.2 needed a second renewal for it).
 
 ## Landing checks
 

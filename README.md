@@ -14,40 +14,45 @@ merge, memory BIST and JTAG TAP: 14 SRAMs in all.
 
 ## Status
 
-Release 1.1 has SIGNOFF PASS at both levels with `--release`, from one
-`make signoff` in a fresh clone of `fd84a1c` (runs beam-18 and top-14).
-On that build 9 of the 10 own checks pass. `make trunk-width` fails on
-2 Metal2 pin-access segments of the clock trunk at 0.2 um, so the trunk
-rule is not met, and `trunk_width` is the only row in `signoff/pending`.
-The figures below come from that build at `fd84a1c`.
+Release 1.2 (runs beam-20 and top-16; figures from the build of `4815897`,
+records in later commits) has SIGNOFF PASS at both levels with
+`--release`, the clock trunk at full width into every partition `clk` pin
+(`make trunk-width` passes, every tapered segment widened) and every own
+check passing but one: flat timing of both netlists misses the
+specification's 7.5 ns crossing bound in shift mode by 0.150 ns, from
+`scan_en` through weak top buffers into `u_beam0`'s scan flops, which the
+top's own sign-off times through the partition's view. Release 1.2 is
+therefore not signed off as a whole, and `flat_sta` is the only row in
+`signoff/pending`. Three free pin slots beside the partition's `clk` were
+tried and taken out again (`runs/release.rst`).
 
 ## Targets
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| clk, partition | 133 MHz at slow, hold at fast, every mode | setup +0.134 ns, hold +0.078 ns, port skew 0.430 ns, in func, shift and bist at slow, typical and fast | sign-off, beam-18 | met |
-| clk, top | as above | setup +0.105 ns, hold +0.050 ns, shift setup +0.476 ns, port skew 0.153 ns, in func, shift and bist at slow, typical and fast | sign-off, top-14 | met |
-| flat timing over both levels | no negative slack | setup +0.105 ns (func, bist) and +0.062 ns (shift, from `scan_en` into the partitions' scan flops), hold +0.240 ns (slow) and +0.050 ns (fast) in every mode | `make flat-sta`, beam-18 and top-14 | met |
+| clk, partition | 133 MHz at slow, hold at fast, every mode | setup +0.134 ns, hold +0.078 ns, port skew 0.430 ns, in func, shift and bist at slow, typical and fast | sign-off, beam-20 | met |
+| clk, top | as above | setup +0.156 ns, hold +0.072 ns, shift setup +0.177 ns, port skew 0.045 ns, in func, shift and bist at slow, typical and fast | sign-off, top-16 | met |
+| flat timing over both levels | no negative slack | setup +0.156 ns (func, bist) and -0.150 ns (shift, from `scan_en` into `u_beam0`'s scan flops, TNS -45.7 ns), hold +0.217 ns (slow) and +0.072 ns (fast) in every mode | `make flat-sta`, beam-20 and top-16 | not met in shift (`signoff/pending`) |
 | pclk, tck | asynchronous to clk and each other | every crossing synchronised or bounded at 7.5 ns | sign-off crossings and exceptions, both levels | met |
 | throughput | 1 sample per cycle per beam | `samples_per_cycle` 1.0 | bench `workload` | met |
 | latency, input to output register | at most 8 cycles | `latency_cycles` 7 | bench `workload` | met |
 | weight refresh | every 256 cycles | `weight_refresh_cycles` 256 | bench `workload` | met |
-| partition utilization | 52% | 52.7% (cells 542,250 um2, SRAMs 250,054 um2) | sign-off placement, beam-18 | met |
-| channels between partitions | at most 40 um | 39.84 um | `make check-layout`, top-14 | met |
+| partition utilization | 52% | 52.7% (cells 542,250 um2, SRAMs 250,054 um2) | sign-off placement, beam-20 | met |
+| channels between partitions | at most 40 um | 39.84 um | `make check-layout`, top-16 | met |
 | die area | the lock's goal | 1.556 mm2 partition, 8.300 mm2 top | sign-off goals | met |
 | size | partition about 18,000 cells, top about 12,000 | 18,425 and 4,581 logic cells at `N_CARRIERS` = 34 | sign-off size | partition as planned; top under the plan, nothing added |
 | coverage | 90% lines and branches | 100% lines and 100% branches at both levels | sign-off | met |
 | mutants | 26 of 30, 14 of 20 in control | partition 86.7% and 90%; top 90% and 80% | sign-off | met |
-| power, peak workload | about 145 mW (the plan's estimate) | 107.72 mW in all, 22.09 mW a partition (est.) | sign-off power, beam-18 and top-14 | below the estimate |
-| static IR drop at 1.25 x peak | under 2% per rail over both levels | VDD 0.868%, VSS 0.812% | `make ir-em` on sign-off's ir, beam-18 and top-14 | met (est.) |
-| supply EM at 1.25 x peak | under 50% of the LEF limit | every wire and via of both levels passes; the highest load is 71% of the bar, on a 0.26 um Metal1 wire of the partition's VDD, and 60% on TopMetal2 at the top's east VDD tap | `make ir-em`, beam-18 and top-14 | met (est.) |
-| clock trunk width | double width from root to each partition pin | 0.4 um on Metal2 to Metal5 except 2 Metal2 pin-access segments at 0.2 um (`balancenet6477` at its drop onto `u_beam1/clk`, `balancenet6478`), each 0.18 um from a signal wire: the router tapered 23 and the widening stage widened 18, filling 8 same-net notches; run top-12 had all 13 of its tapered segments widened | `make trunk-width`, top-14 | open (`signoff/pending`) |
-| antennas, read layer by layer | the kit's ratios (200 for cumulative metal without a diode) | partition: 0 gate shapes, 160 of 161 inputs with a diode in the abstract (`clk` aside); top, read with the partitions in it: 0 gate shapes; sign-off's antenna check and DRC pass | `make antenna-strict`, beam-18 and top-14 | met |
-| TopMetal2 spacing (TM2.bR) | 5 um | closest wide parallel runs 5.000 um | `make tm2-spacing`, top-14 | met |
-| netlist BIST, 14 SRAMs | passes, planted faults caught | all 14 pass; a stuck array bit in beam 2's mask SRAM and a write enable held at 1 in that SRAM and in the plan SRAM each fail that SRAM alone | `make netlist-bist`, final netlists of beam-18 and top-14 | met |
-| scan chains | every chain shifts | 0 of 8 partition chains and 0 of 14 top chains failed | `make scan-sim`, final netlists of beam-18 and top-14 | met |
+| power, peak workload | about 145 mW (the plan's estimate) | 107.57 mW in all, 22.09 mW a partition (est.) | sign-off power, beam-20 and top-16 | below the estimate |
+| static IR drop at 1.25 x peak | under 2% per rail over both levels | VDD 0.867%, VSS 0.812% | `make ir-em` on sign-off's ir, beam-20 and top-16 | met (est.) |
+| supply EM at 1.25 x peak | under 50% of the LEF limit | every wire and via of both levels passes; the highest load is 71% of the bar, on a 0.26 um Metal1 wire of the partition's VDD, and 60% on TopMetal2 at the top's east VDD tap | `make ir-em`, beam-20 and top-16 | met (est.) |
+| clock trunk width | double width from root to each partition pin | 0.4 um on Metal2 to Metal5 everywhere: the router tapered 16 segments in 9 nets at pins and the widening stage widened all of them, the four drops onto the partitions' `clk` pins among them | `make trunk-width`, top-16 | met |
+| antennas, read layer by layer | the kit's ratios (200 for cumulative metal without a diode) | partition: 0 gate shapes, 160 of 161 inputs with a diode in the abstract (`clk` aside); top, read with the partitions in it: 0 gate shapes; sign-off's antenna check and DRC pass | `make antenna-strict`, beam-20 and top-16 | met |
+| TopMetal2 spacing (TM2.bR) | 5 um | closest wide parallel runs 5.000 um | `make tm2-spacing`, top-16 | met |
+| netlist BIST, 14 SRAMs | passes, planted faults caught | all 14 pass; a stuck array bit in beam 2's mask SRAM and a write enable held at 1 in that SRAM and in the plan SRAM each fail that SRAM alone | `make netlist-bist`, final netlists of beam-20 and top-16 | met |
+| scan chains | every chain shifts | 0 of 8 partition chains and 0 of 14 top chains failed | `make scan-sim`, final netlists of beam-20 and top-16 | met |
 | reset | no control output unknown after reset | every control output known at both levels | `make netlist-xcheck` | met |
-| DRC, LVS, routing | clean, no waiver | partition: DRC (329 s, the kit's extra rules left out by sign-off at a release over 10,000 cells), LVS and routing clean; top: DRC (1,008 s), LVS and routing clean, the partition and SRAMs as black boxes | sign-off, beam-18 and top-14 | met |
+| DRC, LVS, routing | clean, no waiver | partition: DRC (494 s, the kit's extra rules left out by sign-off at a release over 10,000 cells), LVS and routing clean; top: DRC (1,334 s), LVS and routing clean, the partition and SRAMs as black boxes | sign-off, beam-20 and top-16 | met |
 
 Slack, power, IR drop and electromigration rest on the kit's SRAM Liberty
 and Verilog models, and the top is timed through the partition's Liberty
