@@ -15,7 +15,8 @@ merge, memory BIST and JTAG TAP: 14 SRAMs in all.
 ## Status
 
 Release 1.2 (runs beam-20 and top-16; figures from the build of `4815897`,
-records in later commits) has SIGNOFF PASS at both levels with
+whose later commits change the flat timing check's script and records only)
+has SIGNOFF PASS at both levels with
 `--release`, the clock trunk at full width into every partition `clk` pin
 (`make trunk-width` passes, every tapered segment widened) and every own
 check passing but one: flat timing of both netlists misses the
@@ -81,7 +82,7 @@ Test command (what CI runs): `make ci`.
 | `make flat-sta`, `make trunk-width`, `make check-layout` | flat timing across the hierarchy in func, shift and bist, clock trunk width, layout targets |
 | `make antenna-strict` | the kit's antenna deck read layer by layer on each level's final GDS, the top's with the partitions in it (20 to 40 minutes) |
 | `make ir-em`, `make tm2-spacing` | IR drop over both levels and electromigration at 1.25 x peak, TopMetal2 wide-line spacing |
-| `make images` | the routed pictures of both levels and the README's small copy, from the final layouts (ImageMagick's `convert`) |
+| `make images` | the routed pictures of both levels, a close picture of the trunk's drop onto `u_beam1/clk` and the README's small copy, from the final layouts (ImageMagick's `convert`) |
 
 `build/` holds every generated file and is never committed. The own checks
 and what each was seen to fail on are described in `runs/own_checks.rst`.
