@@ -371,9 +371,7 @@ class Beam:
         if key is not None:
             self.run_key = key
             self.run_over = run_over
-            if self.total[key] + level > SUM_MASK:
-                self.note(f"carrier {key} sum passed 32 bits")
-            self.total[key] = (self.total[key] + level) & SUM_MASK
+            self.total[key] = min(self.total[key] + level, SUM_MASK)
         over_share = key is not None and self.flag[key]
 
         # weight and hold

@@ -151,6 +151,24 @@ def test_256_full_scale_bins_sum_2_31_and_report_saturates():
     assert reports_of(run_frame(beam, full)) == [0x02FF_FFFF]
 
 
+def test_run_over_2_32_saturates_and_is_flagged():
+    # one run of 600 full-scale samples: bins 0 to 199 three times, wrapping without bin 255
+    # (sum 600 * 2^23 = 5,033,164,800), closed by unconfigured bin 220
+    full = m.join_sample(-8192, -8192)
+    for share, word in ((0x8000_0000, 0x267F_FFFF), (0xFFFF_FFFF, 0x067F_FFFF)):
+        beam = active_beam()
+        set_mask(beam, range(200), ident=12, threshold=0xFF_FFFF)
+        beam.load_plan(12, share, m.UNITY)
+        steps = [beam.step(True, 0, full)]
+        steps += [beam.step(False, bin_index, full) for bin_index in range(1, 200)]
+        steps += [beam.step(False, bin_index, full) for _ in range(2) for bin_index in range(200)]
+        assert beam.total[12] == 0xFFFF_FFFF
+        steps.append(beam.step(False, 220, 0))
+        assert reports_of(steps) == [word]
+        assert beam.flag[12] == (share != 0xFFFF_FFFF)
+        assert not beam.unsettled
+
+
 def test_one_bin_carrier_at_bin_255_closes_right_after_the_run_before():
     # bins 200-254 carrier 3 at level 256 each (I = 64), bin 255 carrier 4 at level 1024 (I = 128)
     beam = active_beam()

@@ -38,6 +38,7 @@ module beam_carrier_acc
 );
 
   localparam logic [SUM_W-1:0] SHARE_NEVER = '1;
+  localparam logic [SUM_W-1:0] SUM_MAX = '1;
   localparam int DEPTH = N_CARRIERS - 1;
   localparam int PTR_W = $clog2(DEPTH);
   localparam int COUNT_W = $clog2(DEPTH + 1);
@@ -214,16 +215,24 @@ module beam_carrier_acc
   end
 
   // RUN SUM AND CLOSE
-  // One adder serves the open run. A close compares the finished sum with the run's share.
+  // One adder serves the open run. Its carry is kept as a 33rd bit that holds the run at the saturated sum,
+  // so the carry selects nothing in the cycle it is made. A close compares the finished sum with the run's
+  // share, and a saturated sum exceeds every share but SHARE_NEVER.
+  logic [SUM_W:0] run_sum;
+  logic           run_saturated;
+
+  assign run_saturated = run_sum[SUM_W];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      work_sum <= '0;
-    end else if (keyed_s3) begin
-      work_sum <= (continues_s3 ? work_sum : sum_start_s3) + SUM_W'(level_s3);
+      run_sum <= '0;
+    end else if (keyed_s3 & ~(continues_s3 & run_saturated)) begin
+      run_sum <= {1'b0, continues_s3 ? run_sum[SUM_W-1:0] : sum_start_s3} + (SUM_W + 1)'(level_s3);
     end
   end
 
-  assign share_exceeded = work_sum > run_share;
+  assign work_sum = run_saturated ? SUM_MAX : run_sum[SUM_W-1:0];
+  assign share_exceeded = run_saturated ? (run_share != SHARE_NEVER) : (run_sum[SUM_W-1:0] > run_share);
 
   // REPORT WORD
   logic [REPORT_W-1:0]     report;

@@ -67,6 +67,8 @@ module prs_top
   logic clk_test_enable;
   logic pclk_test_enable;
   logic tck_test_enable;
+  logic hold_test_enable;
+  logic clk_side_ready;
 
   top_reset u_reset_clk (
     .clk         (clk),
@@ -95,6 +97,17 @@ module prs_top
   assign pclk_test_enable = scan_en | test_mode | ~pclk_rst_n;
   assign tck_test_enable = scan_en | test_mode | ~tck_rst_n;
 
+  // Registers without a reset keep their gates shut in reset.
+  assign hold_test_enable = scan_en | test_mode;
+
+  // rst_n, synchronized to pclk, holds APB completions while the clk side is in reset.
+  top_reset u_reset_clk_pclk (
+    .clk         (pclk),
+    .reset_pin_n (rst_n),
+    .test_mode   (test_mode),
+    .reset_n     (clk_side_ready)
+  );
+
   // APB SLAVE
   logic        apb_request;
   logic [15:2] access_addr;
@@ -109,6 +122,8 @@ module prs_top
     .preset_n          (pclk_rst_n),
     .clk               (clk),
     .clock_test_enable (pclk_test_enable),
+    .hold_test_enable  (hold_test_enable),
+    .clk_side_ready    (clk_side_ready),
     .apb_addr          (apb_addr),
     .apb_sel           (apb_sel),
     .apb_enable        (apb_enable),
@@ -196,6 +211,7 @@ module prs_top
   // MEMORY BIST
   logic                     bist_start;
   logic [13:0]              bist_result;
+  logic                     bist_started;
   logic                     bist_en;
   logic [1:0]               bist_ram;
   logic                     bist_port;
@@ -219,9 +235,11 @@ module prs_top
     .clk               (clk),
     .rst_n             (clk_rst_n),
     .clock_test_enable (clk_test_enable),
+    .hold_test_enable  (hold_test_enable),
     .start_tck         (bist_start),
     .running           (bist_running),
     .done              (bist_done),
+    .started           (bist_started),
     .result            (bist_result),
     .bist_en           (bist_en),
     .bist_ram          (bist_ram),
@@ -340,7 +358,7 @@ module prs_top
     .tdi               (tdi),
     .tdo               (tdo),
     .bist_start        (bist_start),
-    .bist_running      (bist_running),
+    .bist_started      (bist_started),
     .bist_done         (bist_done),
     .bist_result       (bist_result)
   );

@@ -4,6 +4,8 @@ module top_apb (
   input  logic        preset_n,
   input  logic        clk,
   input  logic        clock_test_enable,
+  input  logic        hold_test_enable,   // scan_en | test_mode, without the reset term
+  input  logic        clk_side_ready,     // rst_n released, synchronized to pclk
 
   input  logic [15:0] apb_addr,
   input  logic        apb_sel,
@@ -46,8 +48,11 @@ module top_apb (
   // An access is taken only once the acknowledge of the previous one, or of one that a pclk
   // reset cut short, has been seen low. It is never taken in the apb_ready cycle, where the
   // master still holds the ending access and a clk reset may have dropped the acknowledge early.
+  // No access completes while the clk side is in reset: rst_n can clear an acknowledge that the
+  // synchronizer has already taken, and the reset undoes the access, which the clk side then
+  // performs again after its sweep.
   assign accept = apb_sel & apb_enable & ~apb_ready & ~request & ~acknowledge_pclk;
-  assign complete = request & acknowledge_pclk;
+  assign complete = request & acknowledge_pclk & clk_side_ready;
 
   always_ff @(posedge pclk or negedge preset_n) begin
     if (!preset_n) begin
@@ -65,23 +70,19 @@ module top_apb (
   end
 
   // ACCESS REGISTERS
+  // No reset, and the gate stays shut in reset: the clk side may still see a request that preset_n
+  // has cleared, and must then read the access unchanged.
   prs_clock_gate u_access_gate (
     .clk         (pclk),
-    .enable      (accept),
-    .test_enable (clock_test_enable),
+    .enable      (accept & preset_n),
+    .test_enable (hold_test_enable),
     .gated_clk   (access_clk)
   );
 
-  always_ff @(posedge access_clk or negedge preset_n) begin
-    if (!preset_n) begin
-      access_addr <= '0;
-      access_write <= 1'b0;
-      access_wdata <= '0;
-    end else begin
-      access_addr <= apb_addr[15:2];
-      access_write <= apb_write;
-      access_wdata <= apb_wdata;
-    end
+  always_ff @(posedge access_clk) begin
+    access_addr <= apb_addr[15:2];
+    access_write <= apb_write;
+    access_wdata <= apb_wdata;
   end
 
   // RESPONSE REGISTERS

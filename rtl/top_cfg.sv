@@ -209,9 +209,9 @@ module top_cfg (
     end
   end
 
-  // No reset and no clock gate here: an acknowledge already on its way to pclk when rst_n asserts
-  // still completes the access, and the pclk side must then take the response that the access
-  // produced, so these registers hold through a reset.
+  // No reset and no clock gate here: the pclk side takes the response under the synchronized
+  // acknowledge, so it must not change while the acknowledge may still be seen there. The pclk side
+  // completes nothing while rst_n is asserted, and the access is performed again after the sweep.
   always_ff @(posedge clk) begin
     if (complete) begin
       response_rdata <= response_next;

@@ -5,11 +5,13 @@ module top_mbist
   input  logic                        clk,
   input  logic                        rst_n,
   input  logic                        clock_test_enable,
+  input  logic                        hold_test_enable,  // scan_en | test_mode, without the reset term
 
   input  logic                        start_tck,       // TAP start bit, tck register
 
   output logic                        running,
   output logic                        done,
+  output logic                        started,         // running or done, for the TAP
   output logic [13:0]                 result,          // held while done
 
   // partitions
@@ -103,6 +105,7 @@ module top_mbist
       settle <= '0;
       running <= 1'b0;
       done <= 1'b0;
+      started <= 1'b0;
       bist_en <= 1'b0;
       bist_clear <= 1'b0;
     end else begin
@@ -118,6 +121,7 @@ module top_mbist
             state <= OPEN;
             running <= 1'b1;
             done <= 1'b0;
+            started <= 1'b1;
             bist_en <= 1'b1;
             bist_clear <= 1'b1;
             phase <= '0;
@@ -280,8 +284,8 @@ module top_mbist
   end
 
   // RESULT
-  // Loaded as the run ends and held while done, so the TAP can take it under its
-  // synchronized done.
+  // Loaded as the run ends and held while done, so the TAP can take it under its synchronized done.
+  // No reset, and the gate stays shut in reset, since done may still be seen in tck after rst_n.
   logic result_clk;
   logic finish;
 
@@ -290,16 +294,12 @@ module top_mbist
   prs_clock_gate u_result_gate (
     .clk         (clk),
     .enable      (finish),
-    .test_enable (clock_test_enable),
+    .test_enable (hold_test_enable),
     .gated_clk   (result_clk)
   );
 
-  always_ff @(posedge result_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      result <= '0;
-    end else begin
-      result <= {log_fail, plan_fail, bist_fail};
-    end
+  always_ff @(posedge result_clk) begin
+    result <= {log_fail, plan_fail, bist_fail};
   end
 
 endmodule

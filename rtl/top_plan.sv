@@ -69,6 +69,7 @@ module top_plan
   logic        ram_wen;
   logic        ram_ren;
   logic [7:0]  ram_addr;
+  logic        ram_sweep;
   logic [63:0] ram_din;
   logic [63:0] ram_dout;
 
@@ -80,9 +81,11 @@ module top_plan
       ram_wen <= 1'b0;
       ram_ren <= 1'b0;
       ram_addr <= '0;
+      ram_sweep <= 1'b0;
     end else begin
       ram_men <= 1'b1;
       ram_wen <= sweeping | apb_commit;
+      ram_sweep <= sweeping;
       ram_ren <= ~sweeping & ~apb_commit;
       ram_addr <= (apb_commit | apb_read) ? entry : pointer;
 
@@ -96,8 +99,9 @@ module top_plan
     end
   end
 
-  // Write data stays in the staging and APB registers until the commit is done.
-  assign ram_din = sweeping ? SWEEP_WORD : {wdata, staging};
+  // The data select is registered with the write enable, since the sweep's write of entry 255 is issued as
+  // sweeping falls. APB write data stays in the staging and APB registers until the commit is done.
+  assign ram_din = ram_sweep ? SWEEP_WORD : {wdata, staging};
 
   prs_sram_1p_256x64 u_plan_ram (
     .clk       (clk),

@@ -8,7 +8,7 @@ module top_tap (
   output logic        tdo,
 
   output logic        bist_start,
-  input  logic        bist_running,      // clk registers
+  input  logic        bist_started,      // clk registers
   input  logic        bist_done,
   input  logic [13:0] bist_result        // clk registers, held while done
 );
@@ -95,19 +95,22 @@ module top_tap (
   end
 
   // BIST STATUS
-  // running and done cross on synchronizers; the result is taken when the synchronized done
-  // rises, while the clk side holds it.
-  logic        running_tck;
+  // started and done cross on synchronizers, and each change of the run's state moves only one of
+  // them. Running is decoded from both after one more stage, so a capture shows running or done at
+  // every tck edge once a run has started. The result is taken when the synchronized done rises,
+  // while the clk side holds it.
+  logic        started_tck;
   logic        done_tck;
+  logic        started_seen;
   logic        done_seen;
   logic        result_clk;
   logic [13:0] result_tck;
   logic [17:0] bist_status;
 
-  prs_sync u_running_sync (
+  prs_sync u_started_sync (
     .clk (tck),
-    .d   (bist_running),
-    .q   (running_tck)
+    .d   (bist_started),
+    .q   (started_tck)
   );
 
   prs_sync u_done_sync (
@@ -118,8 +121,10 @@ module top_tap (
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
+      started_seen <= 1'b0;
       done_seen <= 1'b0;
     end else begin
+      started_seen <= started_tck;
       done_seen <= done_tck;
     end
   end
@@ -139,7 +144,7 @@ module top_tap (
     end
   end
 
-  assign bist_status = {result_tck & {14{done_seen}}, done_seen & (result_tck == 14'd0), done_seen, running_tck, bist_start};
+  assign bist_status = {result_tck & {14{done_seen}}, done_seen & (result_tck == 14'd0), done_seen, started_seen & ~done_seen, bist_start};
 
   // DATA REGISTERS
   // One shift register serves all three; the instruction sets where tdi enters.

@@ -123,22 +123,22 @@ reason = "APB request level into clk and its acknowledge back into pclk, two flo
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.access_addr*", "u_apb.access_write", "u_apb.access_wdata*"]
-reason = "the access is held in pclk registers while the request is high, and the clk side reads it only after the synchronized request"
+reason = "the access is held in pclk registers while the request is high, and the clk side reads it only after the synchronized request. The registers have no reset and load only on an access accepted outside preset_n, so a preset_n that clears the request leaves them unchanged while the clk side may still see it"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg.response_rdata*", "u_cfg.response_error"]
-reason = "the response is held in clk registers while the acknowledge is high, and the pclk side takes it only on the synchronized acknowledge"
+reason = "the response is held in clk registers without reset while the acknowledge is high, and the pclk side takes it only on the synchronized acknowledge, and never while rst_n, synchronized to pclk, is asserted"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.bist_start", "u_mbist.running", "u_mbist.done"]
-reason = "BIST start bit into clk, and running and done back into tck, two flops each"
+from = ["u_tap.bist_start", "u_mbist.started", "u_mbist.done"]
+reason = "BIST start bit into clk, and started and done back into tck, two flops each. Each change of the run's state moves only one of started and done, and the TAP decodes running from both after one more common stage"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.result*"]
-reason = "the BIST result is held in clk registers while done is high, and tck takes it once on the synchronized done"
+reason = "the BIST result is held in clk registers without reset while done is high, and tck takes it once on the synchronized done, so a rst_n that clears done while tck may still see it leaves the result unchanged"
 
 [[crossing]]
 scheme = "static"
@@ -155,7 +155,7 @@ reason = "in test mode each reset pin drives its domain directly, past the synch
 scheme = "reset"
 from = ["rst_n", "preset_n", "trst_n"]
 modes = ["func", "bist"]
-reason = "each reset is asserted at once and released through a two-flop synchronizer of its own domain"
+reason = "each reset is asserted at once and released through a two-flop synchronizer of its own domain. rst_n also has one in pclk, which holds APB completions while the clk side is in reset"
 
 # STRUCTURE
 [[allow]]
