@@ -72,7 +72,13 @@ domain.
 The synchronizers that carry handshakes between domains (APB request and
 acknowledge, BIST start and status) have no reset. They follow the other
 side's true level during and after a reset, so no stale or reset-forced value
-can complete or start a transfer.
+can complete or start a transfer. The registers whose contents cross with a
+handshake (the APB access and response, the BIST result) have no reset
+either and load nothing while their own domain is in reset, so a reset on
+one side never changes what the other side may still take. ``rst_n`` also has a
+synchronizer in pclk, and the APB slave completes no access while it is
+asserted: an acknowledge that ``rst_n`` clears on its way to pclk never
+completes the access, which is then performed after the sweep.
 
 .. list-table:: Effect of one reset alone
    :header-rows: 1
@@ -168,8 +174,10 @@ valid sample in arrival order while the beam is tracking (see
    frame is suppressed too, down to the carrier's trailing edge. This is the
    single-cycle loop of stage S4.
 6. Accumulation. A sample with key ``K`` adds ``level`` to the carrier's
-   frame sum: ``sum[K] = sum[K] + level``. Every sum is zero at the start of
-   a frame, so runs of one carrier in one frame add up.
+   frame sum: ``sum[K] = min(sum[K] + level, 2^32 - 1)``. Every sum is zero
+   at the start of a frame, so runs of one carrier in one frame add up. A
+   run continues across repeated bins, so a sum can pass 2^32, and the
+   saturated sum then exceeds every share but ``0xFFFF_FFFF``.
 7. Close. A run closes at its trailing edge: when the next sample does not
    continue it, or after bin 255 even if no sample follows. At a close of
    carrier ``K``: ``flag[K] = sum[K] > share[K]``, a report
