@@ -62,7 +62,8 @@ Top ``prs_top`` ports
      - 28, 8, 1, 1
      - clk
      - south
-     - weighted samples, 7 cycles after ``rx``
+     - weighted samples, each from the 7th ``clk`` edge after the edge
+       that captures it on ``rx``
    * - ``pclk``
      - in
      - 1
@@ -128,7 +129,8 @@ Top ``prs_top`` ports
      - 1
      - clk
      - north
-     - sink accepts; a word moves when both are 1
+     - sink accepts; a word moves when both are 1. Once ``tlm_valid`` is
+       1, it and ``tlm_data`` stay unchanged until the word moves.
    * - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
      - in, in, in, in, out
      - 1 each
@@ -166,9 +168,9 @@ Spine stream rules
   repeats, missing bins, valid gaps and a missing ``sof`` are allowed. The
   outcome of each is defined by the specification's per-sample rules.
 * ``sof`` counts only with ``valid``.
-* ``tx`` carries every valid sample, in order, 7 cycles after its ``rx``
-  cycle, with ``bin`` and ``sof`` unchanged, except during reset and BIST
-  when ``tx<b>_valid`` is 0.
+* ``tx`` carries every valid sample, in order, from the 7th ``clk`` edge
+  after the edge that captures it on ``rx``, with ``bin`` and ``sof``
+  unchanged, except during reset and BIST when ``tx<b>_valid`` is 0.
 
 Telemetry word
 ~~~~~~~~~~~~~~
@@ -385,7 +387,8 @@ Register map
 
 APB byte addresses. Registers are 32 bits; unlisted bits read 0. An access
 to an address outside every window ends with ``apb_slverr`` and does
-nothing.
+nothing. In the top window, unused offsets read 0, and writes to them and
+to read-only registers are ignored without ``apb_slverr``.
 
 .. list-table::
    :header-rows: 1
@@ -466,7 +469,9 @@ Carrier-plan entry
 Writing the low word only loads the staging register. Writing the high word
 commits ``{high, staging}`` to the entry in one cycle. Reading the low word
 returns the stored low word and latches the entry's high word; reading the
-high word returns the latched value.
+high word returns the latched value. The plan and the log each have their
+own latch, 0 after ``rst_n``, and a high-word read returns it whatever
+entry it names. The staging register keeps its value after a commit.
 
 Event-log entry
 ~~~~~~~~~~~~~~~
@@ -488,7 +493,8 @@ Event-log entry
      - ``CYCLE`` at the write
 
 Reading the low word latches the high word of the same entry, which a read
-of the high word then returns.
+of the high word then returns, as for the plan. The log is read-only. A
+write to its window is ignored without ``apb_slverr``.
 
 Beam registers
 ~~~~~~~~~~~~~~
@@ -595,7 +601,8 @@ JTAG TAP
 
 Standard 1149.1 state machine, 4-bit instruction register, ``tdo`` driven on
 the falling edge of ``tck``. After ``trst_n`` or Test-Logic-Reset the
-instruction is ``IDCODE``.
+instruction is ``IDCODE``. Test-Logic-Reset entered through TMS keeps the
+BIST start bit, and only ``trst_n`` clears it.
 
 .. list-table::
    :header-rows: 1

@@ -104,8 +104,8 @@ completes the access, which is then performed after the sweep.
        a new access.
    * - ``trst_n``
      - TAP state, instruction and BIST control register (start bit 0)
-     - clk side. A running BIST finishes. Its result is read after the next
-       start.
+     - clk side. A running BIST finishes, and the BIST register shows its
+       result.
 
 Minimum reset length: each reset must be held low for at least 4 cycles of
 its own clock, with that clock running. This flushes the unreset handshake
@@ -184,9 +184,10 @@ valid sample in arrival order while the beam is tracking (see
    ``{flag[K], K, sat23(sum[K] >> 8)}`` is queued, and the flag takes
    effect at once (a later run of ``K`` in the same frame, and every bin of
    ``K`` in the next frame, see the new value). ``sat23`` saturates to
-   2^23 - 1. Every sum is cleared after the close that follows bin 255 and
-   at every start of frame, so a frame without bin 255 or without a start
-   of frame still starts from zero.
+   2^23 - 1. Every sum is cleared after every bin 255 (after the close that
+   follows it, where a run ends there) and at every start of frame, so a
+   frame without bin 255 or without a start of frame still starts from
+   zero.
 8. Over share. ``over_share = key is not none and flag[key]``, read as the
    flag stands before this sample's own run closes. A flag written by the
    close that follows bin 255 is seen by bin 0 of the next frame.
@@ -429,7 +430,8 @@ round-robin order and sent the next cycle to partition ``entry / 64`` with
 ``plan_slot = entry mod 64``. A full round takes 256 cycles plus one for
 every cycle that APB takes the SRAM. ``plan_fresh`` is 1 once a round of
 256 entries has been sent after the last plan write, and 0 from each plan
-write until then.
+write until then. After ``rst_n`` it is 0 until the first round after the
+sweep has been sent.
 
 Event log
 ~~~~~~~~~
@@ -440,8 +442,11 @@ pointer, which then advances. The low word is
 ``{beam[1:0], 4'b0, evt_data[25:0]}`` and the high word the 32-bit clk
 cycle counter at the write. The log is circular: the pointer wraps from 255
 to 0 and increments ``LOG_STATUS.wraps``. While ``LOG_CTRL.freeze`` is 1 no
-entry is written and arriving events are dropped. An event that finds its
-beam's queue full, or the log frozen, increments that beam's drop counter.
+entry is written and arriving events are dropped. Events already in a queue
+when the freeze is set stay there and are written, stamped then, once it is
+cleared. Whether the log is written in the cycle of the ``LOG_CTRL`` write
+that sets the freeze is free. An event that finds its beam's queue full,
+or the log frozen, increments that beam's drop counter.
 At the peak workload four events per cycle meet a log that takes one, so
 three quarters are dropped and counted.
 
@@ -512,8 +517,12 @@ test escape.
 BIST is started by writing 1 to the start bit of the TAP's BIST register.
 The clk side starts a run on a rising start bit, and only after it has seen
 the bit at 0 since the last ``rst_n``, so a start bit left at 1 across a
-reset does not restart it. During and after a run ``out_valid`` is 0 and
-every APB access outside the top registers ends with ``apb_slverr``. The
+reset does not restart it. A 0 and then a 1 written during a run start
+another run when it ends, if the bit is still 1 then. During and after a
+run ``out_valid`` is 0 and every APB access outside the top registers ends
+with ``apb_slverr``. An access that is waiting or in progress when a run
+starts completes. Whether it is performed or ends with ``apb_slverr`` is
+free, since ``rst_n`` and a reload follow every run. The
 tables then hold March residue, so a run must be followed by ``rst_n`` and
 a full reload of the configuration.
 
