@@ -303,6 +303,35 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endp
 }
 puts "ECO $driver_buffers driver buffers"
 
+# SLOW NETS
+# A signal net still over its slew limit gets a buffer beside its driver, which then sees one input:
+# the repair rounds left a 340 um net from an xor2_1 at 2.73 ns against a limit of 2.51 ns (run
+# beam-21), off every failing path.
+set slew_buffers 0
+foreach pin_name [eco_violations max_slew] {
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [$net getSigType] ne "SIGNAL" || [[[$driver getInst] getMaster] isBlock]
+      || [string match *slgcp* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set net_name [$net getName]
+  if {[dict exists $buffered $net_name]} {
+    continue
+  }
+  dict set buffered $net_name 1
+  lassign [[$driver getInst] getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [get_pins $pin_name]] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_slewbuf -net_name eco_slewnet
+  incr slew_buffers
+  puts "ECO slew buffer on $net_name, from $pin_name"
+}
+puts "ECO $slew_buffers slew buffers"
+
 # TIMING
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS)
