@@ -61,7 +61,9 @@
       "+test=reset_clk",
       "+test=reset_other",
       "+test=collide",
-      "+test=bist"
+      "+test=bist",
+      "+test=reset_access",
+      "+test=bist_poll"
     ]
   },
   "spec": "doc/specification.rst",

@@ -45,7 +45,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=carriers", "+test=order", "+test=reports", "+test=enable", "+test=events",
-                 "+test=reset_clk", "+test=reset_other", "+test=collide", "+test=bist"]
+                 "+test=reset_clk", "+test=reset_other", "+test=collide", "+test=bist", "+test=reset_access",
+                 "+test=bist_poll"]
   },
   "spec": "doc/specification.rst",
   "model": "model/prs_model.py",

@@ -53,6 +53,7 @@ step cases python3 tests/gen/make_cases.py --check
 {
   step beam-function signoff run signoff/prs_beam.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_beam
   step top-function signoff run signoff/prs_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
+  step fault-tests make fault-tests
 } &
 
 # PARTITION TO PLACEMENT
@@ -82,7 +83,7 @@ wait
 passed=0
 failed=0
 echo "=== summary"
-for name in lock model cases beam-function top-function beam-place check-flow check-floorplan beam-early \
+for name in lock model cases beam-function top-function fault-tests beam-place check-flow check-floorplan beam-early \
   top-floorplan top-early; do
   verdict="FAILED"
   seconds="-"

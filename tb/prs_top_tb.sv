@@ -413,6 +413,8 @@ module prs_top_tb;
   longint rpt_skipped [4];
   longint tlm_last_edge = 0;
   int rpt_largest_carrier = -1;
+  bit tlm_keep = 1'b0;                     // every telemetry word is also kept in tlm_kept
+  logic [31:0] tlm_kept [$];
 
   function automatic void take_report(logic [31:0] word);
     int beam;
@@ -423,6 +425,8 @@ module prs_top_tb;
       rpt_largest_carrier = int'(word[28:23]);
     if (int'(word[28:23]) >= n_carriers)
       fail($sformatf("report %08h names carrier %0d of %0d", word, word[28:23], n_carriers));
+    if (tlm_keep)
+      tlm_kept.push_back(word);
     if (!rpt_check)
       return;
     if (!rpt_subsequence[beam]) begin
@@ -715,18 +719,19 @@ module prs_top_tb;
 
   // One process runs every TAP operation.
   bit tap_request = 1'b0;
-  int tap_request_kind;                    // 0 step, 1 instruction scan, 2 data scan, 3 to run-test/idle
+  int tap_request_kind;                    // 0 step, 1 instruction scan, 2 data scan, 3 to run-test/idle, 4 walk
   bit tap_request_tms;
   bit tap_request_tdi;
   int tap_request_length;
   logic [63:0] tap_request_data;
+  logic [63:0] tap_request_walk;           // tms of each step of a walk
   int tap_request_ticket = 0;
   int tap_answer_ticket = 0;
   event tap_progress;
   logic [63:0] tap_answer_data;
 
   task automatic tap_call(input int kind, input bit tms_value, input bit tdi_value, input int length,
-                          input logic [63:0] data_in, output logic [63:0] data_out);
+                          input logic [63:0] data_in, output logic [63:0] data_out, input logic [63:0] walk = '0);
     int ticket;
     while (tap_request)
       @(tap_progress);
@@ -736,6 +741,7 @@ module prs_top_tb;
     tap_request_tdi = tdi_value;
     tap_request_length = length;
     tap_request_data = data_in;
+    tap_request_walk = walk;
     tap_request_ticket++;
     ticket = tap_request_ticket;
     ->tap_progress;
@@ -762,6 +768,12 @@ module prs_top_tb;
           data[3:0] = captured;
         end
         2: tap_dr_body(tap_request_length, tap_request_data, data);
+        4: begin
+          for (int i = 0; i < tap_request_length; i++) begin
+            tap_step_body(tap_request_walk[i], tap_request_data[i], out);
+            data[i] = out;
+          end
+        end
         default: tap_idle_body();
       endcase
       tap_answer_data = data;
@@ -790,6 +802,12 @@ module prs_top_tb;
 
   task automatic tap_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
     tap_call(2, 1'b0, 1'b0, length, data_in, data_out);
+  endtask
+
+  // up to 64 steps, tms and tdi of step i in bit i, tdo sampled at each step returned the same way
+  task automatic tap_walk(input int steps, input logic [63:0] tms_bits, input logic [63:0] tdi_bits,
+                          output logic [63:0] tdo_bits);
+    tap_call(4, 1'b0, 1'b0, steps, tdi_bits, tdo_bits, tms_bits);
   endtask
 
   // trst_n is released through two flops of its own, so tms stays at 1 for three more cycles
@@ -1003,8 +1021,9 @@ module prs_top_tb;
     run_over = over_mask || (continues && m_run_over[beam]);
     m_run_over[beam] = run_over;
     over_share = key_valid && m_flag[beam][key];
+    // the frame sum saturates at 2^32 - 1
     if (key_valid)
-      m_sum[beam][key] = m_sum[beam][key] + 32'(level);
+      m_sum[beam][key] = (33'(m_sum[beam][key]) + 33'(level) > 33'h0_FFFF_FFFF) ? '1 : m_sum[beam][key] + 32'(level);
 
     // weight decision
     weight_old = m_weight[beam][bin];
@@ -1561,6 +1580,10 @@ module prs_top_tb;
   localparam int STEP_BIST_RUNS = 13;
   localparam int STEP_BIST_TRST = 14;
   localparam int STEP_ACCESS_ACROSS = 15;
+  localparam int STEP_CARRIER_SUM = 16;
+  localparam int STEP_PLAN_SWEEP = 17;
+  localparam int STEP_ACCESS_RESET = 18;
+  localparam int STEP_BIST_POLL = 19;
   bit step_busy [STEPS];
   event step_progress;
   string step_what [STEPS];
@@ -3334,6 +3357,391 @@ module prs_top_tb;
     apb_check(ADDR_STATUS, 32'h8, 32'hC, {"STATUS after BIST with ", sram, " A_BIST_WEN at 1"});
   endtask
 
+  // RESET_ACCESS RUN
+  // Sub-tests carrier_sum, plan_sweep, access_write and access_read, in this order. +only=NAME runs one of them
+  // alone after the bring-up.
+  string only_name = "";
+  realtime ready_rise_time = -1.0;
+
+  always @(posedge apb_ready)
+    ready_rise_time = $realtime;
+
+  function automatic bit sub_test(string name);
+    return only_name == "" || only_name == name;
+  endfunction
+
+  // I = Q = -8192, level 2^23 with AVG_SHIFT 0
+  localparam logic [27:0] FULL_NEGATIVE = {14'h2000, 14'h2000};
+
+  // bins 0 to 199 three times, closed by bin 220
+  task automatic sum_frame();
+    line_t lines [4];
+    for (int b = 0; b < 4; b++) begin
+      lines[b].valid = 1'b0;
+      lines[b].sof = 1'b0;
+      lines[b].bin = '0;
+      lines[b].data = '0;
+    end
+
+    // one run of 600 samples, sof on the first bin 0 only
+    for (int lap = 0; lap < 3 && !finished; lap++) begin
+      for (int n = 0; n < 200; n++) begin
+        lines[0].valid = 1'b1;
+        lines[0].sof = lap == 0 && n == 0;
+        lines[0].bin = 8'(n);
+        lines[0].data = FULL_NEGATIVE;
+        drive_cycle(lines);
+      end
+    end
+    lines[0].sof = 1'b0;
+    lines[0].bin = 8'd220;
+    drive_cycle(lines);
+    idle_cycles(16);
+  endtask
+
+  // sum 600 x 2^23 = 5,033,164,800, saturated to 2^32 - 1
+  task automatic carrier_sum_limits();
+    logic [31:0] shares [2];
+    logic [31:0] expected [2];
+    string seen;
+    shares = '{32'h8000_0000, 32'hFFFF_FFFF};
+    expected = '{32'h267F_FFFF, 32'h067F_FFFF};
+
+    // carrier 12 on bins 0 to 199 of beam 0
+    apb_wr(beam_reg(0, OFF_AVG_SHIFT), 32'h0);
+    for (int n = 0; n < 200; n++)
+      apb_wr(mask_addr(0, n), mask_entry(1'b0, 12, 'hFF_FFFF));
+    apb_wr(beam_reg(0, OFF_CTRL), 32'h1);
+    rpt_check = 1'b1;
+    evt_check = 1'b1;
+
+    // flagged against half the range, never against 0xFFFF_FFFF
+    for (int i = 0; i < 2; i++) begin
+      plan_write(0, 12, shares[i], 32'(UNITY));
+      wait_plan_fresh("carrier sum set-up");
+      tlm_kept.delete();
+      tlm_keep = 1'b1;
+      sum_frame();
+      reports_settled($sformatf("carrier 12 at share %08h", shares[i]));
+      tlm_keep = 1'b0;
+      seen = "";
+      foreach (tlm_kept[k])
+        seen = {seen, $sformatf(" %08h", tlm_kept[k])};
+      if (tlm_kept.size() != 1 || tlm_kept[0] !== expected[i])
+        fail($sformatf("carrier 12 at share %08h, 600 bins at level 2^23: telemetry%s, expected %08h alone", shares[i],
+                       (seen == "") ? " empty" : seen, expected[i]));
+    end
+    log_read("carrier sum");
+  endtask
+
+  // plan entries after the sweep
+  task automatic plan_after_sweep();
+    logic [31:0] words [4];
+    int entries [3];
+    string halves [2];
+    words = '{32'h1357_9BDF, 32'h0000_0133, 32'h2468_ACE0, 32'h0000_0155};
+    entries = '{255, 254, 0};
+    halves = '{"low", "high"};
+
+    // entries 254 and 255 written, 255 read back
+    for (int i = 0; i < 4; i++)
+      apb_wr(plan_addr(254 + i / 2, i % 2 == 1), words[i]);
+    for (int i = 2; i < 4; i++)
+      apb_check(plan_addr(255, i % 2 == 1), words[i], 32'hFFFF_FFFF,
+                $sformatf("plan entry 255 %s word before rst_n", halves[i % 2]));
+
+    // rst_n pulse and the sweep
+    clk_reset(6);
+    repeat (SWEEP_END)
+      @(posedge clk);
+
+    // share 0xFFFF_FFFF and weight UNITY
+    apb_check(ADDR_STATUS, 32'h1, 32'h1, "STATUS sweep done");
+    for (int i = 0; i < 6; i++)
+      apb_check(plan_addr(entries[i / 2], i % 2 == 1), (i % 2 == 1) ? 32'h0000_0200 : 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+                $sformatf("plan entry %0d %s word after the sweep", entries[i / 2], halves[i % 2]));
+  endtask
+
+  // rst_n falls `fall` ns after the setup edge of an ATTEN access of beam 1 and stays low for 200 ns or more. An access
+  // whose apb_ready rose before the fall may end, undone by the reset. Any other must keep apb_ready low through the
+  // reset and the sweep and is then performed.
+  localparam logic [31:0] SWEEP_ATTEN = 32'h0000_010C;
+
+  task automatic access_met_by_reset(input bit write, input int fall);
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    bit slverr;
+    bit aborted;
+    bit ended_before;
+    int started;
+    realtime setup_edge;
+    realtime fall_time;
+    realtime sweep_end;
+    string what;
+    what = $sformatf("ATTEN write, rst_n %0d ns after the setup edge", fall);
+    if (!write) begin
+      what = $sformatf("ATTEN read, rst_n %0d ns after the setup edge", fall);
+      apb_wr(beam_reg(1, OFF_ATTEN), SWEEP_ATTEN);
+    end
+
+    // access and rst_n from its setup edge
+    started = apb_started;
+    ready_rise_time = -1.0;
+    fork
+      apb_transfer(write, beam_reg(1, OFF_ATTEN), SWEEP_ATTEN, rdata, slverr, aborted);
+      begin
+        wait (apb_started != started);
+        @(posedge pclk);
+        setup_edge = $realtime;
+        #(real'(fall));
+        rst_n = 1'b0;
+        fall_time = $realtime;
+        clk_reset_asserted();
+
+        // released a quarter period after a clk edge
+        #200.0;
+        @(posedge clk);
+        #(clk_period / 4.0);
+        rst_n = 1'b1;
+        rst_release_edge = edge_count + 1;
+        rst_release_time = $realtime;
+      end
+    join
+
+    // apb_ready against the reset and the sweep
+    sweep_end = rst_release_time + real'(SWEEP_END - 1) * clk_period;
+    if (aborted || slverr) begin
+      fail($sformatf("%s: access aborted or ended with slverr", what));
+      return;
+    end
+    ended_before = ready_rise_time >= 0.0 && ready_rise_time < fall_time;
+    if (ended_before)
+      access_ended_before++;
+    if (!ended_before && ready_rise_time < rst_release_time)
+      fail($sformatf("%s: apb_ready rose at %0.1f ns, inside rst_n (low from %0.1f to %0.1f ns)", what,
+                     ready_rise_time - setup_edge, fall_time - setup_edge, rst_release_time - setup_edge));
+    else if (!ended_before && ready_rise_time < sweep_end)
+      fail($sformatf("%s: apb_ready rose at %0.1f ns, during the sweep (until %0.1f ns)", what,
+                     ready_rise_time - setup_edge, sweep_end - setup_edge));
+
+    // undone by the reset, or performed after the sweep
+    if (write) begin
+      expected = ended_before ? 32'h080 : SWEEP_ATTEN;
+      apb_check(beam_reg(1, OFF_ATTEN), expected, 32'hFFFF_FFFF,
+                $sformatf("%s: ATTEN afterwards, apb_ready at %0.1f ns", what, ready_rise_time - setup_edge));
+    end else begin
+      expected = ended_before ? SWEEP_ATTEN : 32'h080;
+      if (rdata !== expected)
+        fail($sformatf("%s: read %08h, expected %08h, apb_ready at %0.1f ns", what, rdata, expected,
+                       ready_rise_time - setup_edge));
+    end
+  endtask
+
+  int access_ended_before;
+
+  task automatic access_reset_sweep(input bit write);
+    int falls;
+    string kind;
+    access_ended_before = 0;
+    falls = 0;
+
+    // At 200 ns the fall meets the pclk edge at which apb_ready can rise, where either order is legal.
+    for (int fall = 0; fall <= 235 && !finished; fall += 5) begin
+      if (fall != 200) begin
+        step(STEP_ACCESS_RESET, "", 1000 * int'(write) + fall);
+        falls++;
+      end
+    end
+    kind = "reads";
+    if (write)
+      kind = "writes";
+    note($sformatf("%0d of %0d ATTEN %s met by rst_n ended before it, the others waited out the sweep",
+                   access_ended_before, falls, kind));
+  endtask
+
+  task automatic run_reset_access();
+    max_cycles = 100000;
+    if (only_name != "" && !(only_name inside {"carrier_sum", "plan_sweep", "access_write", "access_read"})) begin
+      fail({"+only names no sub-test of reset_access: '", only_name, "'"});
+      return;
+    end
+    bring_up();
+    if (sub_test("carrier_sum"))
+      step(STEP_CARRIER_SUM, "", 0);
+    if (sub_test("plan_sweep"))
+      step(STEP_PLAN_SWEEP, "", 0);
+    for (int write = 1; write >= 0; write--)
+      if (sub_test((write == 1) ? "access_write" : "access_read"))
+        access_reset_sweep(write == 1);
+  endtask
+
+  // BIST_POLL RUN
+  // The register is polled in a loop of seven tck cycles: Select-DR, Capture-DR, three Shift-DR, Exit1-DR and
+  // Update-DR. Three shifts leave the captured pass bit in bit 0, so every update writes pass to the start bit.
+  // Seven runs end and eight start, each poll loop starting one tck cycle later against its start bit than the one
+  // before, so the end and the start of a run meet the captures at all seven phases.
+  localparam int POLL_LOOP = 7;
+  localparam int POLL_RUNS = 8;
+  realtime clk_rise_time = 0;
+  realtime poll_update_time = 0;           // tck edge that took the start bit 1
+  bit poll_running_seen = 1'b0;
+  int poll_end_before [POLL_RUNS];         // positions in tck cycles from the start bit
+  int poll_end_after [POLL_RUNS];
+  int poll_start_before [POLL_RUNS];
+  int poll_start_after [POLL_RUNS];
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
+  function automatic real clk_phase(realtime moment);
+    real offset;
+    offset = moment - clk_rise_time;
+    return offset - $floor(offset / clk_period) * clk_period;
+  endfunction
+
+  function automatic real phase_error(realtime moment);
+    real error;
+    error = clk_phase(moment) - clk_period / 2.0;
+    return (error < 0.0) ? -error : error;
+  endfunction
+
+  function automatic int poll_position();
+    return int'(($realtime - poll_update_time) / TCK_PERIOD);
+  endfunction
+
+  function automatic void poll_check(int run, int position, logic [17:0] value);
+    if (value[1] === 1'b1)
+      poll_running_seen = 1'b1;
+    if (poll_running_seen && ($isunknown(value[2:1]) || value[1] === value[2]))
+      fail($sformatf("BIST poll, run %0d: capture %0d tck cycles after the start bit read start %b running %b done %b",
+                     run, position, value[0], value[1], value[2]));
+  endfunction
+
+  task automatic poll_run(input int run);
+    logic [63:0] tdo_bits;
+    logic [17:0] value;
+    bit running_here;
+    int gap;
+    int idle;
+    int chunk;
+    int position;
+    int captures;
+    gap = run % POLL_LOOP;
+    poll_end_before[run] = -1;
+    poll_end_after[run] = -1;
+    poll_start_before[run] = -1;
+    poll_start_after[run] = -1;
+
+    // The update that writes start 1 is placed half a clk period after a clk edge in every run, so every run
+    // starts and ends the same number of tck cycles after it. It comes 23 tck cycles after the idle ones.
+    tap_walk(1, '0, '0, tdo_bits);
+    idle = 0;
+    while (idle < 200 && phase_error($realtime + real'(idle + 23) * TCK_PERIOD) > 0.15)
+      idle++;
+    while (idle > 0) begin
+      chunk = (idle > 64) ? 64 : idle;
+      tap_walk(chunk, '0, '0, tdo_bits);
+      idle -= chunk;
+    end
+
+    // Select-DR, Capture-DR, 18 shifts with the start 1 first, Update-DR, then Select-DR or Run-Test/Idle
+    tap_walk(23, {41'h0, gap == 0, 2'b11, 17'h0, 3'b001}, 64'h8, tdo_bits);
+    value = tdo_bits[20:3];
+    poll_check(run, poll_position() - 20, value);
+    poll_update_time = $realtime;
+    if (phase_error(poll_update_time) > 0.15)
+      fail($sformatf("BIST poll, run %0d: start bit taken %0.3f ns after a clk edge", run, clk_phase(poll_update_time)));
+
+    // poll loop, `gap` tck cycles later against the start bit than in run 0
+    if (gap > 0)
+      tap_walk(gap, 64'(1) << (gap - 1), '0, tdo_bits);
+    running_here = 1'b0;
+    captures = 0;
+    forever begin
+      // Capture-DR, three shifts, Exit1-DR
+      tap_walk(5, 64'h10, '0, tdo_bits);
+      position = poll_position() - 3;
+      value = {15'h0, tdo_bits[4:2]};
+      poll_check(run, position, value);
+      captures++;
+      if (value[1] === 1'b1) begin
+        if (!running_here)
+          poll_start_after[run] = position;
+        running_here = 1'b1;
+        poll_end_before[run] = position;
+      end else if (!running_here) begin
+        poll_start_before[run] = position;
+      end else if (poll_end_after[run] < 0) begin
+        poll_end_after[run] = position;
+      end
+
+      // End of the run: no update here, which would write pass to start. Pause-DR and Exit2-DR lead back to
+      // Shift-DR, the rest of the register is shifted out, and the 0 shifted in first is written.
+      if (running_here && value[2] === 1'b1 && value[1] === 1'b0) begin
+        tap_walk(20, 64'h6_0002, '0, tdo_bits);
+        value[17:3] = tdo_bits[17:3];
+        if (value !== 18'h0000C)
+          fail($sformatf("BIST poll, run %0d: register %05h at the end of the run, expected done and pass alone", run,
+                         value));
+        return;
+      end
+
+      // the last run is left once its start has been seen
+      if (run == POLL_RUNS - 1 && running_here && position >= poll_start_after[run] + 2 * POLL_LOOP) begin
+        tap_walk(2, 64'h1, '0, tdo_bits);
+        return;
+      end
+      if (captures > 700) begin
+        if (running_here)
+          fail($sformatf("BIST poll, run %0d: no end of the run in %0d captures", run, captures));
+        else
+          fail($sformatf("BIST poll, run %0d: no start of the run in %0d captures", run, captures));
+        return;
+      end
+
+      // Update-DR, Select-DR
+      tap_walk(2, 64'h3, '0, tdo_bits);
+    end
+  endtask
+
+  // Every run must change running at the same tck cycle from its start bit, or the phases were not all covered.
+  function automatic void poll_coverage(string what, int first, int last, bit ends);
+    int lower;
+    int upper;
+    lower = -1000000;
+    upper = 1000000;
+    for (int run = first; run <= last; run++) begin
+      if ((ends ? poll_end_after[run] : poll_start_after[run]) < 0) begin
+        fail($sformatf("BIST poll: %s of run %0d not seen", what, run));
+        return;
+      end
+      if ((ends ? poll_end_before[run] : poll_start_before[run]) > lower)
+        lower = ends ? poll_end_before[run] : poll_start_before[run];
+      if ((ends ? poll_end_after[run] : poll_start_after[run]) < upper)
+        upper = ends ? poll_end_after[run] : poll_start_after[run];
+    end
+    if (upper - lower != 1)
+      fail($sformatf("BIST poll: the %ss of runs %0d to %0d fall between %0d and %0d tck cycles after the start bit, %s",
+                     what, first, last, lower, upper, "not on one cycle, so the loop phases are not all shown"));
+    else
+      note($sformatf("%ss of runs %0d to %0d all %0d tck cycles after the start bit, met by loops at %0d phases", what,
+                     first, last, upper, POLL_LOOP));
+  endfunction
+
+  task automatic run_bist_poll();
+    max_cycles = 200000;
+    if (only_name != "" && only_name != "bist_poll") begin
+      fail({"+only names no sub-test of bist_poll: '", only_name, "'"});
+      return;
+    end
+    bring_up();
+    tap_instruction(IR_BIST);
+    for (int run = 0; run < POLL_RUNS && !finished; run++)
+      step(STEP_BIST_POLL, "", run);
+    poll_coverage("end", 0, POLL_LOOP - 1, 1'b1);
+    poll_coverage("start", 1, POLL_RUNS - 1, 1'b0);
+  endtask
+
   bit across_write;
   int across_beam;
   logic [31:0] across_before;
@@ -3467,6 +3875,38 @@ module prs_top_tb;
     ->step_progress;
   end
 
+  initial forever begin
+    while (!step_busy[STEP_CARRIER_SUM])
+      @(step_progress);
+    carrier_sum_limits();
+    step_busy[STEP_CARRIER_SUM] = 1'b0;
+    ->step_progress;
+  end
+
+  initial forever begin
+    while (!step_busy[STEP_PLAN_SWEEP])
+      @(step_progress);
+    plan_after_sweep();
+    step_busy[STEP_PLAN_SWEEP] = 1'b0;
+    ->step_progress;
+  end
+
+  initial forever begin
+    while (!step_busy[STEP_ACCESS_RESET])
+      @(step_progress);
+    access_met_by_reset(step_argument[STEP_ACCESS_RESET] >= 1000, step_argument[STEP_ACCESS_RESET] % 1000);
+    step_busy[STEP_ACCESS_RESET] = 1'b0;
+    ->step_progress;
+  end
+
+  initial forever begin
+    while (!step_busy[STEP_BIST_POLL])
+      @(step_progress);
+    poll_run(step_argument[STEP_BIST_POLL]);
+    step_busy[STEP_BIST_POLL] = 1'b0;
+    ->step_progress;
+  end
+
   // MAIN
   int run_kind = 0;
 
@@ -3478,6 +3918,7 @@ module prs_top_tb;
     end
     void'($value$plusargs("cases=%s", case_root));
     verbose = $test$plusargs("verbose");
+    void'($value$plusargs("only=%s", only_name));
     if ($value$plusargs("seed=%d", seed) && seed != 0)
       random_state = seed;
     case (test_name)
@@ -3486,6 +3927,8 @@ module prs_top_tb;
       "collide": run_kind = 3;
       "bist": run_kind = 4;
       "bist_wen": run_kind = 6;
+      "reset_access": run_kind = 7;
+      "bist_poll": run_kind = 8;
       default: run_kind = 5;
     endcase
   end
@@ -3525,6 +3968,18 @@ module prs_top_tb;
   initial begin
     wait (run_kind == 6);
     run_bist_wen();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_kind == 7);
+    run_reset_access();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_kind == 8);
+    run_bist_poll();
     finish_run();
   end
 // REST
