@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import filecmp
 import random
 import sys
@@ -522,7 +523,7 @@ def pair_frame(case, beam, bins, data):
 # REPORTS
 
 def make_reports():
-    case = Case("reports", 4, "report rate with tlm_ready 1, then queue overflow with tlm_ready 0")
+    case = Case("reports", 4, "report rate, queue overflow with tlm_ready 0, shares of every carrier")
     rng = case.rng
 
     case.wait_ready()
@@ -583,8 +584,68 @@ def make_reports():
         if len(closes) != 2 or flagged or not all(word & m.REPORT_SUM_MAX for word in closes):
             raise SystemExit(f"reports: carrier {carrier} of beam 0 closes as {closes}")
     case.check()
+
+    # Every carrier of beam 0 then gets a share and over-share weight of its own, placed against
+    # the two sums it closes with in the next frame. The ignored slots N to 63 hold share 0, so a
+    # carrier that takes another slot's entry flags where its own share does not. The classes
+    # rotate between the two frames, so every carrier closes both flagged and unflagged, and a
+    # flag set at the end of the first frame weights bin k of the second.
+    for carrier in range(CARRIERS):
+        case.mask(0, [carrier], ident=carrier, threshold=NEVER)
+    weights = rng.sample(range(0x040, m.UNITY), m.PLAN_SLOTS + m.N_CARRIERS)
+    for slot in range(m.N_CARRIERS, m.PLAN_SLOTS):
+        case.plan(0, slot, 0, weights.pop())
+    for turn in range(2):
+        strong = frame(lambda bin_index: sample(rng, HIGH if bin_index in carrier_bins else (0, 8191)))
+        classes = [(carrier + turn) % 3 for carrier in range(m.N_CARRIERS)]
+        shares = shares_against(rng, closing_sums(case.top.beams[0], strong), classes)
+        for carrier, share in enumerate(shares):
+            case.plan(0, carrier, share, weights.pop())
+        case.wait_ready()
+        case.stream([[strong] + [idle_lines(m.N_BINS, rng) for _ in range(m.N_BEAMS - 1)]])
+        words = [int(word, 16) for word in case.reports[0][-2 * m.N_CARRIERS:]]
+        for carrier in range(m.N_CARRIERS):
+            flags = tuple(word >> (m.CARRIER_ID_W + m.REPORT_SUM_W) for word in words
+                          if word >> m.REPORT_SUM_W & (1 << m.CARRIER_ID_W) - 1 == carrier)
+            if flags != FLAGS[classes[carrier]]:
+                raise SystemExit(f"reports: carrier {carrier} of beam 0 flags {flags} against its share")
+        case.check()
     case.log()
     return case.finish()
+
+
+# share classes: flagged at both closes of a frame, at the second only, at neither
+OVER, LATE, UNDER = range(3)
+FLAGS = {OVER: (1, 1), LATE: (0, 1), UNDER: (0, 0)}
+
+
+def closing_sums(beam, lines):
+    """The sums each carrier closes with in lines, from a copy of the beam model."""
+    probe = copy.deepcopy(beam)
+    sums = {}
+    close = probe.close
+
+    def recorded(key):
+        sums.setdefault(key, []).append(probe.total[key])
+        return close(key)
+
+    probe.close = recorded
+    for valid, sof, bin_index, data in lines:
+        if valid:
+            probe.step(sof, bin_index, data)
+    return sums
+
+
+def shares_against(rng, sums, classes):
+    shares = []
+    for carrier, kind in enumerate(classes):
+        first, second = sums[carrier]
+        low, high = {OVER: (first // 2, first), LATE: (first, second), UNDER: (second, 2 * second)}[kind]
+        share = rng.randrange(low, high)
+        while share in shares:
+            share = rng.randrange(low, high)
+        shares.append(share)
+    return shares
 
 
 # ENABLE
