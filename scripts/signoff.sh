@@ -58,7 +58,7 @@ mkdir -p "$own_dir"
 queues=(
   "netlist-xcheck netlist-bist"
   "antenna-strict"
-  "bist-fault scan-sim ir-em"
+  "bist-fault fault-tests scan-sim ir-em"
   "flat-sta tm2-spacing trunk-width check-layout"
 )
 for queue in "${queues[@]}"; do
@@ -71,7 +71,7 @@ for queue in "${queues[@]}"; do
   ) &
 done
 wait
-for target in bist-fault scan-sim netlist-xcheck netlist-bist ir-em tm2-spacing flat-sta trunk-width antenna-strict \
+for target in bist-fault fault-tests scan-sim netlist-xcheck netlist-bist ir-em tm2-spacing flat-sta trunk-width antenna-strict \
   check-layout; do
   step "$target" own_result "$target"
 done
