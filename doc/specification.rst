@@ -619,12 +619,12 @@ clock them 4 ns early.
 At the top the four partitions' ``clk`` pins are balanced on the routed
 trunk's extraction by cells in each pin's corridor, whose masters are
 chosen from ``buf_1`` to ``buf_8`` and two delay cells to fit each gap
-(0.08 to 0.36 ns a cell at slow). In run top-16 they came from 1.160 to
-1.555 ns as routed to 1.603 to 1.648 ns, 0.045 ns apart, where one
-``buf_16`` a step had left 0.108 ns (run top-14). The remaining 0.035 ns
-at ``u_beam0`` is below the smallest cell's delay. The top's registers
-then stand at 3.673 to 4.021 ns, mean 3.799 ns, against a target of the
-latest pin plus the slow view's 2.144 ns clock tree path.
+(0.08 to 0.36 ns a cell at slow). In run top-17 they came from 1.283 to
+1.648 ns as routed to 1.648 to 1.692 ns, 0.044 ns apart, where one
+``buf_16`` a step had left 0.108 ns (run top-14). The remaining gap is
+below the smallest cell's delay. The top's registers then stand at 3.654
+to 3.882 ns, mean 3.773 ns, against a target of 3.768 ns, the latest pin
+plus the slow view's clock tree path.
 
 Top
 ~~~

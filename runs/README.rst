@@ -752,6 +752,52 @@ Liberty timing only (no layout of the macro clock branch yet).
        timed endpoints, as run top-16
      - 
 
+   * - beam-21
+     - prs_beam
+     - ``1ac9310``, fresh clone, empty build, ``make signoff``
+       (``rebuild.rst``, Release 1.3)
+     - the keyed chain to the targeted repair (8 threads); sign-off with
+       ``--release``
+     - +0.022 at sign-off
+     - 0
+     - +0.073 at sign-off
+     - 0
+     - SIGNOFF FAIL on electrical (``u_average/_2114_/A1`` 2.732 ns
+       against 2.507), mutants (25 of 30, the bench of ``1ac9310``) and
+       record (wire length); the top's flow stopped in its repair round
+     - cells 541,230; wire 1.734 m
+
+   * - beam-22
+     - prs_beam
+     - ``d9937fb`` (targeted repair with slew buffers), run beam-21's
+       stages to ``beam-eco``
+     - ``beam-final`` again; sign-off with ``--release`` inside the
+       ``make signoff`` of ``e03f00c``
+     - +0.022 at sign-off
+     - 0
+     - +0.073 at sign-off
+     - 0
+     - one slew buffer (``u_average/_0330_``); SIGNOFF PASS (30), DRC
+       660 s, port skew 0.350 ns, mutants 26 of 30 and 19 of 20
+     - cells 541,250, 52.6%; wire 1.733 m
+
+   * - top-17
+     - prs_top
+     - ``d9937fb``, on run beam-22's hand-off; the record renewed on this
+       build (``ab41409``)
+     - the keyed chain to the trunk widening (8 threads); sign-off with
+       ``--release`` inside the ``make signoff`` of ``e03f00c``
+     - +0.293 at sign-off (shift +0.233)
+     - 0
+     - +0.077 at sign-off
+     - 0
+     - partition clk pins 1.675, 1.648, 1.678 and 1.692 ns at the repair
+       round; 9 tapered segments widened in 6 nets, none skipped, ``make
+       trunk-width`` passes; 5,926 excepted endpoints; routing 1,015 s;
+       sign-off with ``--release``: 26 checks passed, DRC and LVS
+       running when recorded; flat timing +0.109 ns in shift
+     - cells 187,282; wire 1.514 m; die 4,879.68 x 1,701
+
 Records
 -------
 

@@ -1,3 +1,54 @@
+Release 1.3
+===========
+
+Release 1.3 mends five faults of release 1.2's RTL and lays both levels out
+again with the same flow (runs beam-22 and top-17, ``rebuild.rst``,
+Release 1.3):
+
+* an APB access whose acknowledge was crossing to pclk when ``rst_n`` fell
+  ended inside the reset and was lost;
+* ``preset_n`` could change the APB access registers, and ``rst_n`` the
+  BIST result, while the other clock could still take them;
+* the BIST register read neither running nor done for one ``tck`` cycle at
+  the end of a run;
+* a carrier's frame sum wrapped past 2^32;
+* the initialization sweep left plan entry 255 at 0.
+
+Each fault but the second has a directed test in the bench (runs
+``reset_access`` and ``bist_poll``) that fails on release 1.2 and passes on
+the mended RTL (``make fault-tests``, 10 of 10 verdicts as expected). No
+zero-delay simulation shows the second, so the crossing reasons in
+``signoff/prs_top.toml`` state why it holds.
+
+The final ``make signoff`` ran in a fresh clone of ``e03f00c`` laid at the
+build folder of runs beam-22 and top-17, which it found up to date stage by
+stage, 8 threads a stage.
+
+* ``SIGNOFF PASS prs_beam: 30 passed`` with ``--release`` (run beam-22).
+* The top's ``--release`` sign-off had passed 26 checks when these records
+  were written; its DRC, with the kit's extra rules (the top is under
+  10,000 cells), and its LVS were still running.
+* Own checks on that build, run beside the top's sign-off: ``flat-sta``
+  (shift setup +0.109 ns, so ``signoff/pending`` is empty),
+  ``trunk-width``, ``check-layout``, ``tm2-spacing``, ``scan-sim``,
+  ``netlist-xcheck``, ``bist-fault`` and ``fault-tests`` pass.
+  ``netlist-bist`` and ``antenna-strict`` were running, and ``ir-em``
+  needs the top's sign-off report.
+
+What changed in the flow
+------------------------
+
+* The targeted repair puts a ``buf_8`` beside the driver of every signal
+  net still over its slew limit (``flow/common/eco_patch.tcl``). Run
+  beam-21 failed electrical on such a net, which both repair rounds had
+  left at 2.73 ns.
+* The reports case runs every carrier of beam 0 against its own share and
+  over-share weight, for the mutation check.
+* ``make fault-tests`` joins CI and ``make signoff``.
+
+No ECO script or metal change of release 1.2 lies outside the flow, so
+none was kept aside for this release.
+
 Release 1.2
 ===========
 

@@ -14,46 +14,55 @@ merge, memory BIST and JTAG TAP: 14 SRAMs in all.
 
 ## Status
 
-Release 1.2 (runs beam-20 and top-16; figures from the build of `4815897`,
-whose later commits change the flat timing check's script and records only)
-has SIGNOFF PASS at both levels with
-`--release`, the clock trunk at full width into every partition `clk` pin
-(`make trunk-width` passes, every tapered segment widened) and every own
-check passing but one: flat timing of both netlists misses the
-specification's 7.5 ns crossing bound in shift mode by 0.150 ns, from
-`scan_en` through weak top buffers into `u_beam0`'s scan flops, which the
-top's own sign-off times through the partition's view. Release 1.2 is
-therefore not signed off as a whole, and `flat_sta` is the only row in
-`signoff/pending`. Three free pin slots beside the partition's `clk` were
-tried and taken out again (`runs/release.rst`).
+Release 1.3 (runs beam-22 and top-17; figures from one `make signoff` in a
+fresh clone of `e03f00c`, whose later commits change records only) mends
+five faults of release 1.2's RTL: an APB access lost when `rst_n` fell
+during its acknowledge, APB and BIST registers that a reset could change
+while the other clock still took them, a BIST register that read neither
+running nor done for one `tck` cycle, carrier sums that wrapped past 2^32,
+and plan entry 255 left at 0 by the sweep. Each fault but the second has a
+directed test that fails on release 1.2 and passes now (`make fault-tests`);
+the second is carried by the crossing reasons in `signoff/prs_top.toml`.
+Both levels were laid out again. The partition has SIGNOFF PASS with
+`--release` in that `make signoff`. The top's `--release` sign-off in it had
+passed 26 checks, and its DRC (the kit's extra rules run at the top, under
+10,000 cells) and LVS had not ended at this commit, so release 1.3 is not
+yet signed off. Flat timing now meets every bound in every mode, so
+`signoff/pending` is empty. Own checks on this build: `flat-sta`, `trunk-
+width`, `check-layout`, `tm2-spacing`, `scan-sim`, `netlist-xcheck`, `bist-
+fault` and `fault-tests` pass; `netlist-bist` and `antenna-strict` were
+running, and `ir-em` waits for the top's sign-off report, so the IR, EM,
+antenna and netlist BIST rows below are release 1.2's (runs beam-20 and
+top-16).
 
 ## Targets
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| clk, partition | 133 MHz at slow, hold at fast, every mode | setup +0.134 ns, hold +0.078 ns, port skew 0.430 ns, in func, shift and bist at slow, typical and fast | sign-off, beam-20 | met |
-| clk, top | as above | setup +0.156 ns, hold +0.072 ns, shift setup +0.177 ns, port skew 0.045 ns, in func, shift and bist at slow, typical and fast | sign-off, top-16 | met |
-| flat timing over both levels | no negative slack | setup +0.156 ns (func, bist) and -0.150 ns (shift, from `scan_en` into `u_beam0`'s scan flops, TNS -45.7 ns), hold +0.217 ns (slow) and +0.072 ns (fast) in every mode | `make flat-sta`, beam-20 and top-16 | not met in shift (`signoff/pending`) |
+| clk, partition | 133 MHz at slow, hold at fast, every mode | setup +0.022 ns, hold +0.073 ns, port skew 0.350 ns, in func, shift and bist at slow, typical and fast | sign-off, beam-22 | met |
+| clk, top | as above | setup +0.293 ns, hold +0.077 ns, shift setup +0.233 ns, in func, shift and bist at slow, typical and fast | sign-off, top-17 | met |
+| flat timing over both levels | no negative slack | setup +0.200 ns (func, bist) and +0.109 ns (shift), hold +0.242 ns (slow) and +0.073 ns (fast) in every mode | `make flat-sta`, beam-22 and top-17 | met |
 | pclk, tck | asynchronous to clk and each other | every crossing synchronised or bounded at 7.5 ns | sign-off crossings and exceptions, both levels | met |
 | throughput | 1 sample per cycle per beam | `samples_per_cycle` 1.0 | bench `workload` | met |
 | latency, input to output register | at most 8 cycles | `latency_cycles` 7 | bench `workload` | met |
 | weight refresh | every 256 cycles | `weight_refresh_cycles` 256 | bench `workload` | met |
-| partition utilization | 52% | 52.7% (cells 542,250 um2, SRAMs 250,054 um2) | sign-off placement, beam-20 | met |
-| channels between partitions | at most 40 um | 39.84 um | `make check-layout`, top-16 | met |
+| partition utilization | 52% | 52.6% (cells 541,250 um2, SRAMs 250,054 um2) | sign-off placement, beam-22 | met |
+| channels between partitions | at most 40 um | 39.84 um | `make check-layout`, top-17 | met |
 | die area | the lock's goal | 1.556 mm2 partition, 8.300 mm2 top | sign-off goals | met |
-| size | partition about 18,000 cells, top about 12,000 | 18,425 and 4,581 logic cells at `N_CARRIERS` = 34 | sign-off size | partition as planned; top under the plan, nothing added |
+| size | partition about 18,000 cells, top about 12,000 | 18,361 and 4,574 logic cells at `N_CARRIERS` = 34 | sign-off size | partition as planned; top under the plan, nothing added |
 | coverage | 90% lines and branches | 100% lines and 100% branches at both levels | sign-off | met |
-| mutants | 26 of 30, 14 of 20 in control | partition 86.7% and 90%; top 90% and 80% | sign-off | met |
-| power, peak workload | about 145 mW (the plan's estimate) | 107.57 mW in all, 22.09 mW a partition (est.) | sign-off power, beam-20 and top-16 | below the estimate |
+| mutants | 26 of 30, 14 of 20 in control | partition 26 of 30 and 19 of 20; top 28 of 30 and 16 of 20, one of each proved equivalent | sign-off, beam-22 and top-17 | met |
+| power, peak workload | about 145 mW (the plan's estimate) | 106.59 mW in all, 21.85 mW a partition (est.) | sign-off power, beam-22 and top-17 | below the estimate |
 | static IR drop at 1.25 x peak | under 2% per rail over both levels | VDD 0.867%, VSS 0.812% | `make ir-em` on sign-off's ir, beam-20 and top-16 | met (est.) |
 | supply EM at 1.25 x peak | under 50% of the LEF limit | every wire and via of both levels passes; the highest load is 71% of the bar, on a 0.26 um Metal1 wire of the partition's VDD, and 60% on TopMetal2 at the top's east VDD tap | `make ir-em`, beam-20 and top-16 | met (est.) |
-| clock trunk width | double width from root to each partition pin | 0.4 um on Metal2 to Metal5 everywhere: the router tapered 16 segments in 9 nets at pins and the widening stage widened all of them, the four drops onto the partitions' `clk` pins among them | `make trunk-width`, top-16 | met |
+| clock trunk width | double width from root to each partition pin | 0.4 um on Metal2 to Metal5 everywhere: the router tapered 9 segments in 6 nets at pins and the widening stage widened all of them | `make trunk-width`, top-17 | met |
 | antennas, read layer by layer | the kit's ratios (200 for cumulative metal without a diode) | partition: 0 gate shapes, 160 of 161 inputs with a diode in the abstract (`clk` aside); top, read with the partitions in it: 0 gate shapes; sign-off's antenna check and DRC pass | `make antenna-strict`, beam-20 and top-16 | met |
-| TopMetal2 spacing (TM2.bR) | 5 um | closest wide parallel runs 5.000 um | `make tm2-spacing`, top-16 | met |
+| TopMetal2 spacing (TM2.bR) | 5 um | closest wide parallel runs 5.000 um | `make tm2-spacing`, top-17 | met |
 | netlist BIST, 14 SRAMs | passes, planted faults caught | all 14 pass; a stuck array bit in beam 2's mask SRAM and a write enable held at 1 in that SRAM and in the plan SRAM each fail that SRAM alone | `make netlist-bist`, final netlists of beam-20 and top-16 | met |
-| scan chains | every chain shifts | 0 of 8 partition chains and 0 of 14 top chains failed | `make scan-sim`, final netlists of beam-20 and top-16 | met |
-| reset | no control output unknown after reset | every control output known at both levels | `make netlist-xcheck` | met |
-| DRC, LVS, routing | clean, no waiver | partition: DRC (494 s, the kit's extra rules left out by sign-off at a release over 10,000 cells), LVS and routing clean; top: DRC (1,334 s), LVS and routing clean, the partition and SRAMs as black boxes | sign-off, beam-20 and top-16 | met |
+| scan chains | every chain shifts | 0 of 8 partition chains and 0 of 14 top chains failed | `make scan-sim`, final netlists of beam-22 and top-17 | met |
+| reset | no control output unknown after reset | every control output known at both levels | `make netlist-xcheck`, beam-22 and top-17 | met |
+| faults of release 1.2 | each directed test fails on release 1.2 and passes | 5 of 5 fail on release 1.2's RTL and pass on this RTL | `make fault-tests` | met |
+| DRC, LVS, routing | clean, no waiver | partition: DRC (660 s, the kit's extra rules left out by sign-off at a release over 10,000 cells), LVS and routing clean; top: DRC and LVS running at this commit; routing clean (1,015 s), the partition and SRAMs as black boxes | sign-off, beam-22 and top-17 | partition met; top open |
 
 Slack, power, IR drop and electromigration rest on the kit's SRAM Liberty
 and Verilog models, and the top is timed through the partition's Liberty
