@@ -834,7 +834,7 @@ Records
 * ``handoff.rst``: the hand-off run on the release build, with excerpts of
   the IR, EM and supply-tap tables and of the trunk width report.
 * ``images/``: the placed partition (run beam-4) and top (run top-2), the
-  routed partition (run beam-20) and top (run top-16), the release 1.2
-  rebuild, a close picture of the trunk's drop onto ``u_beam1/clk``
+  routed partition (run beam-22) and top (run top-17) of release 1.3,
+  a close picture of the trunk's drop onto ``u_beam1/clk``
   (``prs_top_clk_drop.png``) and the README's small copy of the top
   (``make images``).
