@@ -11,6 +11,23 @@ input and failed as it should. The damaged inputs were scratch copies under
    * - Check
      - Bad input
      - What it printed or did
+   * - ``make fault-tests``
+     - release 1.2's RTL expected to pass (``FAULT_TESTS_OLD_VERDICT=PASS``)
+     - five "expected PASS: UNEXPECTED" lines, "5 of 10 verdicts as
+       expected", exit 1
+   * - ``make fault-tests``
+     - a release commit that does not exist (``FAULT_TESTS_RELEASE=0000000``)
+     - "git archive 0000000 rtl failed", exit 1
+   * - ``make fault-tests``
+     - a run cut by a 1 s time-out; a program that prints no BENCH line
+       (the script's run function called directly)
+     - a time-out failure; a missing verdict failure
+   * - ``model/test_prs_model.py``, saturating sum
+     - release 1.2's model, which wraps the sum
+     - ``assert 738197504 == 4294967295``, 1 failed
+   * - reports case generator
+     - carrier classes shifted by one against their shares
+     - stopped with "carrier 0 of beam 0 flags (0, 1) against its share"
    * - ``make check-flow``
      - SDC naming a port that does not exist
      - "get_ports nosuch_port matches nothing"
