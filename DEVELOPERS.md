@@ -71,7 +71,10 @@ top's sign-off, then every own check, four queues side by side (their logs in
 that signed off release 1.0, but a `--release` run of a design over 10,000
 cells leaves these extra rules out: the partition's DRC took 4,384 s without
 `--release` in run beam-12, and 855 s with it in run beam-14; the top's took
-2,447 s in run top-11.
+2,447 s in run top-11. The top counts under 10,000 cells (the partitions'
+cells are not counted), so its `--release` run keeps the extra decks: in
+the `make signoff` of release 1.3 they ran past 75 minutes, the first hour
+beside a CI dry run.
 
 The clean rebuild at `ec5e836` (runs beam-14 and top-11) took 4 hours to the
 top's final layout with trial runs beside it; its findings, and what the next
@@ -104,11 +107,13 @@ rebuild must see, are in `runs/rebuild.rst` (Release 1.1 rebuild, first try):
 `make ci` (through `.ci/run` on a clean clone) runs the lock comparison,
 the model tests, the case check, both levels' function groups of sign-off
 (design, bench, coverage, mutants), the partition to global placement with
-the flow and floorplan checks, the partition's early sign-off, and the
-top's floorplan with its early sign-off. The steps run side by side, and
+the flow and floorplan checks, the partition's early sign-off, the
+top's floorplan with its early sign-off, and `make fault-tests` (the bench
+on release 1.2's RTL and on `rtl/`, each release 1.2 fault's test alone). The steps run side by side, and
 the summary gives each one's wall time. The landings of 2026-12-25 and
 2026-12-26 took 737 s and 770 s on an otherwise idle machine; a dry run
-beside a full flow took 1,628 s.
+beside a full flow took 1,628 s, and one beside both levels' sign-off
+1,297 s (release 1.3).
 
 `make signoff` starts the two levels side by side (`make -j2`). Each
 stage's flow make runs with `-j1`, since the do- targets of one stage have
