@@ -56,9 +56,9 @@ top-16).
 | static IR drop at 1.25 x peak | under 2% per rail over both levels | VDD 0.867%, VSS 0.812% | `make ir-em` on sign-off's ir, beam-20 and top-16 | met (est.) |
 | supply EM at 1.25 x peak | under 50% of the LEF limit | every wire and via of both levels passes; the highest load is 71% of the bar, on a 0.26 um Metal1 wire of the partition's VDD, and 60% on TopMetal2 at the top's east VDD tap | `make ir-em`, beam-20 and top-16 | met (est.) |
 | clock trunk width | double width from root to each partition pin | 0.4 um on Metal2 to Metal5 everywhere: the router tapered 9 segments in 6 nets at pins and the widening stage widened all of them | `make trunk-width`, top-17 | met |
-| antennas, read layer by layer | the kit's ratios (200 for cumulative metal without a diode) | partition: 0 gate shapes, 160 of 161 inputs with a diode in the abstract (`clk` aside); top, read with the partitions in it: 0 gate shapes; sign-off's antenna check and DRC pass | `make antenna-strict`, beam-20 and top-16 | met |
+| antennas, read layer by layer | the kit's ratios (200 for cumulative metal without a diode) | partition: 0 gate shapes, 160 of 161 inputs with a diode in the abstract (`clk` aside); top, read with the partitions in it: 0 gate shapes; sign-off's antenna check and DRC pass | `make antenna-strict`, beam-22 and top-17 | met |
 | TopMetal2 spacing (TM2.bR) | 5 um | closest wide parallel runs 5.000 um | `make tm2-spacing`, top-17 | met |
-| netlist BIST, 14 SRAMs | passes, planted faults caught | all 14 pass; a stuck array bit in beam 2's mask SRAM and a write enable held at 1 in that SRAM and in the plan SRAM each fail that SRAM alone | `make netlist-bist`, final netlists of beam-20 and top-16 | met |
+| netlist BIST, 14 SRAMs | passes, planted faults caught | all 14 pass; a stuck array bit in beam 2's mask SRAM and a write enable held at 1 in that SRAM and in the plan SRAM each fail that SRAM alone | `make netlist-bist`, final netlists of beam-22 and top-17 | met |
 | scan chains | every chain shifts | 0 of 8 partition chains and 0 of 14 top chains failed | `make scan-sim`, final netlists of beam-22 and top-17 | met |
 | reset | no control output unknown after reset | every control output known at both levels | `make netlist-xcheck`, beam-22 and top-17 | met |
 | faults of release 1.2 | each directed test fails on release 1.2 and passes | 5 of 5 fail on release 1.2's RTL and pass on this RTL | `make fault-tests` | met |
