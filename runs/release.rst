@@ -30,10 +30,11 @@ stage, 8 threads a stage.
   10,000 cells), and its LVS were still running.
 * Own checks on that build, run beside the top's sign-off: ``flat-sta``
   (shift setup +0.109 ns, so ``signoff/pending`` is empty),
-  ``trunk-width``, ``check-layout``, ``tm2-spacing``, ``scan-sim``,
-  ``netlist-xcheck``, ``bist-fault`` and ``fault-tests`` pass.
-  ``netlist-bist`` and ``antenna-strict`` were running, and ``ir-em``
-  needs the top's sign-off report.
+  ``trunk-width``, ``check-layout``, ``tm2-spacing``,
+  ``antenna-strict`` (0 gate shapes at both levels), ``scan-sim``,
+  ``netlist-xcheck``, ``netlist-bist``, ``bist-fault`` and
+  ``fault-tests`` pass. ``ir-em`` needs the top's sign-off report and has
+  not run on this build, nor has ``make handoff``.
 
 What changed in the flow
 ------------------------

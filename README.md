@@ -28,12 +28,12 @@ Both levels were laid out again. The partition has SIGNOFF PASS with
 passed 26 checks, and its DRC (the kit's extra rules run at the top, under
 10,000 cells) and LVS had not ended at this commit, so release 1.3 is not
 yet signed off. Flat timing now meets every bound in every mode, so
-`signoff/pending` is empty. Own checks on this build: `flat-sta`, `trunk-
-width`, `check-layout`, `tm2-spacing`, `scan-sim`, `netlist-xcheck`, `bist-
-fault` and `fault-tests` pass; `netlist-bist` and `antenna-strict` were
-running, and `ir-em` waits for the top's sign-off report, so the IR, EM,
-antenna and netlist BIST rows below are release 1.2's (runs beam-20 and
-top-16).
+`signoff/pending` is empty. Own checks on this build, run beside the top's
+sign-off: `flat-sta`, `trunk-width`, `check-layout`, `tm2-spacing`,
+`antenna-strict`, `scan-sim`, `netlist-xcheck`, `netlist-bist`, `bist-fault`
+and `fault-tests` pass. `ir-em` reads the top's sign-off report, so the IR
+and EM rows below are still release 1.2's (runs beam-20 and top-16), and
+`make handoff` has not been run for release 1.3.
 
 ## Targets
 
