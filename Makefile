@@ -40,6 +40,9 @@ ci:
 # Both levels to GDS from a clean checkout, then sign-off with the release bars (nothing may be open) and
 # the project's own checks. It takes hours.
 # The partition's sign-off runs beside the top's flow, which waits only for the partition's hand-off.
+# The top's sign-off waits for the partition's: it reads the partition's report (build/signoff/prs_beam)
+# to take the partition's GDS as signed off in its LVS and levels checks and to add the partition's power,
+# and a partition run empties that folder when it starts.
 signoff:
 	$(MAKE) --no-print-directory -j2 signoff-beam signoff-top
 	SIGNOFF_LEVELS_RUN=1 scripts/signoff.sh
@@ -48,7 +51,7 @@ signoff-beam: beam-final
 	mkdir -p build/signoff
 	-signoff run signoff/prs_beam.toml --release >build/signoff/prs_beam.log 2>&1
 
-signoff-top: top-final
+signoff-top: top-final signoff-beam
 	mkdir -p build/signoff
 	-signoff run signoff/prs_top.toml --release >build/signoff/prs_top.log 2>&1
 
