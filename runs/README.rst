@@ -772,13 +772,13 @@ Liberty timing only (no layout of the macro clock branch yet).
      - ``d9937fb`` (targeted repair with slew buffers), run beam-21's
        stages to ``beam-eco``
      - ``beam-final`` again; sign-off with ``--release`` inside the
-       ``make signoff`` of ``e03f00c``
+       ``make signoff`` of ``e03f00c``, and again in that of ``dec4a95``
      - +0.022 at sign-off
      - 0
      - +0.073 at sign-off
      - 0
-     - one slew buffer (``u_average/_0330_``); SIGNOFF PASS (30), DRC
-       660 s, port skew 0.350 ns, mutants 26 of 30 and 19 of 20
+     - one slew buffer (``u_average/_0330_``); SIGNOFF PASS (30) in
+       both, port skew 0.350 ns, mutants 26 of 30 and 19 of 20
      - cells 541,250, 52.6%; wire 1.733 m
 
    * - top-17
@@ -786,16 +786,16 @@ Liberty timing only (no layout of the macro clock branch yet).
      - ``d9937fb``, on run beam-22's hand-off; the record renewed on this
        build (``ab41409``)
      - the keyed chain to the trunk widening (8 threads); sign-off with
-       ``--release`` inside the ``make signoff`` of ``e03f00c``
+       ``--release`` inside the ``make signoff`` of ``dec4a95``
      - +0.293 at sign-off (shift +0.233)
      - 0
      - +0.077 at sign-off
      - 0
      - partition clk pins 1.675, 1.648, 1.678 and 1.692 ns at the repair
        round; 9 tapered segments widened in 6 nets, none skipped, ``make
-       trunk-width`` passes; 5,926 excepted endpoints; routing 1,015 s;
-       sign-off with ``--release``: 26 checks passed, DRC and LVS
-       running when recorded; flat timing +0.109 ns in shift
+       trunk-width`` passes; 5,926 excepted endpoints; SIGNOFF PASS
+       (31) with ``--release``, DRC with the kit's extra rules; every
+       own check passes, flat timing +0.109 ns in shift
      - cells 187,282; wire 1.514 m; die 4,879.68 x 1,701
 
 Records

@@ -20,21 +20,30 @@ the mended RTL (``make fault-tests``, 10 of 10 verdicts as expected). No
 zero-delay simulation shows the second, so the crossing reasons in
 ``signoff/prs_top.toml`` state why it holds.
 
-The final ``make signoff`` ran in a fresh clone of ``e03f00c`` laid at the
+The final ``make signoff`` ran in a fresh clone of ``dec4a95`` laid at the
 build folder of runs beam-22 and top-17, which it found up to date stage by
 stage, 8 threads a stage.
 
 * ``SIGNOFF PASS prs_beam: 30 passed`` with ``--release`` (run beam-22).
-* The top's ``--release`` sign-off had passed 26 checks when these records
-  were written; its DRC, with the kit's extra rules (the top is under
-  10,000 cells), and its LVS were still running.
-* Own checks on that build, run beside the top's sign-off: ``flat-sta``
-  (shift setup +0.109 ns, so ``signoff/pending`` is empty),
-  ``trunk-width``, ``check-layout``, ``tm2-spacing``,
-  ``antenna-strict`` (0 gate shapes at both levels), ``scan-sim``,
-  ``netlist-xcheck``, ``netlist-bist``, ``bist-fault`` and
-  ``fault-tests`` pass. ``ir-em`` needs the top's sign-off report and has
-  not run on this build, nor has ``make handoff``.
+* ``SIGNOFF PASS prs_top: 31 passed`` with ``--release`` (run top-17),
+  DRC with the kit's extra rules (the top is under 10,000 cells) and the
+  signed-off partition as a black box.
+* Own checks on that build: ``flat-sta`` (shift setup +0.109 ns, so
+  ``signoff/pending`` is empty), ``trunk-width``, ``check-layout``,
+  ``tm2-spacing``, ``antenna-strict`` (0 gate shapes at both levels),
+  ``scan-sim``, ``netlist-xcheck``, ``netlist-bist``, ``bist-fault``,
+  ``fault-tests`` and ``ir-em`` (VDD 0.836%, VSS 0.829% at 1.25 x peak,
+  est.) pass: 13 of 13 steps.
+* ``make handoff`` read that build and both sign-offs (``handoff.rst``).
+
+The ``make signoff`` runs of ``e03f00c`` and ``d2542af`` before it ran
+both sign-offs at once, since every stage was up to date. The first was
+stopped with the top's DRC running. In the second the top's run found no
+partition report (the partition's run had emptied its folder), so it
+failed LVS and levels, left the partitions' power out of its record
+(19.181 mW against 106.59 mW) and checked the partitions' insides in DRC,
+which it ended 12,268 s into the run. The top's sign-off now waits for the
+partition's (``dec4a95``, ``rebuild.rst``, Release 1.3).
 
 What changed in the flow
 ------------------------
@@ -46,6 +55,7 @@ What changed in the flow
 * The reports case runs every carrier of beam 0 against its own share and
   over-share weight, for the mutation check.
 * ``make fault-tests`` joins CI and ``make signoff``.
+* ``make signoff`` starts the top's sign-off only after the partition's.
 
 No ECO script or metal change of release 1.2 lies outside the flow, so
 none was kept aside for this release.

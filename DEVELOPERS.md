@@ -66,15 +66,24 @@ single-session tools and take their own defaults.
 
 `make signoff` runs the partition's sign-off beside the top's flow, then the
 top's sign-off, then every own check, four queues side by side (their logs in
-`build/own_checks/`). The wall times of the clean rebuilds are recorded in
+`build/own_checks/`). The top's sign-off must start after the partition's
+has ended: a partition run empties `build/signoff/prs_beam` when it starts,
+and the top's run reads the partition's report there to take the
+partition's GDS as signed off (LVS and levels), to leave the partition's
+insides out of its DRC and to add the partition's power. With every stage
+up to date, the two once started together in the `make signoff` of release
+1.3: the top's LVS and levels checks failed, its power was 19.181 mW
+without the partitions, and its DRC checked the partitions' insides with
+the kit's extra rules, ending 12,268 s into the run. `signoff-top` now depends on
+`signoff-beam`. The wall times of the clean rebuilds are recorded in
 `runs/rebuild.rst`. Sign-off 1.6d runs six more DRC decks than the version
 that signed off release 1.0, but a `--release` run of a design over 10,000
 cells leaves these extra rules out: the partition's DRC took 4,384 s without
 `--release` in run beam-12, and 855 s with it in run beam-14; the top's took
 2,447 s in run top-11. The top counts under 10,000 cells (the partitions'
-cells are not counted), so its `--release` run keeps the extra decks: in
-the `make signoff` of release 1.3 they ran past 75 minutes, the first hour
-beside a CI dry run.
+cells are not counted), so its `--release` run keeps the extra decks, on
+the top's own shapes with the signed-off partition as a black box: its DRC
+ended 998 s into the run in the final `make signoff` of release 1.3.
 
 The clean rebuild at `ec5e836` (runs beam-14 and top-11) took 4 hours to the
 top's final layout with trial runs beside it; its findings, and what the next

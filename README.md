@@ -15,7 +15,7 @@ merge, memory BIST and JTAG TAP: 14 SRAMs in all.
 ## Status
 
 Release 1.3 (runs beam-22 and top-17; figures from one `make signoff` in a
-fresh clone of `e03f00c`, whose later commits change records only) mends
+fresh clone of `dec4a95`, whose later commits change records only) mends
 five faults of release 1.2's RTL: an APB access lost when `rst_n` fell
 during its acknowledge, APB and BIST registers that a reset could change
 while the other clock still took them, a BIST register that read neither
@@ -23,17 +23,13 @@ running nor done for one `tck` cycle, carrier sums that wrapped past 2^32,
 and plan entry 255 left at 0 by the sweep. Each fault but the second has a
 directed test that fails on release 1.2 and passes now (`make fault-tests`);
 the second is carried by the crossing reasons in `signoff/prs_top.toml`.
-Both levels were laid out again. The partition has SIGNOFF PASS with
-`--release` in that `make signoff`. The top's `--release` sign-off in it had
-passed 26 checks, and its DRC (the kit's extra rules run at the top, under
-10,000 cells) and LVS had not ended at this commit, so release 1.3 is not
-yet signed off. Flat timing now meets every bound in every mode, so
-`signoff/pending` is empty. Own checks on this build, run beside the top's
-sign-off: `flat-sta`, `trunk-width`, `check-layout`, `tm2-spacing`,
-`antenna-strict`, `scan-sim`, `netlist-xcheck`, `netlist-bist`, `bist-fault`
-and `fault-tests` pass. `ir-em` reads the top's sign-off report, so the IR
-and EM rows below are still release 1.2's (runs beam-20 and top-16), and
-`make handoff` has not been run for release 1.3.
+Both levels were laid out again. That `make signoff` gives SIGNOFF PASS
+with `--release` at both levels (30 checks at the partition, 31 at the
+top), and every own check passes: `flat-sta`, `trunk-width`,
+`check-layout`, `tm2-spacing`, `antenna-strict`, `scan-sim`,
+`netlist-xcheck`, `netlist-bist`, `bist-fault`, `fault-tests` and `ir-em`.
+`signoff/pending` is empty. `make handoff` read that build
+(`runs/handoff.rst`). Release 1.3 is signed off.
 
 ## Targets
 
@@ -53,8 +49,8 @@ and EM rows below are still release 1.2's (runs beam-20 and top-16), and
 | coverage | 90% lines and branches | 100% lines and 100% branches at both levels | sign-off | met |
 | mutants | 26 of 30, 14 of 20 in control | partition 26 of 30 and 19 of 20; top 28 of 30 and 16 of 20, one of each proved equivalent | sign-off, beam-22 and top-17 | met |
 | power, peak workload | about 145 mW (the plan's estimate) | 106.59 mW in all, 21.85 mW a partition (est.) | sign-off power, beam-22 and top-17 | below the estimate |
-| static IR drop at 1.25 x peak | under 2% per rail over both levels | VDD 0.867%, VSS 0.812% | `make ir-em` on sign-off's ir, beam-20 and top-16 | met (est.) |
-| supply EM at 1.25 x peak | under 50% of the LEF limit | every wire and via of both levels passes; the highest load is 71% of the bar, on a 0.26 um Metal1 wire of the partition's VDD, and 60% on TopMetal2 at the top's east VDD tap | `make ir-em`, beam-20 and top-16 | met (est.) |
+| static IR drop at 1.25 x peak | under 2% per rail over both levels | VDD 0.836%, VSS 0.829% | `make ir-em` on sign-off's ir, beam-22 and top-17 | met (est.) |
+| supply EM at 1.25 x peak | under 50% of the LEF limit | every wire and via of both levels passes; the highest load is 69.8% of the bar, on a 0.26 um Metal1 wire of the partition's VDD, and 59.5% on TopMetal2 at the top's east VDD tap | `make ir-em`, beam-22 and top-17 | met (est.) |
 | clock trunk width | double width from root to each partition pin | 0.4 um on Metal2 to Metal5 everywhere: the router tapered 9 segments in 6 nets at pins and the widening stage widened all of them | `make trunk-width`, top-17 | met |
 | antennas, read layer by layer | the kit's ratios (200 for cumulative metal without a diode) | partition: 0 gate shapes, 160 of 161 inputs with a diode in the abstract (`clk` aside); top, read with the partitions in it: 0 gate shapes; sign-off's antenna check and DRC pass | `make antenna-strict`, beam-22 and top-17 | met |
 | TopMetal2 spacing (TM2.bR) | 5 um | closest wide parallel runs 5.000 um | `make tm2-spacing`, top-17 | met |
@@ -62,7 +58,7 @@ and EM rows below are still release 1.2's (runs beam-20 and top-16), and
 | scan chains | every chain shifts | 0 of 8 partition chains and 0 of 14 top chains failed | `make scan-sim`, final netlists of beam-22 and top-17 | met |
 | reset | no control output unknown after reset | every control output known at both levels | `make netlist-xcheck`, beam-22 and top-17 | met |
 | faults of release 1.2 | each directed test fails on release 1.2 and passes | 5 of 5 fail on release 1.2's RTL and pass on this RTL | `make fault-tests` | met |
-| DRC, LVS, routing | clean, no waiver | partition: DRC (660 s, the kit's extra rules left out by sign-off at a release over 10,000 cells), LVS and routing clean; top: DRC and LVS running at this commit; routing clean (1,015 s), the partition and SRAMs as black boxes | sign-off, beam-22 and top-17 | partition met; top open |
+| DRC, LVS, routing | clean, no waiver | partition: DRC (the kit's extra rules left out by sign-off at a release over 10,000 cells), LVS and routing clean; top: DRC with the kit's extra rules, LVS and routing clean, the partition (signed off) and SRAMs as black boxes | sign-off, beam-22 and top-17 | met |
 
 Slack, power, IR drop and electromigration rest on the kit's SRAM Liberty
 and Verilog models, and the top is timed through the partition's Liberty
