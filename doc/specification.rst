@@ -75,10 +75,17 @@ side's true level during and after a reset, so no stale or reset-forced value
 can complete or start a transfer. The registers whose contents cross with a
 handshake (the APB access and response, the BIST result) have no reset
 either and load nothing while their own domain is in reset, so a reset on
-one side never changes what the other side may still take. ``rst_n`` also has a
-synchronizer in pclk, and the APB slave completes no access while it is
-asserted: an acknowledge that ``rst_n`` clears on its way to pclk never
-completes the access, which is then performed after the sweep.
+one side never changes what the other side may still take.
+
+``rst_n`` also has a synchronizer in pclk, and one APB register samples its
+output: ``apb_ready`` rises only while it shows the clk side out of reset.
+The response is loaded from the synchronized acknowledge before that edge,
+and the request falls and the error shows only after ``apb_ready`` has
+risen. An ``rst_n`` that falls at the completing edge therefore ends the
+access in one of two ways, whichever value ``apb_ready`` takes. Either the
+access completes with its own response and the reset then undoes it, or
+``apb_ready`` stays low and the clk side performs the access again after
+the sweep.
 
 .. list-table:: Effect of one reset alone
    :header-rows: 1
@@ -394,9 +401,11 @@ synchronizer, with address, direction and write data held stable in pclk
 registers. The clk side (``top_cfg``) performs the access and raises an
 acknowledge, with read data and error held in clk registers until the
 request falls. The pclk side completes the access with ``apb_ready`` for one
-cycle, lowers the request and waits for the acknowledge to fall before it
-starts another. An access takes about 8 pclk cycles. Only one access is in
-flight.
+cycle, lowers the request in the cycle after and waits for the acknowledge
+to fall before it starts another. The access registers load one cycle
+before the request rises, so a ``preset_n`` asserted at either edge never
+leaves a request over registers that missed their load. An access takes
+about 9 pclk cycles. Only one access is in flight.
 
 Configuration bus
 ~~~~~~~~~~~~~~~~~

@@ -26,11 +26,13 @@ module top_apb (
 );
 
   logic request;
+  logic taken;
   logic acknowledge_pclk;
   logic accept;
-  logic complete;
+  logic answered;
   logic access_clk;
   logic response_clk;
+  logic error_held;
 
   // HANDSHAKE SYNCHRONIZERS
   prs_sync u_request_sync (
@@ -46,26 +48,31 @@ module top_apb (
   );
 
   // An access is taken only once the acknowledge of the previous one, or of one that a pclk
-  // reset cut short, has been seen low. It is never taken in the apb_ready cycle, where the
-  // master still holds the ending access and a clk reset may have dropped the acknowledge early.
-  // No access completes while the clk side is in reset: rst_n can clear an acknowledge that the
-  // synchronizer has already taken, and the reset undoes the access, which the clk side then
-  // performs again after its sweep.
-  assign accept = apb_sel & apb_enable & ~apb_ready & ~request & ~acknowledge_pclk;
-  assign complete = request & acknowledge_pclk & clk_side_ready;
+  // reset cut short, has been seen low. The request rises one pclk after the access registers load,
+  // so a preset_n asserted at the loading edge leaves no request over registers that missed it.
+  assign accept = apb_sel & apb_enable & ~apb_ready & ~taken & ~request & ~acknowledge_pclk;
 
+  assign answered = request & acknowledge_pclk & ~apb_ready;
+
+  // apb_ready is the only register that samples clk_side_ready, which rst_n clears at any time
+  // against pclk. The response loads before it and the request clear and the error follow it, so
+  // either the access completes with its own response before the reset, or apb_ready stays low and
+  // the request waits for the clk side to perform the access again after its sweep.
   always_ff @(posedge pclk or negedge preset_n) begin
     if (!preset_n) begin
+      taken <= 1'b0;
       request <= 1'b0;
       apb_ready <= 1'b0;
     end else begin
-      if (accept) begin
+      taken <= accept;
+
+      if (taken) begin
         request <= 1'b1;
-      end else if (complete) begin
+      end else if (apb_ready) begin
         request <= 1'b0;
       end
 
-      apb_ready <= complete;
+      apb_ready <= answered & clk_side_ready;
     end
   end
 
@@ -86,9 +93,11 @@ module top_apb (
   end
 
   // RESPONSE REGISTERS
+  // Loaded at every edge while answered, without clk_side_ready. The clk side holds the response
+  // while the acknowledge is high, and rst_n leaves it unchanged.
   prs_clock_gate u_response_gate (
     .clk         (pclk),
-    .enable      (complete),
+    .enable      (answered),
     .test_enable (clock_test_enable),
     .gated_clk   (response_clk)
   );
@@ -96,18 +105,14 @@ module top_apb (
   always_ff @(posedge response_clk or negedge preset_n) begin
     if (!preset_n) begin
       apb_rdata <= '0;
+      error_held <= 1'b0;
     end else begin
       apb_rdata <= response_rdata;
+      error_held <= response_error;
     end
   end
 
   // The error is shown only with apb_ready, as APB3 reads it.
-  always_ff @(posedge pclk or negedge preset_n) begin
-    if (!preset_n) begin
-      apb_slverr <= 1'b0;
-    end else begin
-      apb_slverr <= complete & response_error;
-    end
-  end
+  assign apb_slverr = apb_ready & error_held;
 
 endmodule

@@ -95,16 +95,19 @@ module top_tap (
   end
 
   // BIST STATUS
-  // started and done cross on synchronizers, and each change of the run's state moves only one of
-  // them. Running is decoded from both after one more stage, so a capture shows running or done at
-  // every tck edge once a run has started. The result is taken when the synchronized done rises,
-  // while the clk side holds it.
+  // started and done cross on synchronizers. Each change of a run's state moves only one of them,
+  // and running and done are decoded from both after one more stage, so a capture shows running or
+  // done at every tck edge once a run has started. rst_n after a finished run clears both at once,
+  // and the synchronizers may then take started's old 1 with done's new 0 for one edge; running
+  // also needs started still 1 at the synchronizer's output, so that edge shows neither. The result
+  // is taken when the synchronized done rises, while the clk side holds it.
   logic        started_tck;
   logic        done_tck;
   logic        started_seen;
   logic        done_seen;
   logic        result_clk;
   logic [13:0] result_tck;
+  logic        running;
   logic [17:0] bist_status;
 
   prs_sync u_started_sync (
@@ -144,7 +147,9 @@ module top_tap (
     end
   end
 
-  assign bist_status = {result_tck & {14{done_seen}}, done_seen & (result_tck == 14'd0), done_seen, started_seen & ~done_seen, bist_start};
+  assign running = started_seen & started_tck & ~done_seen;
+
+  assign bist_status = {result_tck & {14{done_seen}}, done_seen & (result_tck == 14'd0), done_seen, running, bist_start};
 
   // DATA REGISTERS
   // One shift register serves all three; the instruction sets where tdi enters.

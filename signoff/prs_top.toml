@@ -123,17 +123,17 @@ reason = "APB request level into clk and its acknowledge back into pclk, two flo
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.access_addr*", "u_apb.access_write", "u_apb.access_wdata*"]
-reason = "the access is held in pclk registers while the request is high, and the clk side reads it only after the synchronized request. The registers have no reset and load only on an access accepted outside preset_n, so a preset_n that clears the request leaves them unchanged while the clk side may still see it"
+reason = "the access is held in pclk registers while the request is high, and the clk side reads it only after the synchronized request. The registers have no reset and load only on an access accepted outside preset_n, so a preset_n that clears the request leaves them unchanged while the clk side may still see it. The request rises one pclk after they load, so a preset_n asserted at the loading edge leaves no request over them"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg.response_rdata*", "u_cfg.response_error"]
-reason = "the response is held in clk registers without reset while the acknowledge is high, and the pclk side takes it only on the synchronized acknowledge, and never while rst_n, synchronized to pclk, is asserted"
+reason = "the response is held in clk registers without reset while the acknowledge is high, and rst_n leaves them unchanged. The pclk side loads it on the synchronized acknowledge, before apb_ready rises"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.bist_start", "u_mbist.started", "u_mbist.done"]
-reason = "BIST start bit into clk, and started and done back into tck, two flops each. Each change of the run's state moves only one of started and done, and the TAP decodes running from both after one more common stage"
+reason = "BIST start bit into clk, and started and done back into tck, two flops each. A run's start and end each move only one of started and done, and the TAP decodes running and done from both after one more common stage. rst_n after a run clears both at once, and the TAP shows running only while started is 1 both at its synchronizer and one stage later, so the one edge at which the two synchronizers can disagree shows no running"
 
 [[crossing]]
 scheme = "qualified"
@@ -155,7 +155,7 @@ reason = "in test mode each reset pin drives its domain directly, past the synch
 scheme = "reset"
 from = ["rst_n", "preset_n", "trst_n"]
 modes = ["func", "bist"]
-reason = "each reset is asserted at once and released through a two-flop synchronizer of its own domain. rst_n also has one in pclk, which holds APB completions while the clk side is in reset"
+reason = "each reset is asserted at once and released through a two-flop synchronizer of its own domain. rst_n also has one in pclk, and apb_ready is the one register that samples it, so an APB access ends once, completed or held for the clk side, whichever value that register takes as rst_n falls"
 
 # STRUCTURE
 [[allow]]
