@@ -47,6 +47,8 @@ skip() {
 step lock signoff lock
 step model python3 -m pytest -q model
 step cases python3 tests/gen/make_cases.py --check
+step reset-crossings make reset-crossings
+step reset-crossings-release make reset-crossings-release
 
 # Both sign-off runs read only the RTL and the benches, and write only to their --out folders.
 # They run one after the other beside the flow: each sizes its mutant pool to the whole machine.
@@ -83,7 +85,7 @@ wait
 passed=0
 failed=0
 echo "=== summary"
-for name in lock model cases beam-function top-function fault-tests beam-place check-flow check-floorplan beam-early \
+for name in lock model cases reset-crossings reset-crossings-release beam-function top-function fault-tests beam-place check-flow check-floorplan beam-early \
   top-floorplan top-early; do
   verdict="FAILED"
   seconds="-"
@@ -95,7 +97,7 @@ for name in lock model cases beam-function top-function fault-tests beam-place c
   else
     failed=$((failed + 1))
   fi
-  printf '%-16s %-7s %5s s\n' "$name" "$verdict" "$seconds"
+  printf '%-24s %-7s %5s s\n' "$name" "$verdict" "$seconds"
 done
 echo "ci: $passed passed, $failed failed in $(($(date +%s) - begin)) s"
 test "$failed" -eq 0
