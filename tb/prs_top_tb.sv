@@ -1584,6 +1584,8 @@ module prs_top_tb;
   localparam int STEP_PLAN_SWEEP = 17;
   localparam int STEP_ACCESS_RESET = 18;
   localparam int STEP_BIST_POLL = 19;
+  localparam int STEP_ACCESS_NEXT = 20;
+  localparam int STEP_BIST_RESET = 21;
   bit step_busy [STEPS];
   event step_progress;
   string step_what [STEPS];
@@ -3358,8 +3360,8 @@ module prs_top_tb;
   endtask
 
   // RESET_ACCESS RUN
-  // Sub-tests carrier_sum, plan_sweep, access_write and access_read, in this order. +only=NAME runs one of them
-  // alone after the bring-up.
+  // Sub-tests carrier_sum, plan_sweep, access_write, access_read, next_write and next_read, in this order.
+  // +only=NAME runs one of them alone after the bring-up.
   string only_name = "";
   realtime ready_rise_time = -1.0;
 
@@ -3559,9 +3561,265 @@ module prs_top_tb;
                    access_ended_before, falls, kind));
   endtask
 
+  // ACCESS AND THE NEXT ONE
+  // rst_n falls at the pclk edge where the ATTEN access of beam 1 raises apb_ready, taken from the same access run
+  // without a reset, a few ps either side of it, and one pclk edge before and after. The master's next access
+  // follows at once. Each must end exactly once with its own response.
+  localparam logic [31:0] NEXT_RELEASE = 32'h0000_0155;
+  localparam real EDGE_SKEW = 0.003;
+  localparam int NEXT_POINTS = 5;
+  localparam int NEXT_PHASES = 3;
+
+  // The setup edge sits at these fractions of a clk period after a rising clk edge. At 7.518 ns they keep the pclk
+  // edges of the next 13 cycles at least 0.48 ns from a rising clk edge, so a run 0.15 ns off repeats the same
+  // crossings as the run without reset.
+  real next_phase [NEXT_PHASES] = '{0.256, 0.577, 0.897};
+  real next_offset [NEXT_POINTS];
+  string next_point_name [NEXT_POINTS] = '{"one pclk before", "3 ps before", "exactly at", "3 ps after",
+                                           "one pclk after"};
+  string next_outcome [2][2][NEXT_POINTS];
+  int next_rise_edges;
+
+  initial next_offset = '{-PCLK_PERIOD, -EDGE_SKEW, 0.0, EDGE_SKEW, PCLK_PERIOD};
+
+  // completions per access, keyed by apb_started
+  bit ready_watch = 1'b0;
+  int ready_edges [int];
+  int ready_rises [int];
+  realtime ready_edge_time [int];
+  realtime ready_rise_at [int];
+
+  always @(posedge pclk) begin
+    if (ready_watch && preset_n === 1'b1 && apb_ready === 1'b1) begin
+      if (!ready_edges.exists(apb_started)) begin
+        ready_edges[apb_started] = 0;
+        ready_edge_time[apb_started] = $realtime;
+      end
+      ready_edges[apb_started]++;
+    end
+  end
+
+  always @(posedge apb_ready) begin
+    if (ready_watch) begin
+      if (!ready_rises.exists(apb_started)) begin
+        ready_rises[apb_started] = 0;
+        ready_rise_at[apb_started] = $realtime;
+      end
+      ready_rises[apb_started]++;
+    end
+  end
+
+  // The master sets up at the falling pclk edge after a request, so a request made here gets its setup edge one
+  // pclk later, `phase` ns after a rising clk edge within 0.15 ns.
+  task automatic align_setup_edge(input real phase);
+    real error;
+    for (int edges = 0; edges < 400; edges++) begin
+      @(posedge pclk);
+      error = clk_phase($realtime + PCLK_PERIOD) - phase;
+      error -= $floor(error / clk_period + 0.5) * clk_period;
+      if (abs_time(error) <= 0.15)
+        return;
+    end
+    fail($sformatf("no setup edge within 0.15 ns of %0.3f ns after a clk edge in 400 pclk cycles", phase));
+  endtask
+
+  function automatic real abs_time(real value);
+    return (value < 0.0) ? -value : value;
+  endfunction
+
+  // difference of two moments against clk, folded into half a clk period either way
+  function automatic real phase_gap(realtime later, realtime earlier);
+    real gap;
+    gap = later - earlier;
+    return gap - $floor(gap / clk_period + 0.5) * clk_period;
+  endfunction
+
+  function automatic string access_kind(bit write);
+    return write ? "write" : "read";
+  endfunction
+
+  function automatic string reset_kind(bit short_reset);
+    return short_reset ? "4-cycle" : "200 ns";
+  endfunction
+
+  function automatic string access_order(int index);
+    return (index == 0) ? "first" : "next";
+  endfunction
+
+  task automatic access_and_next(input bit write, input int phase_index, input bit short_reset, input int point);
+    logic [31:0] rdata [2];
+    bit slverr [2];
+    bit aborted [2];
+    logic [31:0] expected;
+    int first;
+    int rise_edges;
+    int edges;
+    int rises;
+    real phase;
+    realtime reference_setup;
+    realtime reference_rise;
+    realtime setup_edge;
+    realtime fall_time;
+    realtime sweep_end;
+    realtime next_start;
+    realtime first_rise;
+    bit ended_before;
+    bit broken;
+    string what;
+    string timing;
+    phase = next_phase[phase_index] * clk_period;
+    what = $sformatf("ATTEN %s, setup edge %0.3f ns after clk, %s rst_n %s the apb_ready edge", access_kind(write),
+                     phase, reset_kind(short_reset), next_point_name[point]);
+
+    // beam 1 ATTEN and beam 2 RELEASE away from their reset values
+    if (!write) begin
+      apb_wr(beam_reg(1, OFF_ATTEN), SWEEP_ATTEN);
+      apb_wr(beam_reg(2, OFF_RELEASE), NEXT_RELEASE);
+    end
+
+    // the same access without a reset
+    align_setup_edge(phase);
+    ready_rise_time = -1.0;
+    apb_transfer(write, beam_reg(1, OFF_ATTEN), SWEEP_ATTEN, rdata[0], slverr[0], aborted[0]);
+    reference_setup = apb_start_time + PCLK_PERIOD / 2.0;
+    reference_rise = ready_rise_time;
+    if (aborted[0] || slverr[0] || reference_rise < reference_setup) begin
+      fail($sformatf("%s: the access without a reset: aborted %0d, slverr %0d, apb_ready %0.3f ns after the setup edge",
+                     what, aborted[0], slverr[0], reference_rise - reference_setup));
+      return;
+    end
+    if (!write && rdata[0] !== SWEEP_ATTEN)
+      fail($sformatf("%s: the read without a reset returned %08h, expected %08h", what, rdata[0], SWEEP_ATTEN));
+    rise_edges = int'($floor((reference_rise - reference_setup) / PCLK_PERIOD + 0.001));
+    next_rise_edges = rise_edges;
+    if (rise_edges < 2) begin
+      fail($sformatf("%s: apb_ready rose %0.3f ns after the setup edge, too soon to place rst_n before it", what,
+                     reference_rise - reference_setup));
+      return;
+    end
+
+    // the access met by rst_n and the next one right after it
+    align_setup_edge(phase);
+    first = apb_started + 1;
+    ready_edges.delete();
+    ready_rises.delete();
+    ready_edge_time.delete();
+    ready_rise_at.delete();
+    ready_watch = 1'b1;
+    fork
+      begin
+        apb_transfer(write, beam_reg(1, OFF_ATTEN), SWEEP_ATTEN, rdata[0], slverr[0], aborted[0]);
+        if (write)
+          apb_transfer(1'b1, beam_reg(2, OFF_CTRL), 32'h1, rdata[1], slverr[1], aborted[1]);
+        else
+          apb_transfer(1'b0, beam_reg(2, OFF_RELEASE), '0, rdata[1], slverr[1], aborted[1]);
+        next_start = apb_start_time;
+      end
+      begin
+        wait (apb_started == first);
+        @(posedge pclk);
+        setup_edge = $realtime;
+        #(real'(rise_edges) * PCLK_PERIOD + next_offset[point]);
+        rst_n = 1'b0;
+        fall_time = $realtime;
+        clk_reset_asserted();
+
+        // released a quarter period after a clk edge
+        if (short_reset) begin
+          do begin
+            @(posedge clk);
+            #(clk_period / 4.0);
+          end while ($realtime - fall_time < 4.0 * clk_period);
+        end else begin
+          #200.0;
+          @(posedge clk);
+          #(clk_period / 4.0);
+        end
+        rst_n = 1'b1;
+        rst_release_edge = edge_count + 1;
+        rst_release_time = $realtime;
+      end
+    join
+
+    // the edge after the next access must not see apb_ready either
+    repeat (2)
+      @(posedge pclk);
+    ready_watch = 1'b0;
+    sweep_end = rst_release_time + real'(SWEEP_END - 1) * clk_period;
+    if (abs_time(phase_gap(setup_edge, reference_setup)) > 0.3)
+      fail($sformatf("%s: the setup edges of the two runs are %0.3f ns apart against clk", what,
+                     phase_gap(setup_edge, reference_setup)));
+
+    // one completion each, no error
+    broken = 1'b0;
+    for (int i = 0; i < 2; i++) begin
+      edges = ready_edges.exists(first + i) ? ready_edges[first + i] : 0;
+      rises = ready_rises.exists(first + i) ? ready_rises[first + i] : 0;
+      if (aborted[i] || slverr[i] || edges != 1 || rises != 1) begin
+        fail($sformatf("%s: %s access aborted %0d, slverr %0d, apb_ready high at %0d pclk edges, rising %0d times%s",
+                       what, access_order(i), aborted[i], slverr[i], edges, rises, ", expected once without error"));
+        broken = 1'b1;
+      end
+    end
+    if (broken)
+      return;
+
+    // before the reset, or performed after the sweep
+    first_rise = ready_rise_at[first];
+    ended_before = ready_edge_time[first] < sweep_end;
+    timing = $sformatf("apb_ready rose %0.3f ns after rst_n fell, the sweep ended %0.1f ns after it",
+                       first_rise - fall_time, sweep_end - fall_time);
+    next_outcome[int'(write)][int'(short_reset)][point] = ended_before ? "undone by rst_n" : "after the sweep";
+    if (ended_before && first_rise > fall_time)
+      fail($sformatf("%s: first access completed before the sweep ended, %s", what, timing));
+    if (point >= 3 && (!ended_before ||
+                       abs_time((first_rise - setup_edge) - (reference_rise - reference_setup)) > 0.001))
+      fail($sformatf("%s: apb_ready rose %0.3f ns after the setup edge, %0.3f ns without a reset, %s", what,
+                     first_rise - setup_edge, reference_rise - reference_setup, "so the fall missed its edge"));
+    if (next_start < sweep_end && ready_rise_at[first + 1] < sweep_end)
+      fail($sformatf("%s: next access, set up %0.1f ns after rst_n fell, raised apb_ready %0.1f ns %s", what,
+                     next_start - fall_time, sweep_end - ready_rise_at[first + 1], "before the sweep ended"));
+
+    // each access with its own effect or data
+    if (write) begin
+      expected = ended_before ? 32'h080 : SWEEP_ATTEN;
+      apb_check(beam_reg(1, OFF_ATTEN), expected, 32'hFFFF_FFFF, {what, ": ATTEN afterwards, ", timing});
+      apb_check(beam_reg(2, OFF_CTRL), 32'h1, 32'hFFFF_FFFF, {what, ": beam 2 CTRL written by the next access"});
+    end else begin
+      expected = ended_before ? SWEEP_ATTEN : 32'h080;
+      if (rdata[0] !== expected)
+        fail($sformatf("%s: first access read %08h, expected %08h, %s", what, rdata[0], expected, timing));
+      if (rdata[1] !== 32'h040)
+        fail($sformatf("%s: next access read beam 2 RELEASE as %08h, expected its reset value 00000040", what,
+                       rdata[1]));
+    end
+  endtask
+
+  task automatic access_next_sweep(input bit write);
+    string outcome;
+    for (int phase_index = 0; phase_index < NEXT_PHASES && !finished; phase_index++) begin
+      for (int short_reset = 0; short_reset < 2; short_reset++) begin
+        for (int point = 0; point < NEXT_POINTS; point++) begin
+          next_outcome[int'(write)][short_reset][point] = "-";
+          step(STEP_ACCESS_NEXT, "", 1000 * int'(write) + 100 * phase_index + 10 * short_reset + point);
+        end
+        outcome = "";
+        for (int point = 0; point < NEXT_POINTS; point++)
+          outcome = {outcome, (point == 0) ? "" : ", ", next_point_name[point], ": ",
+                     next_outcome[int'(write)][short_reset][point]};
+        note($sformatf("ATTEN %s, setup edge %0.3f ns after clk, apb_ready %0d pclk cycles after it, %s rst_n: %s",
+                       access_kind(write), next_phase[phase_index] * clk_period, next_rise_edges,
+                       reset_kind(short_reset == 1), outcome));
+      end
+    end
+  endtask
+
   task automatic run_reset_access();
     max_cycles = 100000;
-    if (only_name != "" && !(only_name inside {"carrier_sum", "plan_sweep", "access_write", "access_read"})) begin
+    if (sub_test("next_write") || sub_test("next_read"))
+      max_cycles += 100000;
+    if (only_name != "" && !(only_name inside {"carrier_sum", "plan_sweep", "access_write", "access_read", "next_write",
+                                               "next_read"})) begin
       fail({"+only names no sub-test of reset_access: '", only_name, "'"});
       return;
     end
@@ -3573,6 +3831,9 @@ module prs_top_tb;
     for (int write = 1; write >= 0; write--)
       if (sub_test((write == 1) ? "access_write" : "access_read"))
         access_reset_sweep(write == 1);
+    for (int write = 1; write >= 0; write--)
+      if (sub_test((write == 1) ? "next_write" : "next_read"))
+        access_next_sweep(write == 1);
   endtask
 
   // BIST_POLL RUN
@@ -3728,18 +3989,151 @@ module prs_top_tb;
                      first, last, upper, POLL_LOOP));
   endfunction
 
+  // BIST REGISTER ACROSS RST_N
+  // After a finished run the register is captured every six tck cycles while rst_n falls, stays low for 1 us and
+  // is released: Capture-DR, two shifts for start and running, Exit1-DR, Update-DR and Select-DR. The update
+  // writes the captured done bit to start, so start stays 1 until done clears and is never raised again, and the
+  // next capture shows that done bit as start. rst_n falls at the capture edge of the fifth loop, 3 ps either
+  // side of it, and on the falling tck edges 1.5 to 5.5 cycles later, so the first capture after the fall comes
+  // 0, 0.5, 1.5, 2.5, 3.5 or 4.5 cycles after it.
+  localparam int CAPTURE_LOOP = 6;
+  localparam int CAPTURE_WALK = 10;        // loops per walk of 60 steps
+  localparam int CAPTURE_WALKS = 3;
+  localparam int FALL_LOOP = 4;
+  localparam int BIST_RESET_POINTS = 8;
+
+  real bist_fall_offset [BIST_RESET_POINTS];
+
+  initial bist_fall_offset = '{-EDGE_SKEW, 0.0, EDGE_SKEW, 75.0, 125.0, 175.0, 225.0, 275.0};
+
+  task automatic bist_reset_point(input int point);
+    logic [63:0] loop_tms;
+    logic [63:0] tdo_bits;
+    logic [17:0] value;
+    realtime walk_start;
+    realtime fall_time;
+    realtime capture_time;
+    bit start_seen;
+    bit start_cleared;
+    int polls;
+    int index;
+    int low_captures;
+    realtime cleared_at;
+    realtime done_time;
+    string what;
+    what = $sformatf("BIST register, rst_n %0.3f ns after a capture edge", bist_fall_offset[point]);
+
+    // a finished run: start written 0, then 1
+    bist_write_start(1'b0);
+    bist_start();
+    repeat (MARCH_CYCLES)
+      @(posedge clk);
+    polls = 0;
+    do begin
+      bist_register(value);
+      polls++;
+    end while (value[2] !== 1'b1 && polls < 100);
+    if (value !== 18'h0000D) begin
+      fail($sformatf("%s: register %05h after the run, expected start, done and pass alone", what, value));
+      return;
+    end
+
+    // Select-DR, then capture loops against rst_n
+    loop_tms = '0;
+    for (int j = 0; j < CAPTURE_WALK; j++)
+      loop_tms[CAPTURE_LOOP * j +: CAPTURE_LOOP] = 6'b111000;
+    tap_walk(1, 64'h1, '0, tdo_bits);
+    walk_start = $realtime;
+    start_cleared = 1'b0;
+    low_captures = 0;
+    fork
+      begin
+        for (int walk = 0; walk < CAPTURE_WALKS; walk++) begin
+          tap_walk(CAPTURE_LOOP * CAPTURE_WALK, loop_tms, '0, tdo_bits);
+          for (int j = 0; j < CAPTURE_WALK; j++) begin
+            index = walk * CAPTURE_WALK + j;
+            capture_time = walk_start + real'(CAPTURE_LOOP * index + 2) * TCK_PERIOD;
+            start_seen = tdo_bits[CAPTURE_LOOP * j + 2];
+            if (capture_time >= fall_time && capture_time < rst_release_time)
+              low_captures++;
+            if (tdo_bits[CAPTURE_LOOP * j + 3] !== 1'b0)
+              fail($sformatf("%s: capture %0.3f ns after the fall read running %b (start %b)", what,
+                             capture_time - fall_time, tdo_bits[CAPTURE_LOOP * j + 3], start_seen));
+
+            // start holds the done bit of the capture before, which may show the run only up to 3 tck cycles
+            // after the fall
+            done_time = capture_time - real'(CAPTURE_LOOP) * TCK_PERIOD;
+            if (start_seen === 1'b0 && !start_cleared) begin
+              start_cleared = 1'b1;
+              cleared_at = done_time;
+            end
+            if (start_seen !== 1'b0 && done_time - fall_time > 3.0 * TCK_PERIOD)
+              fail($sformatf("%s: capture %0.3f ns after the fall read done %b", what, done_time - fall_time,
+                             start_seen));
+          end
+        end
+      end
+      begin
+        #(real'(CAPTURE_LOOP * FALL_LOOP + 2) * TCK_PERIOD + bist_fall_offset[point]);
+        rst_n = 1'b0;
+        fall_time = $realtime;
+        clk_reset_asserted();
+        #1000.0;
+        @(posedge clk);
+        #(clk_period / 4.0);
+        rst_n = 1'b1;
+        rst_release_edge = edge_count + 1;
+        rst_release_time = $realtime;
+      end
+    join
+
+    // the loops ran without a gap, and some captures fell inside rst_n
+    if (abs_time($realtime - walk_start - real'(CAPTURE_LOOP * CAPTURE_WALK * CAPTURE_WALKS) * TCK_PERIOD) > 0.001)
+      fail($sformatf("%s: capture loops took %0.3f ns, the timing of the captures is off", what,
+                     $realtime - walk_start));
+    if (low_captures < 3)
+      fail($sformatf("%s: only %0d captures while rst_n was low", what, low_captures));
+
+    // back to Run-Test/Idle through Capture-DR, Exit1-DR and Update-DR, which keep the start bit
+    tap_walk(4, 64'h6, '0, tdo_bits);
+
+    // result cleared, no run
+    if (start_cleared)
+      note($sformatf("%s: %0d captures while rst_n was low, done first read 0 by the capture %0.3f ns after the fall",
+                     what, low_captures, cleared_at - fall_time));
+    tap_bist_start = 1'b0;
+    bist_register(value);
+    if (value !== 18'h0)
+      fail($sformatf("%s: register %05h long after rst_n, expected 0", what, value));
+    apb_check(ADDR_STATUS, 32'h0, 32'hC, {what, ": STATUS BIST bits after rst_n"});
+  endtask
+
+  // Sub-tests bist_poll and bist_reset, in this order; +only=NAME runs one of them alone.
   task automatic run_bist_poll();
     max_cycles = 200000;
-    if (only_name != "" && only_name != "bist_poll") begin
+    if (sub_test("bist_reset"))
+      max_cycles += 240000;
+    if (only_name != "" && !(only_name inside {"bist_poll", "bist_reset"})) begin
       fail({"+only names no sub-test of bist_poll: '", only_name, "'"});
       return;
     end
     bring_up();
     tap_instruction(IR_BIST);
-    for (int run = 0; run < POLL_RUNS && !finished; run++)
-      step(STEP_BIST_POLL, "", run);
-    poll_coverage("end", 0, POLL_LOOP - 1, 1'b1);
-    poll_coverage("start", 1, POLL_RUNS - 1, 1'b0);
+    if (sub_test("bist_poll")) begin
+      for (int run = 0; run < POLL_RUNS && !finished; run++)
+        step(STEP_BIST_POLL, "", run);
+      poll_coverage("end", 0, POLL_LOOP - 1, 1'b1);
+      poll_coverage("start", 1, POLL_RUNS - 1, 1'b0);
+    end
+
+    // rst_n ends the run the poll left going
+    if (sub_test("bist_reset")) begin
+      clk_reset(4);
+      repeat (SWEEP_END)
+        @(posedge clk);
+      for (int point = 0; point < BIST_RESET_POINTS && !finished; point++)
+        step(STEP_BIST_RESET, "", point);
+    end
   endtask
 
   bit across_write;
@@ -3904,6 +4298,23 @@ module prs_top_tb;
       @(step_progress);
     poll_run(step_argument[STEP_BIST_POLL]);
     step_busy[STEP_BIST_POLL] = 1'b0;
+    ->step_progress;
+  end
+
+  initial forever begin
+    while (!step_busy[STEP_ACCESS_NEXT])
+      @(step_progress);
+    access_and_next(step_argument[STEP_ACCESS_NEXT] >= 1000, step_argument[STEP_ACCESS_NEXT] / 100 % 10,
+                    step_argument[STEP_ACCESS_NEXT] / 10 % 10 == 1, step_argument[STEP_ACCESS_NEXT] % 10);
+    step_busy[STEP_ACCESS_NEXT] = 1'b0;
+    ->step_progress;
+  end
+
+  initial forever begin
+    while (!step_busy[STEP_BIST_RESET])
+      @(step_progress);
+    bist_reset_point(step_argument[STEP_BIST_RESET]);
+    step_busy[STEP_BIST_RESET] = 1'b0;
     ->step_progress;
   end
 
