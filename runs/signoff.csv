@@ -2,8 +2,8 @@ name,figure,value
 prs_beam,bench_latency_cycles,7
 prs_beam,bench_samples_per_cycle,1
 prs_beam,bench_weight_refresh_cycles,256
-prs_beam,bench_workload_end_ns,374116
-prs_beam,bench_workload_start_ns,358719
+prs_beam,bench_workload_end_ns,419111
+prs_beam,bench_workload_start_ns,403714
 prs_beam,cell_area_um2,541250
 prs_beam,core_area_um2,1.50354e+06
 prs_beam,die_area_um2,1.55644e+06
@@ -19,8 +19,8 @@ prs_beam,wire_length_um,1.73274e+06
 prs_top,bench_latency_cycles,7
 prs_top,bench_samples_per_cycle,1
 prs_top,bench_weight_refresh_cycles,256
-prs_top,bench_workload_end_ns,374116
-prs_top,bench_workload_start_ns,358719
+prs_top,bench_workload_end_ns,419111
+prs_top,bench_workload_start_ns,403714
 prs_top,cell_area_um2,187282
 prs_top,core_area_um2,8.12689e+06
 prs_top,die_area_um2,8.30034e+06
