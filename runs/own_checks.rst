@@ -22,6 +22,32 @@ input and failed as it should. The damaged inputs were scratch copies under
      - a run cut by a 1 s time-out; a program that prints no BENCH line
        (the script's run function called directly)
      - a time-out failure; a missing verdict failure
+   * - ``make reset-crossings``
+     - release 1.3's RTL (``862cce0``, ``make reset-crossings-release``,
+       which requires this failure)
+     - clk_side_ready (``u_reset_clk_pclk.release_second``) into
+       ``u_apb.request``, ``u_apb.apb_slverr`` and ``u_apb.apb_rdata``
+       through the response gate, "RESET CROSSINGS FAIL: 7 found, 3 not
+       listed", exit 1
+   * - ``make reset-crossings``
+     - RTL copies with ``& preset_n`` taken out of the access gate's
+       enable; ``preset_n & bist_start`` fed into the telemetry; the
+       response gate's test enable on the clk domain's
+     - the ``u_apb.access_*`` entry matches nothing; the pin and
+       ``u_tap.bist_start`` (trst_n into rst_n) unlisted; apb_rdata fed by
+       ``u_reset_clk.release_second`` through SCE unlisted; exit 1
+   * - ``make reset-crossings``
+     - RTL that does not elaborate; a damaged list file; no ``yosys`` on
+       the path; a missing Liberty file of the kit
+     - exit 2, a fault, in each
+   * - testbench, ``next_write``, ``next_read``, ``bist_reset``
+     - a mutated copy of the bench: ``apb_ready`` forced over one more
+       pclk edge, expected values swapped (ATTEN 0x080 and 0x10C, CTRL 0,
+       RELEASE 0x155), the reference edge moved one pclk, an ``rst_n``
+       during a run still going, the done allowance cut to 2 tck cycles
+     - BENCH FAIL in that sub-test with the matching message ("apb_ready
+       high at 2 pclk edges", "the fall missed its edge", running 1 before
+       and 25 ns after the fall, done at the capture 125 ns after the fall)
    * - ``model/test_prs_model.py``, saturating sum
      - release 1.2's model, which wraps the sum
      - ``assert 738197504 == 4294967295``, 1 failed

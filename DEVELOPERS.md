@@ -114,7 +114,8 @@ rebuild must see, are in `runs/rebuild.rst` (Release 1.1 rebuild, first try):
 ## Landing checks
 
 `make ci` (through `.ci/run` on a clean clone) runs the lock comparison,
-the model tests, the case check, both levels' function groups of sign-off
+the model tests, the case check, the reset crossing listing on `rtl/` and
+on release 1.3's RTL (which must fail), both levels' function groups of sign-off
 (design, bench, coverage, mutants), the partition to global placement with
 the flow and floorplan checks, the partition's early sign-off, the
 top's floorplan with its early sign-off, and `make fault-tests` (the bench
@@ -122,7 +123,8 @@ on release 1.2's RTL and on `rtl/`, each release 1.2 fault's test alone). The st
 the summary gives each one's wall time. The landings of 2026-12-25 and
 2026-12-26 took 737 s and 770 s on an otherwise idle machine; a dry run
 beside a full flow took 1,628 s, and one beside both levels' sign-off
-1,297 s (release 1.3).
+1,297 s (release 1.3). A dry run of release 1.4's CI beside the
+partition's flow took 710 s.
 
 `make signoff` starts the two levels side by side (`make -j2`). Each
 stage's flow make runs with `-j1`, since the do- targets of one stage have

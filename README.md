@@ -76,13 +76,15 @@ Test command (what CI runs): `make ci`.
 
 | Target | What it does |
 |---|---|
-| `make ci` | lock, model tests, case check, then bench, coverage and mutants on both levels beside the partition's flow to placement with its checks, early sign-off of the placed partition and of the top's floorplan |
+| `make ci` | lock, model tests, case check, reset crossings, then bench, coverage and mutants on both levels beside the partition's flow to placement with its checks, early sign-off of the placed partition and of the top's floorplan |
 | `make signoff` | both levels from a clean checkout to GDS, the partition's `signoff run --release` beside the top's flow, then the top's, then every own check below, side by side with their logs in `build/own_checks/` (stages keyed by content, see `DEVELOPERS.md`; run times in `runs/release.rst`) |
 | `make handoff` | every hand-off view of both levels under `build/handoff/`: GDS (the top with the partition merged), LEF abstracts, the partition's slow, typical and fast Liberty views, netlists with and without supplies, SPEF and resolved SDC per mode and corner, IR and EM tables per rail, the trunk width report and the pin orders; it reads finished results and fails on a missing, empty or stale one |
 | `make beam-final`, `make top-final` | one level to GDS through its repair rounds and the targeted repair, and at the top the trunk's widening (`beam-place`, `beam-routed`, `beam-eco`, `top-place`, `top-routed`, `top-eco`, `top-patch` and the other stages likewise) |
 | `make top-beam-views` | the partition's LEF abstract and one Liberty view a corner, each written in a session of its own |
 | `make check-flow`, `make check-floorplan` | the placement-time checks of CI |
 | `make scan-sim`, `make netlist-xcheck`, `make netlist-bist` | scan shift, four-state reset and memory BIST simulations of the final netlists, BIST with planted faults |
+| `make reset-crossings` | every path from a register of one reset into a register of another, or from a reset into the logic of a register without reset, in the top's RTL in functional mode, each listed with its reason in `scripts/reset_crossings.toml` (`make reset-crossings-release`: the same on release 1.3's RTL, which must fail) |
+| `make fault-tests` | the bench on release 1.2's RTL and on `rtl/`, each release 1.2 fault's directed test alone: fails on the release, passes now |
 | `make bist-fault` | the bench's BIST run with one SRAM's write enable held at 1, on the RTL |
 | `make flat-sta`, `make trunk-width`, `make check-layout` | flat timing across the hierarchy in func, shift and bist, clock trunk width, layout targets |
 | `make antenna-strict` | the kit's antenna deck read layer by layer on each level's final GDS, the top's with the partitions in it (20 to 40 minutes) |
