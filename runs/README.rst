@@ -798,6 +798,39 @@ Liberty timing only (no layout of the macro clock branch yet).
        own check passes, flat timing +0.109 ns in shift
      - cells 187,282; wire 1.514 m; die 4,879.68 x 1,701
 
+   * - beam-23
+     - prs_beam
+     - ``862cce0``, fresh clone, empty build, ``make beam-final``
+       (``rebuild.rst``, Release 1.4)
+     - the keyed chain to the targeted repair (8 threads) on a new machine;
+       sign-off with ``--release`` inside the ``make signoff`` of
+       ``ade86c4`` and of ``1c05db6``
+     - +0.022 at sign-off
+     - 0
+     - +0.073 at sign-off
+     - 0
+     - the layout of run beam-22 again; power 21.76 mW with the bench of
+       release 1.4; record failed on the bench's workload times at
+       ``ade86c4``, renewed (``b679291``)
+     - cells 541,250, 52.6%; wire 1.733 m
+
+   * - top-18
+     - prs_top
+     - ``f8f47b5`` (release 1.4), on run beam-23's hand-off; the record
+       renewed on this build (``0ade38f``)
+     - the keyed chain to the trunk widening (8 threads) inside the ``make
+       signoff`` of ``ade86c4``; sign-off with ``--release`` again in that
+       of ``1c05db6``
+     - +0.260 at sign-off (shift +0.066)
+     - 0
+     - +0.057 at sign-off
+     - 0
+     - 16 tapered trunk segments, 11 widened, 3 left at 0.2 um (``make
+       trunk-width`` fails, ``signoff/pending``); with blocking nets routed
+       again the router changed a trunk net (FLW-0989); 5,928 excepted
+       endpoints; flat timing +0.066 ns in shift
+     - cells 188,342; wire 1.516 m; die 4,879.68 x 1,701
+
 Records
 -------
 
@@ -834,7 +867,7 @@ Records
 * ``handoff.rst``: the hand-off run on the release build, with excerpts of
   the IR, EM and supply-tap tables and of the trunk width report.
 * ``images/``: the placed partition (run beam-4) and top (run top-2), the
-  routed partition (run beam-22) and top (run top-17) of release 1.3,
+  routed partition (run beam-23) and top (run top-18) of release 1.4,
   a close picture of the trunk's drop onto ``u_beam1/clk``
   (``prs_top_clk_drop.png``) and the README's small copy of the top
   (``make images``).

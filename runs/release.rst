@@ -1,3 +1,46 @@
+Release 1.4
+===========
+
+Release 1.4 mends two faults of release 1.3's top RTL and lays the top out
+again on the partition's unchanged layout (runs beam-23 and top-18,
+``rebuild.rst``, Release 1.4):
+
+* an ``rst_n`` fall at the pclk edge that completes an APB access could
+  end it while keeping it requested, so that the master's next access was
+  never loaded and the old one's acknowledge completed it (``top_apb``);
+* ``rst_n`` after a finished BIST run clears started and done at once, and
+  the TAP could show running for one capture (``top_tap``).
+
+Only ``apb_ready`` now samples ``rst_n``'s pclk synchronizer, and every
+other effect of a completion follows it or precedes it, so that either
+value it takes as ``rst_n`` falls ends the access once. The request rises
+one pclk after the access registers load, so a ``preset_n`` at the loading
+edge leaves no request over them. Running needs started at the
+synchronizer's output as well as one stage later. ``make reset-crossings``
+lists the top's reset-domain crossings against written reasons: one
+crossing and one reset read by the access registers' gate, both listed.
+On release 1.3's RTL it finds three more and fails, which CI also runs.
+The bench's new sub-tests (``next_write``, ``next_read``, ``bist_reset``)
+pass on release 1.3's RTL as well, since a simulation without delays
+cannot show a flop that samples a change differently from its neighbours.
+
+The final ``make signoff`` ran in a fresh clone of ``1c05db6`` laid at the
+build folder of runs beam-23 and top-18, which it found up to date stage
+by stage, 8 threads a stage.
+
+* ``SIGNOFF PASS prs_beam: 30 passed`` with ``--release`` (run beam-23).
+* ``SIGNOFF PASS prs_top: 31 passed`` with ``--release`` (run top-18),
+  DRC with the kit's extra rules and the signed-off partition as a black
+  box, the record renewed on this build (``0ade38f``).
+* Own checks on that build: ``flat-sta`` (shift setup +0.066 ns),
+  ``check-layout``, ``tm2-spacing``, ``antenna-strict`` (0 gate shapes at
+  both levels), ``scan-sim``, ``netlist-xcheck``, ``netlist-bist``,
+  ``bist-fault``, ``fault-tests`` and ``ir-em`` (VDD 0.834%, VSS 0.827% at
+  1.25 x peak, est.) pass. ``trunk-width`` fails with 3 segments at 0.2 um
+  (``signoff/pending``, ``trunk_width``), so release 1.4 is not signed off
+  as a whole. MAKE_LINE
+* ``make handoff`` read that build and both sign-offs (``handoff.rst``).
+
 Release 1.3
 ===========
 
