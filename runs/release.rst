@@ -38,7 +38,8 @@ by stage, 8 threads a stage.
   ``bist-fault``, ``fault-tests`` and ``ir-em`` (VDD 0.834%, VSS 0.827% at
   1.25 x peak, est.) pass. ``trunk-width`` fails with 3 segments at 0.2 um
   (``signoff/pending``, ``trunk_width``), so release 1.4 is not signed off
-  as a whole. MAKE_LINE
+  as a whole. ``make signoff`` ended ``signoff: 12 passed, 1 failed``, the
+  failure ``trunk-width``.
 * ``make handoff`` read that build and both sign-offs (``handoff.rst``).
 
 Release 1.3

@@ -58,7 +58,7 @@ read that build (`runs/handoff.rst`).
 | mutants | 26 of 30, 14 of 20 in control | partition 26 of 30 (one set aside) and 19 of 20; top 28 of 30 and 16 of 20, one of each of the top's proved equivalent | sign-off, beam-23 and top-18 | met |
 | power, peak workload | about 145 mW (the plan's estimate) | 106.62 mW in all, 21.76 mW a partition (est.) | sign-off power, beam-23 and top-18 | below the estimate |
 | static IR drop at 1.25 x peak | under 2% per rail over both levels | VDD 0.834%, VSS 0.827% | `make ir-em` on sign-off's ir, beam-23 and top-18 | met (est.) |
-| supply EM at 1.25 x peak | under 50% of the LEF limit | every wire and via of both levels passes; the highest load is 69.8% of the bar, on a 0.26 um Metal1 wire of the partition's VDD, and 59.3% on TopMetal2 at the top's east VDD tap | `make ir-em`, beam-23 and top-18 | met (est.) |
+| supply EM at 1.25 x peak | under 50% of the LEF limit | every wire and via of both levels passes; the highest load is 92.5% of the bar, on a 0.26 um Metal1 wire of the top's VSS at (2565.9, 1568.7), 63.3% there in release 1.3; 69.8% in the partition, and 59.3% on TopMetal2 at the top's east VDD tap | `make ir-em`, beam-23 and top-18 | met (est.) |
 | clock trunk width | double width from root to each partition pin | 0.4 um on Metal2 to Metal5 but at 3 Metal2 pin accesses at 0.2 um: the router tapered 16 segments at pins, and the widening stage widened 11, the others standing 0.165 to 0.19 um from a signal wire; with those wires routed again the router changed a trunk net | `make trunk-width`, top-18 | open (`signoff/pending`) |
 | antennas, read layer by layer | the kit's ratios (200 for cumulative metal without a diode) | partition: 0 gate shapes, 160 of 161 inputs with a diode in the abstract (`clk` aside); top, read with the partitions in it: 0 gate shapes; sign-off's antenna check and DRC pass | `make antenna-strict`, beam-23 and top-18 | met |
 | TopMetal2 spacing (TM2.bR) | 5 um | closest wide parallel runs 5.000 um | `make tm2-spacing`, top-18 | met |
