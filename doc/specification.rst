@@ -79,13 +79,14 @@ one side never changes what the other side may still take.
 
 ``rst_n`` also has a synchronizer in pclk, and one APB register samples its
 output: ``apb_ready`` rises only while it shows the clk side out of reset.
-The response is loaded from the synchronized acknowledge before that edge,
-and the request falls and the error shows only after ``apb_ready`` has
-risen. An ``rst_n`` that falls at the completing edge therefore ends the
-access in one of two ways, whichever value ``apb_ready`` takes. Either the
-access completes with its own response and the reset then undoes it, or
-``apb_ready`` stays low and the clk side performs the access again after
-the sweep.
+At the completing edge the response loads from the synchronized
+acknowledge and the request falls, and neither reads that synchronizer; the
+error shows only with ``apb_ready``. An ``rst_n`` that falls at the
+completing edge therefore ends the access in one of two ways, whichever
+value ``apb_ready`` takes. Either the access completes with its own response
+and the reset then undoes it, or ``apb_ready`` stays low, the master keeps
+the access on the bus, and the slave takes it again once it has seen the
+acknowledge low: the clk side performs it after the sweep.
 
 .. list-table:: Effect of one reset alone
    :header-rows: 1
@@ -401,11 +402,13 @@ synchronizer, with address, direction and write data held stable in pclk
 registers. The clk side (``top_cfg``) performs the access and raises an
 acknowledge, with read data and error held in clk registers until the
 request falls. The pclk side completes the access with ``apb_ready`` for one
-cycle, lowers the request in the cycle after and waits for the acknowledge
-to fall before it starts another. The access registers load one cycle
+cycle, lowers the request at that same edge and waits for the acknowledge
+to fall before it takes another. The access registers load one cycle
 before the request rises, so a ``preset_n`` asserted at either edge never
-leaves a request over registers that missed their load. An access takes
-about 9 pclk cycles. Only one access is in flight.
+leaves a request over registers that missed their load. Only one access is
+in flight. With ``pclk`` at 25 MHz and ``clk`` at 133 MHz, an access takes
+at most 8 pclk cycles from its setup edge to the edge that samples
+``apb_ready``, whether it comes alone or right after another.
 
 Configuration bus
 ~~~~~~~~~~~~~~~~~

@@ -55,9 +55,11 @@ module top_apb (
   assign answered = request & acknowledge_pclk & ~apb_ready;
 
   // apb_ready is the only register that samples clk_side_ready, which rst_n clears at any time
-  // against pclk. The response loads before it and the request clear and the error follow it, so
-  // either the access completes with its own response before the reset, or apb_ready stays low and
-  // the request waits for the clk side to perform the access again after its sweep.
+  // against pclk. At the completing edge (answered) the response loads and the request falls
+  // without reading it, and apb_ready rises if it shows the clk side out of reset. So either the
+  // access completes with its own response, or apb_ready stays low, the master still holds the
+  // access, and accept takes it again once the acknowledge is seen low: the clk side performs it
+  // after its sweep.
   always_ff @(posedge pclk or negedge preset_n) begin
     if (!preset_n) begin
       taken <= 1'b0;
@@ -68,7 +70,7 @@ module top_apb (
 
       if (taken) begin
         request <= 1'b1;
-      end else if (apb_ready) begin
+      end else if (answered) begin
         request <= 1'b0;
       end
 

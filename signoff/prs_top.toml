@@ -155,7 +155,7 @@ reason = "in test mode each reset pin drives its domain directly, past the synch
 scheme = "reset"
 from = ["rst_n", "preset_n", "trst_n"]
 modes = ["func", "bist"]
-reason = "each reset is asserted at once and released through a two-flop synchronizer of its own domain. rst_n also has one in pclk, and apb_ready is the one register that samples it, so an APB access ends once, completed or held for the clk side, whichever value that register takes as rst_n falls"
+reason = "each reset is asserted at once and released through a two-flop synchronizer of its own domain. rst_n also has one in pclk, and apb_ready is the one register that samples it. The request falls and the response loads at the completing edge without reading it, so an APB access ends once whichever value apb_ready takes as rst_n falls. It completes, or it stays on the bus, is taken again once the acknowledge is seen low and is performed after the sweep"
 
 # STRUCTURE
 [[allow]]

@@ -295,6 +295,11 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_m
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+# A level may route some nets ahead of the rest (ECO_PRE_ROUTE_TCL, with route_args): the router then
+# keeps their wires and routes the others around them.
+if {[info exists ::env(ECO_PRE_ROUTE_TCL)] && $::env(ECO_PRE_ROUTE_TCL) ne ""} {
+  source $::env(ECO_PRE_ROUTE_TCL)
+}
 detailed_route {*}$route_args
 # Nets within ANTENNA_RATIO_MARGIN percent of an antenna ratio get a diode as well.
 source $::env(COMMON_FLOW)/antenna_margin.tcl
