@@ -12,11 +12,13 @@ input and failed as it should. The damaged inputs were scratch copies under
      - Bad input
      - What it printed or did
    * - ``make fault-tests``
-     - release 1.2's RTL expected to pass (``FAULT_TESTS_OLD_VERDICT=PASS``)
-     - five "expected PASS: UNEXPECTED" lines, "5 of 10 verdicts as
+     - the RTL of releases 1.2 and 1.4 expected to pass
+       (``FAULT_TESTS_OLD_VERDICT=PASS``)
+     - six "expected PASS: UNEXPECTED" lines, "6 of 12 verdicts as
        expected", exit 1
    * - ``make fault-tests``
-     - a release commit that does not exist (``FAULT_TESTS_RELEASE=0000000``)
+     - a release commit that does not exist (``FAULT_TESTS_RELEASE=0000000``
+       or ``FAULT_TESTS_RELEASE_1_4=0000000``)
      - "git archive 0000000 rtl failed", exit 1
    * - ``make fault-tests``
      - a run cut by a 1 s time-out; a program that prints no BENCH line
@@ -48,6 +50,11 @@ input and failed as it should. The damaged inputs were scratch copies under
      - BENCH FAIL in that sub-test with the matching message ("apb_ready
        high at 2 pclk edges", "the fall missed its edge", running 1 before
        and 25 ns after the fall, done at the capture 125 ns after the fall)
+   * - testbench, ``apb_timing``
+     - release 1.4's RTL (``811e3dc``), in ``make fault-tests``
+     - BENCH FAIL for every beam window and for the plan and log windows
+       right after another access: 9 pclk cycles against 8 allowed (104
+       of 104 beam accesses, 87 and 52 of 104 plan and log accesses)
    * - ``model/test_prs_model.py``, saturating sum
      - release 1.2's model, which wraps the sum
      - ``assert 738197504 == 4294967295``, 1 failed

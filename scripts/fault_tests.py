@@ -16,13 +16,14 @@ import netlist_sim_models as models  # noqa: E402
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BENCH_LINE = re.compile(r"^BENCH (?:PASS|FAIL)\b.*$", re.M)
 
-# one test for each fault of release 1.2, each a run of the top's bench alone
+# one test for each fault of a release, each a run of the top's bench alone on that release's RTL and on rtl/
 TESTS = [
-    ("access_write", ["+test=reset_access", "+only=access_write"]),
-    ("access_read", ["+test=reset_access", "+only=access_read"]),
-    ("bist_poll", ["+test=bist_poll"]),
-    ("carrier_sum", ["+test=reset_access", "+only=carrier_sum"]),
-    ("plan_sweep", ["+test=reset_access", "+only=plan_sweep"]),
+    ("access_write", ["+test=reset_access", "+only=access_write"], "1.2"),
+    ("access_read", ["+test=reset_access", "+only=access_read"], "1.2"),
+    ("bist_poll", ["+test=bist_poll"], "1.2"),
+    ("carrier_sum", ["+test=reset_access", "+only=carrier_sum"], "1.2"),
+    ("plan_sweep", ["+test=reset_access", "+only=plan_sweep"], "1.2"),
+    ("apb_timing", ["+test=apb_timing"], "1.4"),
 ]
 
 # Verilator options of the sign-off bench build, as scripts/bist_fault.py gives them
@@ -53,8 +54,8 @@ def run(command, log, timeout, what, cwd=ROOT):
     return result.returncode, time.time() - start
 
 
-def export_release(revision, out):
-    folder = os.path.join(out, "release")
+def export_release(revision, out, name):
+    folder = os.path.join(out, f"release_{name}")
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
     archive = subprocess.run(["git", "-C", ROOT, "archive", revision, "rtl"], capture_output=True)
@@ -118,12 +119,15 @@ def run_test(design, bench, out, test, plusargs, timeout):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="directed tests of the release 1.2 faults, on rtl/ and on release 1.2")
+    parser = argparse.ArgumentParser(description="directed tests of the faults of releases 1.2 and 1.4, on rtl/ and on "
+                                                 "the release that holds each fault")
     parser.add_argument("--design", default=os.path.join(ROOT, "designs", "prs_top.json"))
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"))
     parser.add_argument("--release", default="94d5e4b", help="git revision of release 1.2")
+    parser.add_argument("--release-1.4", dest="release_1_4", default="811e3dc", help="git revision of release 1.4")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--tests", nargs="+", choices=[name for name, _ in TESTS], default=[name for name, _ in TESTS])
+    parser.add_argument("--tests", nargs="+", choices=[name for name, _, _ in TESTS],
+                        default=[name for name, _, _ in TESTS])
     parser.add_argument("--old-verdict", choices=["PASS", "FAIL"], default="FAIL",
                         help="verdict expected on the release")
     parser.add_argument("--new-verdict", choices=["PASS", "FAIL"], default="PASS", help="verdict expected on --rtl")
@@ -140,23 +144,26 @@ def main():
                 raise FaultTestError(f"tool {tool} not found")
         with open(args.design) as handle:
             design = json.load(handle)
+        # a release's build runs the tests of its faults, the build of rtl/ runs them all
+        revisions = {"1.2": args.release, "1.4": args.release_1_4}
+        chosen = [(test, plusargs, release) for test, plusargs, release in TESTS if test in args.tests]
         builds = [
-            (f"release {args.release}", export_release(args.release, out), os.path.join(out, "old"),
-             args.old_verdict),
-            ("rtl", os.path.abspath(args.rtl), os.path.join(out, "new"), args.new_verdict),
+            (f"release {revisions[name]}", export_release(revisions[name], out, name), os.path.join(out, f"old_{name}"),
+             args.old_verdict, [test for test in chosen if test[2] == name])
+            for name in sorted({release for _, _, release in chosen})
         ]
+        builds.append(("rtl", os.path.abspath(args.rtl), os.path.join(out, "new"), args.new_verdict, chosen))
         benches = [build(design, rtl, folder, args.jobs, args.build_timeout, label)
-                   for label, rtl, folder, _ in builds]
+                   for label, rtl, folder, _, _ in builds]
     except (FaultTestError, models.ModelError, OSError, KeyError, json.JSONDecodeError) as error:
         say(f"fault-tests: FAIL {error}")
         return 1
 
     jobs = []
-    plusargs = dict(TESTS)
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        for (label, _, folder, expected), bench in zip(builds, benches):
-            for test in args.tests:
-                future = pool.submit(run_test, design, bench, folder, test, plusargs[test], args.timeout)
+        for (label, _, folder, expected, tests), bench in zip(builds, benches):
+            for test, plusargs, _ in tests:
+                future = pool.submit(run_test, design, bench, folder, test, plusargs, args.timeout)
                 jobs.append((test, label, expected, future))
         unexpected = 0
         for test, label, expected, future in jobs:

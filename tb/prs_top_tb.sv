@@ -1586,6 +1586,8 @@ module prs_top_tb;
   localparam int STEP_BIST_POLL = 19;
   localparam int STEP_ACCESS_NEXT = 20;
   localparam int STEP_BIST_RESET = 21;
+  localparam int STEP_APB_TIMING_RUN = 22;
+  localparam int STEP_TIMED_SEQUENCE = 23;
   bit step_busy [STEPS];
   event step_progress;
   string step_what [STEPS];
@@ -3360,7 +3362,7 @@ module prs_top_tb;
   endtask
 
   // RESET_ACCESS RUN
-  // Sub-tests carrier_sum, plan_sweep, access_write, access_read, next_write and next_read, in this order.
+  // Sub-tests carrier_sum, plan_sweep, access_write, access_read, next_write, next_read and apb_timing, in this order.
   // +only=NAME runs one of them alone after the bring-up.
   string only_name = "";
   realtime ready_rise_time = -1.0;
@@ -3818,8 +3820,10 @@ module prs_top_tb;
     max_cycles = 100000;
     if (sub_test("next_write") || sub_test("next_read"))
       max_cycles += 100000;
+    if (sub_test("apb_timing"))
+      max_cycles += 150000;
     if (only_name != "" && !(only_name inside {"carrier_sum", "plan_sweep", "access_write", "access_read", "next_write",
-                                               "next_read"})) begin
+                                               "next_read", "apb_timing"})) begin
       fail({"+only names no sub-test of reset_access: '", only_name, "'"});
       return;
     end
@@ -3834,6 +3838,8 @@ module prs_top_tb;
     for (int write = 1; write >= 0; write--)
       if (sub_test((write == 1) ? "next_write" : "next_read"))
         access_next_sweep(write == 1);
+    if (sub_test("apb_timing"))
+      step(STEP_APB_TIMING_RUN, "", 0);
   endtask
 
   // BIST_POLL RUN
@@ -4155,6 +4161,257 @@ module prs_top_tb;
     step(STEP_ACCESS_ACROSS, what, 0);
   endtask
 
+  // APB TIMING RUN
+  // Every window is accessed alone, TIMING_IDLE clk cycles after the last access, and right after another access,
+  // each at several phases of the setup edge against clk. An access counts the pclk cycles from its setup edge to
+  // the edge that samples apb_ready, both included.
+  localparam int TIMING_LIMIT = 8;
+  localparam int TIMING_IDLE = 200;
+  localparam int TIMING_PHASES = 8;
+  localparam int TIMING_CHAINS = 4;
+  localparam int WINDOWS = 11;
+  localparam int TIMING_BIN = 5;
+  localparam int TIMING_ENTRY = 255;
+  localparam logic [31:0] TIMING_VALUE = 32'h0000_0100;
+
+  typedef struct {
+    int window;
+    bit write;
+    logic [15:0] addr;
+    logic [31:0] data;
+    bit check;
+    logic [31:0] expected;
+  } timed_t;
+
+  timed_t timed_queue [$];
+  int timed_cycles [$];
+  real timed_phase;
+  int timed_best [WINDOWS][2];             // index 0 alone, 1 right after another
+  int timed_worst [WINDOWS][2];
+  int timed_count [WINDOWS][2];
+  int timed_over [WINDOWS][2];
+  string timed_worst_case [WINDOWS][2];
+
+  // windows 0 top, 1 to 4 beam registers, 5 to 8 beam masks, 9 plan, 10 log
+  function automatic string window_name(int window);
+    if (window == 0)
+      return "top registers";
+    if (window <= 4)
+      return $sformatf("beam %0d registers", window - 1);
+    if (window <= 8)
+      return $sformatf("beam %0d masks", window - 5);
+    return (window == 9) ? "carrier plan" : "event log";
+  endfunction
+
+  // the same window type of the next beam
+  function automatic int partner_window(int window);
+    if (window >= 1 && window <= 4)
+      return 1 + window % 4;
+    if (window >= 5 && window <= 8)
+      return 5 + (window - 4) % 4;
+    return window;
+  endfunction
+
+  // Writes repeat the values of the preload, so every read except the log's has a known answer.
+  function automatic timed_t window_access(int window, bit write);
+    timed_t access;
+    access.window = window;
+    access.write = write;
+    access.data = '0;
+    access.check = !write;
+    access.expected = TIMING_VALUE;
+    if (window == 0) begin
+      access.addr = write ? ADDR_LOG_CTRL : ADDR_ID;
+      access.expected = TOP_ID;
+    end else if (window <= 4) begin
+      access.addr = beam_reg(window - 1, OFF_ATTEN);
+      access.data = TIMING_VALUE;
+    end else if (window <= 8) begin
+      access.addr = mask_addr(window - 5, TIMING_BIN);
+      access.data = TIMING_VALUE;
+    end else if (window == 9) begin
+      // a high word write commits the staging register to the SRAM, a low word read reads it
+      access.addr = plan_addr(TIMING_ENTRY, write);
+      access.data = 32'(UNITY);
+      access.expected = 32'hFFFF_FFFF;
+    end else begin
+      access.addr = log_addr(0, 1'b0);
+      access.check = 1'b0;
+    end
+    return access;
+  endfunction
+
+  function automatic void timed_record(timed_t access, int kind, int cycles, string detail);
+    int window;
+    window = access.window;
+    if (timed_count[window][kind] == 0 || cycles < timed_best[window][kind])
+      timed_best[window][kind] = cycles;
+    if (cycles > timed_worst[window][kind]) begin
+      timed_worst[window][kind] = cycles;
+      timed_worst_case[window][kind] = detail;
+    end
+    if (cycles > TIMING_LIMIT)
+      timed_over[window][kind]++;
+    timed_count[window][kind]++;
+  endfunction
+
+  // The queue's accesses run back to back, the first after the idle time with its setup edge at timed_phase.
+  task automatic timed_sequence();
+    timed_t access;
+    timed_t previous;
+    int cycles;
+    real setup_phase;
+    logic [31:0] rdata;
+    bit slverr;
+    string detail;
+    timed_cycles.delete();
+    repeat (TIMING_IDLE)
+      @(posedge clk);
+    align_setup_edge(timed_phase);
+    @(negedge pclk);
+    for (int i = 0; i < timed_queue.size() && !finished; i++) begin
+      access = timed_queue[i];
+
+      // setup phase
+      apb_addr = access.addr;
+      apb_write = access.write;
+      apb_wdata = access.data;
+      apb_sel = 1'b1;
+      apb_enable = 1'b0;
+      apb_started++;
+      apb_start_time = $realtime;
+      setup_phase = clk_phase($realtime + PCLK_PERIOD / 2.0);
+
+      // access phase
+      @(negedge pclk);
+      apb_enable = 1'b1;
+
+      // apb_ready comes from a pclk register, so its level at a falling edge is what the next rising edge samples.
+      cycles = 2;
+      while (apb_ready !== 1'b1) begin
+        @(negedge pclk);
+        cycles++;
+        if (cycles > 6000) begin
+          fail($sformatf("APB timing: %s of %04h never completed", access_kind(access.write), access.addr));
+          finish_run();
+          return;
+        end
+      end
+      rdata = apb_rdata;
+      slverr = apb_slverr;
+
+      // next setup phase or idle
+      @(negedge pclk);
+      if (i == timed_queue.size() - 1)
+        apb_idle();
+      apb_count++;
+
+      if (i == 0)
+        detail = "alone";
+      else
+        detail = $sformatf("right after a %s of %s", access_kind(previous.write), window_name(previous.window));
+      detail = $sformatf("%s of %04h %s, setup edge %0.3f ns after clk", access_kind(access.write), access.addr,
+                         detail, setup_phase);
+      timed_record(access, (i == 0) ? 0 : 1, cycles, detail);
+      timed_cycles.push_back(cycles);
+      if (slverr)
+        fail($sformatf("APB timing: %s ended with slverr", detail));
+      else if (access.write)
+        model_write(access.addr, access.data);
+      else if (access.check && rdata !== access.expected)
+        fail($sformatf("APB timing: %s read %08h, expected %08h", detail, rdata, access.expected));
+      previous = access;
+    end
+  endtask
+
+  task automatic apb_timing();
+    int atten_alone;
+    int atten_after;
+    string verdict;
+    atten_alone = 0;
+    atten_after = 0;
+    for (int window = 0; window < WINDOWS; window++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        timed_best[window][kind] = 0;
+        timed_worst[window][kind] = 0;
+        timed_count[window][kind] = 0;
+        timed_over[window][kind] = 0;
+        timed_worst_case[window][kind] = "";
+      end
+    end
+
+    // sweep done, no BIST running, known contents
+    apb_check(ADDR_STATUS, 32'h1, 32'h5, "APB timing: STATUS, sweep done and no BIST running");
+    for (int b = 0; b < 4; b++) begin
+      apb_wr(beam_reg(b, OFF_ATTEN), TIMING_VALUE);
+      apb_wr(mask_addr(b, TIMING_BIN), TIMING_VALUE);
+    end
+    apb_wr(plan_addr(TIMING_ENTRY, 1'b0), 32'hFFFF_FFFF);
+    apb_wr(plan_addr(TIMING_ENTRY, 1'b1), 32'(UNITY));
+
+    // pairs: a write alone and a read right after, a read alone and a write right after
+    for (int window = 0; window < WINDOWS && !finished; window++) begin
+      for (int order = 0; order < 2; order++) begin
+        for (int phase = 0; phase < TIMING_PHASES && !finished; phase++) begin
+          timed_queue.delete();
+          if (order == 0) begin
+            timed_queue.push_back(window_access(window, 1'b1));
+            timed_queue.push_back(window_access(partner_window(window), 1'b0));
+          end else begin
+            timed_queue.push_back(window_access(window, 1'b0));
+            timed_queue.push_back(window_access(window, 1'b1));
+          end
+          timed_phase = (real'(phase) + 0.5) / real'(TIMING_PHASES) * clk_period;
+          step(STEP_TIMED_SEQUENCE, "", 0);
+          if (window == 1 && order == 0 && timed_cycles.size() == 2) begin
+            atten_alone = (timed_cycles[0] > atten_alone) ? timed_cycles[0] : atten_alone;
+            atten_after = (timed_cycles[1] > atten_after) ? timed_cycles[1] : atten_after;
+          end
+        end
+      end
+    end
+
+    // chains: every window right after every window, reads after writes or writes after reads
+    for (int chain = 0; chain < TIMING_CHAINS && !finished; chain++) begin
+      timed_queue.delete();
+      for (int first = 0; first < WINDOWS; first++) begin
+        for (int second = 0; second < WINDOWS; second++) begin
+          timed_queue.push_back(window_access(first, chain % 2 == 0));
+          timed_queue.push_back(window_access(second, chain % 2 == 1));
+        end
+      end
+      timed_phase = (real'(chain) + 0.25) / real'(TIMING_CHAINS) * clk_period;
+      step(STEP_TIMED_SEQUENCE, "", 0);
+    end
+
+    // table and verdict
+    note($sformatf("pclk cycles from the setup edge to the edge that samples apb_ready, limit %0d", TIMING_LIMIT));
+    note($sformatf("beam 0 ATTEN write alone %0d, beam 1 ATTEN read right after it %0d, worst over %0d phases",
+                   atten_alone, atten_after, TIMING_PHASES));
+    for (int window = 0; window < WINDOWS; window++)
+      note($sformatf("%-17s alone %0d (%0d to %0d over %0d accesses), right after another %0d (%0d to %0d over %0d)",
+                     window_name(window), timed_worst[window][0], timed_best[window][0], timed_worst[window][0],
+                     timed_count[window][0], timed_worst[window][1], timed_best[window][1], timed_worst[window][1],
+                     timed_count[window][1]));
+    for (int window = 0; window < WINDOWS; window++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        verdict = (kind == 0) ? "alone" : "right after another";
+        if (timed_count[window][kind] == 0)
+          fail($sformatf("APB timing: no access to the %s measured %s", window_name(window), verdict));
+        else if (timed_over[window][kind] > 0)
+          fail($sformatf("APB timing: %0d of %0d accesses to the %s %s took over %0d pclk cycles, the worst %0d: %s",
+                         timed_over[window][kind], timed_count[window][kind], window_name(window), verdict,
+                         TIMING_LIMIT, timed_worst[window][kind], timed_worst_case[window][kind]));
+      end
+    end
+  endtask
+
+  task automatic run_apb_timing();
+    max_cycles = 250000;
+    bring_up();
+    step(STEP_APB_TIMING_RUN, "", 0);
+  endtask
+
   // STEP PROCESSES
   initial forever begin
     while (!step_busy[STEP_RESET_CLK_TRACKING])
@@ -4318,6 +4575,22 @@ module prs_top_tb;
     ->step_progress;
   end
 
+  initial forever begin
+    while (!step_busy[STEP_APB_TIMING_RUN])
+      @(step_progress);
+    apb_timing();
+    step_busy[STEP_APB_TIMING_RUN] = 1'b0;
+    ->step_progress;
+  end
+
+  initial forever begin
+    while (!step_busy[STEP_TIMED_SEQUENCE])
+      @(step_progress);
+    timed_sequence();
+    step_busy[STEP_TIMED_SEQUENCE] = 1'b0;
+    ->step_progress;
+  end
+
   // MAIN
   int run_kind = 0;
 
@@ -4340,6 +4613,7 @@ module prs_top_tb;
       "bist_wen": run_kind = 6;
       "reset_access": run_kind = 7;
       "bist_poll": run_kind = 8;
+      "apb_timing": run_kind = 9;
       default: run_kind = 5;
     endcase
   end
@@ -4391,6 +4665,12 @@ module prs_top_tb;
   initial begin
     wait (run_kind == 8);
     run_bist_poll();
+    finish_run();
+  end
+
+  initial begin
+    wait (run_kind == 9);
+    run_apb_timing();
     finish_run();
   end
 // REST

@@ -93,7 +93,7 @@ Test command (what CI runs): `make ci`.
 | `make check-flow`, `make check-floorplan` | the placement-time checks of CI |
 | `make scan-sim`, `make netlist-xcheck`, `make netlist-bist` | scan shift, four-state reset and memory BIST simulations of the final netlists, BIST with planted faults |
 | `make reset-crossings` | every path from a register of one reset into a register of another, or from a reset into the logic of a register without reset, in the top's RTL in functional mode, each listed with its reason in `scripts/reset_crossings.toml` (`make reset-crossings-release`: the same on release 1.3's RTL, which must fail) |
-| `make fault-tests` | the bench on release 1.2's RTL and on `rtl/`, each release 1.2 fault's directed test alone: fails on the release, passes now |
+| `make fault-tests` | the bench on the RTL of releases 1.2 and 1.4 and on `rtl/`, each fault's directed test alone: fails on the release that holds the fault, passes now |
 | `make bist-fault` | the bench's BIST run with one SRAM's write enable held at 1, on the RTL |
 | `make flat-sta`, `make trunk-width`, `make check-layout` | flat timing across the hierarchy in func, shift and bist, clock trunk width, layout targets |
 | `make antenna-strict` | the kit's antenna deck read layer by layer on each level's final GDS, the top's with the partitions in it (20 to 40 minutes) |
