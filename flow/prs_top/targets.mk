@@ -98,12 +98,15 @@ top-routed: top-route $(BEAM_GDS_STAGE)
 # POST-ROUTE REPAIR
 # One round as the partition's second, on the extraction of the routed top. Ahead of the repair the
 # clock balance is corrected on that extraction (eco_balance.tcl), and every signal net, the trunk's
-# too, is routed again after it: the trunk's wires come from this one routing.
-TOP_ECO := $(ECO_ROUND2) ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/prs_top/eco_balance.tcl
+# too, is routed again after it. The trunk is routed first and alone, and widened while no signal
+# wire stands beside it (trunk_first.tcl), so the other nets are routed clear of its full width.
+TOP_ECO := $(ECO_ROUND2) ECO_PRE_REPAIR_TCL=$(CURDIR)/flow/prs_top/eco_balance.tcl \
+  ECO_PRE_ROUTE_TCL=$(CURDIR)/flow/prs_top/trunk_first.tcl
 
 top-eco: top-routed
 	$(STAGE) $@ --after "$^" --inputs "flow/common/eco_repair.tcl flow/prs_top/eco_balance.tcl \
-	  flow/prs_top/clock_balance.tcl flow/prs_top/trunk_rule.tcl" --settings "$(TOP_ECO)" \
+	  flow/prs_top/clock_balance.tcl flow/prs_top/trunk_rule.tcl flow/prs_top/trunk_first.tcl \
+	  flow/prs_top/trunk_widen.tcl" --settings "$(TOP_ECO)" \
 	  --outputs "$(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_final.odb" -- \
 	  sh -c '$(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco ECO_SOURCE_DB=$(abspath $(TOP_RESULTS))/6_final.odb \
 	    $(TOP_ECO) $(ECO_RUN) && $(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco do-6_report'
@@ -122,9 +125,10 @@ top-patch: top-eco
 	  && $(TOP_FLOW) FLOW_VARIANT=$(FLOW_VARIANT)_eco2 do-6_report'
 
 # TRUNK AT FULL WIDTH
-# The router tapers the trunk's rule to the default width where it reaches a pin. A metal-only stage
-# writes each trunk wire again with the rule on every tapered path whose widened segments keep the
-# spacing to all other shapes (trunk_widen.tcl), and routes nothing. Its 6_final is the top's hand-off.
+# The router writes the trunk paths that it kept back at the default width, and tapers any that it
+# routes again where they reach a pin. A metal-only stage writes each trunk wire again with the rule on
+# every such path whose widened segments keep the spacing to all other shapes (trunk_widen.tcl), and
+# routes nothing. Its 6_final is the top's hand-off.
 # A notch that widened legs of one trunk net would leave between them is filled with the net's metal
 # where the fill keeps its spacing to every other net (run top-13's trial: the 8 notches of clk's pin
 # access filled, sign-off's DRC and routing clean). Routing the blocking signal nets again stays off:

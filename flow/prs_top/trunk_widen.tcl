@@ -3,9 +3,14 @@
 # pin, a setting fixed when the router is built. Each trunk wire is encoded again with the rule on
 # every tapered path whose widened segments keep the tech LEF spacing to all other shapes on their
 # layer, and nothing is routed. A path that would not is left tapered and listed.
-source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_SOURCE_DB)
+# The repair round's trunk-first routing (trunk_first.tcl) sources this script on its open database,
+# with trunk_widen_inline set, and writes nothing here.
+set trunk_widen_inline [info exists ::trunk_widen_inline]
+if {!$trunk_widen_inline} {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(ECO_SOURCE_DB)
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -874,6 +879,7 @@ while {$dropped} {
 set widened 0
 set skipped 0
 set close 0
+set patch_count 0
 dict for {key segments} $candidates {
   lassign $key net path_index
   set layer [lindex $segments 0 0]
@@ -896,6 +902,17 @@ dict for {key segments} $candidates {
     }
   }
   lset records $path_index 5 [$rule getLayerRule [lindex $records $path_index 2]]
+  # The detailed router reads a routed path at its layer's default width whatever its rule, but it
+  # reads a rectangle as drawn. Ahead of the round's routing each widened segment is also drawn as a
+  # rectangle, so that the router keeps the other nets clear of the whole width.
+  if {$trunk_widen_inline} {
+    set type [lindex $records $path_index 3]
+    foreach segment $segments {
+      lassign [lindex $segment 2] x0 y0 x1 y1
+      lappend records [list start PATH [lindex $segment 0] $type "" NULL] \
+        [list point $x0 $y0 "" 0 patch[incr ::patch_count]] [list rect 0 0 [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    }
+  }
   dict set records_of $net $records
   dict set changed $net 1
   if {[dict exists $reroute $key]} {
@@ -1001,6 +1018,10 @@ if {[llength $blockers]} {
   }
 }
 puts "trunk widening: [llength $blockers] blocking nets routed again"
+
+if {$trunk_widen_inline} {
+  return
+}
 
 # ANTENNAS
 # Wider metal adds area to the trunk's antenna ratios. Nothing is repaired here: a violation is
