@@ -408,7 +408,9 @@ before the request rises, so a ``preset_n`` asserted at either edge never
 leaves a request over registers that missed their load. Only one access is
 in flight. With ``pclk`` at 25 MHz and ``clk`` at 133 MHz, an access takes
 at most 8 pclk cycles from its setup edge to the edge that samples
-``apb_ready``, whether it comes alone or right after another.
+``apb_ready``, whether it comes alone or right after another. Measured in
+the testbench, a top register access takes 7 cycles, a beam window access
+8, and a plan or log access 7 or 8, as the SRAM port falls free.
 
 Configuration bus
 ~~~~~~~~~~~~~~~~~
