@@ -21,16 +21,16 @@ prs_top,bench_samples_per_cycle,1
 prs_top,bench_weight_refresh_cycles,256
 prs_top,bench_workload_end_ns,419111
 prs_top,bench_workload_start_ns,403714
-prs_top,cell_area_um2,188342
+prs_top,cell_area_um2,187629
 prs_top,core_area_um2,8.12689e+06
 prs_top,die_area_um2,8.30034e+06
 prs_top,excepted_endpoints,5928
 prs_top,exceptions,15
-prs_top,hold_slack_ns,0.05706
+prs_top,hold_slack_ns,0.062347
 prs_top,max_delays_ns,7.5
 prs_top,period_ns,7.518
-prs_top,power_mw,106.621
-prs_top,setup_slack_ns,0.066334
-prs_top,synth_cells,4817
+prs_top,power_mw,106.078
+prs_top,setup_slack_ns,0.127975
+prs_top,synth_cells,5008
 prs_top,timed_endpoints,17904
-prs_top,wire_length_um,1.51609e+06
+prs_top,wire_length_um,1.47949e+06
