@@ -831,6 +831,36 @@ Liberty timing only (no layout of the macro clock branch yet).
        endpoints; flat timing +0.066 ns in shift
      - cells 188,342; wire 1.516 m; die 4,879.68 x 1,701
 
+   * - beam-24
+     - prs_beam
+     - ``5a02493``, empty build, ``make beam-final`` (``rebuild.rst``,
+       Release 1.5)
+     - the keyed chain to the targeted repair (8 threads) on a new machine;
+       sign-off with ``--release`` inside the ``make signoff`` of
+       ``d471c37``
+     - +0.022 at sign-off
+     - 0
+     - +0.073 at sign-off
+     - 0
+     - the layout and figures of run beam-23 again; power 21.76 mW
+     - cells 541,250, 52.6%; wire 1.733 m
+
+   * - top-19
+     - prs_top
+     - ``5a02493`` (release 1.5), on run beam-24's hand-off, the trunk
+       routed first in the repair round (``e18d642``); the record renewed
+       on this build (``d471c37``)
+     - the keyed chain to the trunk widening (8 threads); sign-off with
+       ``--release`` inside the ``make signoff`` of ``d471c37``
+     - +0.128 at sign-off (shift +0.346)
+     - 0
+     - +0.062 at sign-off
+     - 0
+     - trunk routed alone, 45 segments widened, then 6 by the last stage,
+       none skipped, ``make trunk-width`` passes; 5,928 excepted endpoints;
+       flat timing +0.346 ns in shift, +0.141 ns in func
+     - cells 187,629; wire 1.479 m; die 4,879.68 x 1,701
+
 Records
 -------
 

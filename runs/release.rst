@@ -1,3 +1,34 @@
+Release 1.5
+===========
+
+Release 1.5 mends the APB access time and the clock trunk's width at pin
+accesses, and lays the top out once on the partition's unchanged layout
+(runs beam-24 and top-19, ``rebuild.rst``, Release 1.5):
+
+* the APB request now falls at the completing edge, so an access takes at
+  most 8 pclk cycles at 25 MHz, alone or right after another (release 1.4:
+  9 right after another). The bench's ``apb_timing`` test counts every
+  window and fails on release 1.4's RTL, which ``make fault-tests`` checks;
+* the top's repair round routes the clock trunk alone and widens it before
+  the other nets are routed, so no signal wire takes the room of a tapered
+  pin access. ``make trunk-width`` passes and ``signoff/pending`` is empty.
+
+The final ``make signoff`` ran in a fresh clone of ``d471c37`` laid at the
+build folder of runs beam-24 and top-19, which it found up to date stage
+by stage, 8 threads a stage.
+
+* ``SIGNOFF PASS prs_beam: 30 passed`` with ``--release`` (run beam-24).
+* ``SIGNOFF PASS prs_top: 31 passed`` with ``--release`` (run top-19),
+  DRC with the kit's extra rules and the signed-off partition as a black
+  box, the record renewed on this build (``d471c37``).
+* Own checks on that build: ``flat-sta`` (setup +0.141 ns func, +0.346 ns
+  shift, hold +0.062 ns), ``check-layout``, ``tm2-spacing``,
+  ``trunk-width``, ``antenna-strict`` (0 gate shapes at both levels),
+  ``scan-sim``, ``netlist-xcheck``, ``netlist-bist``, ``bist-fault``,
+  ``fault-tests`` and ``ir-em`` (VDD 0.833%, VSS 0.826% at 1.25 x peak,
+  est.) pass. ``make signoff`` ended ``signoff: 13 passed, 0 failed``.
+* ``make handoff`` read that build and both sign-offs (``handoff.rst``).
+
 Release 1.4
 ===========
 

@@ -14,60 +14,53 @@ merge, memory BIST and JTAG TAP: 14 SRAMs in all.
 
 ## Status
 
-Release 1.4 (runs beam-23 and top-18; figures from one `make signoff` in a
-fresh clone of `1c05db6`, whose later commits change records only) mends
-two faults of release 1.3's top RTL. An `rst_n` fall at the APB completion
-edge could end an access while keeping it requested, so that the master's
-next access was lost, and `rst_n` after a finished BIST run could show
-running in one TAP capture. Now only `apb_ready` samples `rst_n`'s pclk
-synchronizer, the request rises one pclk after the access registers load,
-and the TAP shows running only while started is 1 both at its synchronizer
-and one stage later. `make reset-crossings` lists every reset-domain
-crossing of the top's RTL against written reasons and fails on release
-1.3's. The bench now drops `rst_n` on the completion edge and on the edges
-either side and checks the next access, and captures the BIST register
-during `rst_n` after a run. A simulation without delays cannot show either
-fault, so these sub-tests also pass on release 1.3's RTL, and the crossing
-reasons in `signoff/prs_top.toml` state why the mended RTL holds.
+Release 1.5 (runs beam-24 and top-19; figures from one `make signoff` in a
+fresh clone of `d471c37`, whose later commits change records only) mends
+two faults of release 1.4. The APB slave lowered its request one pclk after
+`apb_ready`, so an access right after another took 9 pclk cycles; the
+request now falls at the completing edge, and every access takes at most 8
+(the bench's `apb_timing` test fails on release 1.4's RTL). The clock
+trunk was left at 0.2 um at 3 pin accesses where the router had packed
+signal wires beside its tapered segments; the top's repair round now routes
+the trunk alone and widens it before any other net is routed.
 
-The partition was built again from the same files (run beam-23, the layout
-of run beam-22) and the top was laid out again. That `make signoff` gives
-SIGNOFF PASS with `--release` at both levels (30 checks at the partition,
-31 at the top), and every own check passes but `trunk-width`: 3 Metal2 pin
-accesses of the clock trunk stay at 0.2 um, where signal wires run 0.165 to
-0.19 um away (`signoff/pending`, `trunk_width`; runs top-16 and top-17 had
-none). Release 1.4 is therefore not signed off as a whole. `make handoff`
-read that build (`runs/handoff.rst`).
+The partition was built again from the same files (run beam-24, the
+figures of run beam-23) and the top was laid out again. That `make signoff`
+gives SIGNOFF PASS with `--release` at both levels (30 checks at the
+partition, 31 at the top), `signoff/pending` is empty, and all 13 own
+checks pass, `make trunk-width` among them. Release 1.5 is signed off as a
+whole. `make handoff` read that build (`runs/handoff.rst`).
 
 ## Targets
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| clk, partition | 133 MHz at slow, hold at fast, every mode | setup +0.022 ns, hold +0.073 ns, port skew 0.350 ns, in func, shift and bist at slow, typical and fast | sign-off, beam-23 | met |
-| clk, top | as above | setup +0.260 ns, hold +0.057 ns, shift setup +0.066 ns, in func, shift and bist at slow, typical and fast | sign-off, top-18 | met |
-| flat timing over both levels | no negative slack | setup +0.200 ns (func, bist) and +0.066 ns (shift), hold +0.217 ns (slow) and +0.057 ns (fast) in every mode | `make flat-sta`, beam-23 and top-18 | met |
+| clk, partition | 133 MHz at slow, hold at fast, every mode | setup +0.022 ns, hold +0.073 ns, port skew 0.350 ns, in func, shift and bist at slow, typical and fast | sign-off, beam-24 | met |
+| clk, top | as above | setup +0.128 ns, hold +0.062 ns, shift setup +0.346 ns, in func, shift and bist at slow, typical and fast | sign-off, top-19 | met |
+| flat timing over both levels | no negative slack | setup +0.141 ns (func, bist) and +0.346 ns (shift), hold +0.242 ns (slow) and +0.062 ns (fast) in every mode | `make flat-sta`, beam-24 and top-19 | met |
 | pclk, tck | asynchronous to clk and each other | every crossing synchronised or bounded at 7.5 ns | sign-off crossings and exceptions, both levels | met |
 | throughput | 1 sample per cycle per beam | `samples_per_cycle` 1.0 | bench `workload` | met |
 | latency, input to output register | at most 8 cycles | `latency_cycles` 7 | bench `workload` | met |
 | weight refresh | every 256 cycles | `weight_refresh_cycles` 256 | bench `workload` | met |
-| partition utilization | 52% | 52.6% (cells 541,250 um2, SRAMs 250,054 um2) | sign-off placement, beam-23 | met |
-| channels between partitions | at most 40 um | 39.84 um | `make check-layout`, top-18 | met |
+| APB access time | at most 8 pclk cycles at 25 MHz, alone or right after another | 7 for the top registers, 8 for the beam windows, 7 or 8 for the plan and log, alone and right after another; 9 on release 1.4's RTL | bench `apb_timing` (in `reset_access`), `make fault-tests` | met |
+| partition utilization | 52% | 52.6% (cells 541,250 um2, SRAMs 250,054 um2) | sign-off placement, beam-24 | met |
+| channels between partitions | at most 40 um | 39.84 um | `make check-layout`, top-19 | met |
 | die area | the lock's goal | 1.556 mm2 partition, 8.300 mm2 top | sign-off goals | met |
-| size | partition about 18,000 cells, top about 12,000 | 18,361 and 4,521 logic cells at `N_CARRIERS` = 34 | sign-off size | partition as planned; top under the plan, nothing added |
+| size | partition about 18,000 cells, top about 12,000 | 18,361 and 4,719 logic cells at `N_CARRIERS` = 34 | sign-off size | partition as planned; top under the plan, nothing added |
 | coverage | 90% lines and branches | 100% lines and 100% branches at both levels | sign-off | met |
-| mutants | 26 of 30, 14 of 20 in control | partition 26 of 30 (one set aside) and 19 of 20; top 28 of 30 and 16 of 20, one of each of the top's proved equivalent | sign-off, beam-23 and top-18 | met |
-| power, peak workload | about 145 mW (the plan's estimate) | 106.62 mW in all, 21.76 mW a partition (est.) | sign-off power, beam-23 and top-18 | below the estimate |
-| static IR drop at 1.25 x peak | under 2% per rail over both levels | VDD 0.834%, VSS 0.827% | `make ir-em` on sign-off's ir, beam-23 and top-18 | met (est.) |
-| supply EM at 1.25 x peak | under 50% of the LEF limit | every wire and via of both levels passes; the highest load is 92.5% of the bar, on a 0.26 um Metal1 wire of the top's VSS at (2565.9, 1568.7), 63.3% there in release 1.3; 69.8% in the partition, and 59.3% on TopMetal2 at the top's east VDD tap | `make ir-em`, beam-23 and top-18 | met (est.) |
-| clock trunk width | double width from root to each partition pin | 0.4 um on Metal2 to Metal5 but at 3 Metal2 pin accesses at 0.2 um: the router tapered 16 segments at pins, and the widening stage widened 11, the others standing 0.165 to 0.19 um from a signal wire; with those wires routed again the router changed a trunk net | `make trunk-width`, top-18 | open (`signoff/pending`) |
-| antennas, read layer by layer | the kit's ratios (200 for cumulative metal without a diode) | partition: 0 gate shapes, 160 of 161 inputs with a diode in the abstract (`clk` aside); top, read with the partitions in it: 0 gate shapes; sign-off's antenna check and DRC pass | `make antenna-strict`, beam-23 and top-18 | met |
-| TopMetal2 spacing (TM2.bR) | 5 um | closest wide parallel runs 5.000 um | `make tm2-spacing`, top-18 | met |
-| netlist BIST, 14 SRAMs | passes, planted faults caught | all 14 pass; a stuck array bit in beam 2's mask SRAM and a write enable held at 1 in that SRAM and in the plan SRAM each fail that SRAM alone | `make netlist-bist`, final netlists of beam-23 and top-18 | met |
-| scan chains | every chain shifts | 0 of 8 partition chains and 0 of 14 top chains failed | `make scan-sim`, final netlists of beam-23 and top-18 | met |
-| reset | no control output unknown after reset | every control output known at both levels | `make netlist-xcheck`, beam-23 and top-18 | met |
+| mutants | 26 of 30, 14 of 20 in control | partition 26 of 30 (one set aside) and 19 of 20; top 28 of 30 and 16 of 20, one of each of the top's proved equivalent | sign-off, beam-24 and top-19 | met |
+| power, peak workload | about 145 mW (the plan's estimate) | 106.08 mW in all, 21.76 mW a partition (est.) | sign-off power, beam-24 and top-19 | below the estimate |
+| static IR drop at 1.25 x peak | under 2% per rail over both levels | VDD 0.833%, VSS 0.826% | `make ir-em` on sign-off's ir, beam-24 and top-19 | met (est.) |
+| supply EM at 1.25 x peak | under 50% of the LEF limit | every wire and via of both levels passes; the highest load is 69.8% of the bar, on a 0.26 um Metal1 wire of the partition's VDD; at the top 69.1%, on a 0.26 um Metal1 wire of its VDD at (3039.9, 1481.4), and 59.2% on TopMetal2 at the east VDD tap | `make ir-em`, beam-24 and top-19 | met (est.) |
+| clock trunk width | double width from root to each partition pin | 0.4 um on every segment, Metal2 to Metal5, from the `clk` port to the four partitions' `clk` pins: the repair round widened 45 segments of the trunk routed alone, and the last stage 6 that later routing wrote back at the default width, none skipped | `make trunk-width`, top-19 | met |
+| antennas, read layer by layer | the kit's ratios (200 for cumulative metal without a diode) | partition: 0 gate shapes, 160 of 161 inputs with a diode in the abstract (`clk` aside); top, read with the partitions in it: 0 gate shapes; sign-off's antenna check and DRC pass | `make antenna-strict`, beam-24 and top-19 | met |
+| TopMetal2 spacing (TM2.bR) | 5 um | closest wide parallel runs 5.000 um | `make tm2-spacing`, top-19 | met |
+| netlist BIST, 14 SRAMs | passes, planted faults caught | all 14 pass; a stuck array bit in beam 2's mask SRAM and a write enable held at 1 in that SRAM and in the plan SRAM each fail that SRAM alone | `make netlist-bist`, final netlists of beam-24 and top-19 | met |
+| scan chains | every chain shifts | 0 of 8 partition chains and 0 of 14 top chains failed | `make scan-sim`, final netlists of beam-24 and top-19 | met |
+| reset | no control output unknown after reset | every control output known at both levels | `make netlist-xcheck`, beam-24 and top-19 | met |
 | faults of release 1.2 | each directed test fails on release 1.2 and passes | 5 of 5 fail on release 1.2's RTL and pass on this RTL | `make fault-tests` | met |
 | reset-domain crossings of the top | each listed with its reason | 1 crossing (`rst_n`'s pclk synchronizer into `apb_ready`) and `preset_n` in the access registers' gate, both listed; release 1.3's RTL shows 3 more and fails | `make reset-crossings` | met |
-| DRC, LVS, routing | clean, no waiver | partition: DRC (the kit's extra rules left out by sign-off at a release over 10,000 cells), LVS and routing clean; top: DRC with the kit's extra rules, LVS and routing clean, the partition (signed off) and SRAMs as black boxes | sign-off, beam-23 and top-18 | met |
+| DRC, LVS, routing | clean, no waiver | partition: DRC (the kit's extra rules left out by sign-off at a release over 10,000 cells), LVS and routing clean; top: DRC with the kit's extra rules, LVS and routing clean, the partition (signed off) and SRAMs as black boxes | sign-off, beam-24 and top-19 | met |
 
 Slack, power, IR drop and electromigration rest on the kit's SRAM Liberty
 and Verilog models, and the top is timed through the partition's Liberty
