@@ -1563,7 +1563,7 @@ module prs_top_tb;
 
   // Long procedures run in processes of their own: the simulator compiles every task into each caller, and
   // a process that grows too long is split into pieces that lose track of its forks.
-  localparam int STEPS = 24;
+  localparam int STEPS = 26;
   localparam int STEP_LOG_READ = 0;
   localparam int STEP_RESET_STATE = 1;
   localparam int STEP_RESET_CLK_TRACKING = 2;
@@ -1588,6 +1588,8 @@ module prs_top_tb;
   localparam int STEP_BIST_RESET = 21;
   localparam int STEP_APB_TIMING_RUN = 22;
   localparam int STEP_TIMED_SEQUENCE = 23;
+  localparam int STEP_OPEN_RUN_ENABLE = 24;
+  localparam int STEP_OPEN_RUN_RESET = 25;
   bit step_busy [STEPS];
   event step_progress;
   string step_what [STEPS];
@@ -2360,10 +2362,249 @@ module prs_top_tb;
     check_reset_state("after the last rst_n", masks, plans, 1'b0);
   endtask
 
+  // OPEN RUNS MET BY RST_N
+  // Four carrier runs a frame on every beam. rst_n falls while one of them is open, at a different point on each
+  // beam, and every round moves each beam on to the next point: inside a run, on its last bin before the close, on a
+  // keyed bin 255 whose close is still due, and with the stream stopped while a run is open.
+  localparam int OPEN_RUNS = 4;
+  localparam int OPEN_ROUNDS = 4;
+  localparam int OPEN_POINTS = 4;
+  localparam int OPEN_REFERENCE = 272;     // stream line whose capture edge times the fall of rst_n
+  localparam int OPEN_FLAGGED = 1;         // run whose carrier has share 0
+  localparam int OPEN_FRAMES = 2;
+  int open_first [OPEN_RUNS] = '{40, 90, 140, 254};
+  int open_last [OPEN_RUNS] = '{42, 91, 141, 255};
+  int open_point [4];
+  line_t open_lines [4][$];
+  bit open_reset_done = 1'b0;
+
+  function automatic int open_carrier(int run);
+    case (run)
+      0: return 4;
+      1: return 9;
+      2: return 17;
+      default: return n_carriers - 1;
+    endcase
+  endfunction
+
+  // rst_n falls a quarter cycle after edge 3 or 4 from the bin's capture: the decision stage is working on the bin,
+  // or has just decided it
+  function automatic int open_edge(int round);
+    return (round < 2) ? 4 : 3;
+  endfunction
+
+  function automatic int open_bin(int point, int round);
+    case (point)
+      0: return 41;
+      1: return 91;
+      2: return 255;
+      default: return (round % 2 == 0) ? 140 : 141;
+    endcase
+  endfunction
+
+  // valid gap between the last bin decided and the fall of rst_n
+  function automatic int open_gap_cycles(int round);
+    return 2 + 4 * round;
+  endfunction
+
+  function automatic string open_point_name(int point, int round);
+    case (point)
+      0: return $sformatf("bin 41 inside the run of bins 40 to 42, %0d edges after its capture", open_edge(round));
+      1: return $sformatf("bin 91, last of its run, %0d edges after its capture", open_edge(round));
+      2: return $sformatf("keyed bin 255 with its close due, %0d edges after its capture", open_edge(round));
+      default: return $sformatf("a valid gap %0d cycles after bin %0d of the run of bins 140 and 141",
+                                open_gap_cycles(round), open_bin(point, round));
+    endcase
+  endfunction
+
+  function automatic void open_line(int beam, bit valid, int bin);
+    line_t line;
+    line.valid = valid;
+    line.sof = valid ? bin == 0 : rnd() % 2 == 1;
+    line.bin = valid ? 8'(bin) : 8'(rnd());
+    line.data = valid ? own_sample(0) : 28'(rnd());
+    open_lines[beam].push_back(line);
+  endfunction
+
+  function automatic void open_bins(int beam, int first, int last);
+    for (int n = first; n <= last; n++)
+      open_line(beam, 1'b1, n);
+  endfunction
+
+  function automatic void open_gap(int beam, int lines);
+    while (open_lines[beam].size() < lines)
+      open_line(beam, 1'b0, 0);
+  endfunction
+
+  function automatic void open_stream(int beam, int round, int length);
+    int point;
+    int bin;
+    int decided;
+    int sweep_end;
+    int start;
+    point = (beam + round) % OPEN_POINTS;
+    open_point[beam] = point;
+    open_lines[beam].delete();
+    bin = open_bin(point, round);
+    decided = (point == 3) ? OPEN_REFERENCE - open_gap_cycles(round) : OPEN_REFERENCE + 4 - open_edge(round);
+
+    // the frame up to the chosen bin, then its rest: at once, or after the release where the stream stops
+    open_gap(beam, decided - bin);
+    open_bins(beam, 0, bin);
+    if (point == 3)
+      open_gap(beam, OPEN_REFERENCE + length + 12);
+    open_bins(beam, bin + 1, 255);
+
+    // Whole frames until one has started after the sweep. No start of frame comes within four cycles of the
+    // sweep's end, where whether it starts tracking is free.
+    sweep_end = OPEN_REFERENCE + 5 + length + SWEEP_END;
+    do begin
+      if (open_lines[beam].size() >= sweep_end - 4 && open_lines[beam].size() <= sweep_end + 4)
+        open_gap(beam, sweep_end + 5);
+      start = open_lines[beam].size();
+      open_bins(beam, 0, 255);
+    end while (start <= sweep_end + 4);
+  endfunction
+
+  task automatic open_reset(input int length, input longint capture);
+    repeat (4)
+      @(posedge clk);
+    if (tlm_ready === 1'b0 && tlm_valid !== 1'b1)
+      fail("bench: tlm_ready is 0, but no report waits as rst_n falls");
+    clk_reset(length);
+    if (rst_release_edge != capture + 5 + length)
+      fail($sformatf("bench: rst_n released for edge %0d, the stream was built for edge %0d", rst_release_edge,
+                     capture + 5 + length));
+
+    // only words after the release count
+    tlm_kept.delete();
+    @(negedge clk);
+    tlm_ready = 1'b1;
+    open_reset_done = 1'b1;
+  endtask
+
+  task automatic open_drive(input int length);
+    line_t lines [4];
+    int total;
+    total = 0;
+    for (int b = 0; b < 4; b++)
+      if (open_lines[b].size() > total)
+        total = open_lines[b].size();
+    for (int b = 0; b < 4; b++)
+      open_gap(b, total);
+    open_reset_done = 1'b0;
+    for (int i = 0; i < total && !finished; i++) begin
+      for (int b = 0; b < 4; b++)
+        lines[b] = open_lines[b][i];
+      drive_cycle(lines);
+      if (i == OPEN_REFERENCE) begin
+        fork
+          open_reset(length, edge_count + 1);
+        join_none
+      end
+    end
+    idle_cycles(16);
+    wait (open_reset_done || finished);
+  endtask
+
+  // one report a run in bin order, every frame
+  function automatic void open_reports(string what);
+    int count [4];
+    int beam;
+    int run;
+    for (int b = 0; b < 4; b++)
+      count[b] = 0;
+    foreach (tlm_kept[i]) begin
+      beam = int'(tlm_kept[i][31:30]);
+      run = count[beam] % OPEN_RUNS;
+      if (int'(tlm_kept[i][28:23]) != open_carrier(run))
+        fail($sformatf("%s: beam %0d: report %0d is %08h, expected carrier %0d", what, beam, count[beam],
+                       tlm_kept[i], open_carrier(run)));
+      count[beam]++;
+    end
+    for (int b = 0; b < 4; b++)
+      if (count[b] != OPEN_FRAMES * OPEN_RUNS)
+        fail($sformatf("%s: beam %0d sent %0d reports in %0d frames of %0d runs", what, b, count[b], OPEN_FRAMES,
+                       OPEN_RUNS));
+  endfunction
+
+  // configure and enable every beam, then the first frames and their reports
+  task automatic open_run_enable(input string what);
+    for (int b = 0; b < 4; b++)
+      plan_write(b, open_carrier(OPEN_FLAGGED), 32'h0, 32'h100);
+    for (int b = 0; b < 4; b++)
+      for (int run = 0; run < OPEN_RUNS; run++)
+        for (int n = open_first[run]; n <= open_last[run]; n++)
+          apb_wr(mask_addr(b, n), mask_entry(1'b0, open_carrier(run), 'hFF_FFFF));
+    wait_plan_fresh(what);
+    for (int b = 0; b < 4; b++)
+      apb_wr(beam_reg(b, OFF_CTRL), 32'h1);
+    tlm_kept.delete();
+    tlm_keep = 1'b1;
+    own_frames(OPEN_FRAMES);
+    idle_cycles(16);
+    reports_settled(what);
+    tlm_keep = 1'b0;
+    open_reports(what);
+  endtask
+
+  // Idle from the release on: samples pass unchanged, and neither a report nor an event appears. Odd rounds hold
+  // tlm_ready at 0 up to the release, so the reports of runs closed before the reset still wait in the queues.
+  task automatic open_run_reset(input int round);
+    int length;
+    string what;
+    length = 4 + round;
+    what = $sformatf("open runs, round %0d", round);
+    for (int b = 0; b < 4; b++)
+      open_stream(b, round, length);
+    @(negedge clk);
+    tlm_ready = round % 2 == 0;
+    tlm_kept.delete();
+    tlm_keep = 1'b1;
+    open_drive(length);
+    wait_outputs(what);
+    wait_reports_drained();
+    tlm_keep = 1'b0;
+    foreach (tlm_kept[i])
+      fail($sformatf("%s: telemetry carried %08h after rst_n with every beam idle (beam %0d, met at %s)", what,
+                     tlm_kept[i], tlm_kept[i][31:30], open_point_name(open_point[tlm_kept[i][31:30]], round)));
+    for (int b = 0; b < 4; b++)
+      apb_check(beam_reg(b, OFF_STATUS), 32'h6, 32'hFFFF_FFFF, $sformatf("%s: beam STATUS after rst_n", what));
+    log_read({what, ": log after rst_n"});
+  endtask
+
+  task automatic open_run();
+    for (int b = 0; b < 4; b++)
+      rpt_subsequence[b] = 1'b0;
+    rpt_check = 1'b1;
+    evt_check = 1'b1;
+    @(negedge clk);
+    tlm_ready = 1'b1;
+    step(STEP_OPEN_RUN_ENABLE, "open runs, before rst_n", 0);
+    for (int round = 0; round < OPEN_ROUNDS && !finished; round++) begin
+      step(STEP_OPEN_RUN_RESET, "", round);
+      step(STEP_OPEN_RUN_ENABLE, $sformatf("open runs, enabled after round %0d", round), 0);
+    end
+    log_read("open runs, events of the last frames");
+  endtask
+
+  // Parts resets and run_reset, in this order; +only=NAME runs one of them alone, run_reset after the bring-up.
   task automatic run_reset_clk();
     max_cycles = 40000;
-    step(STEP_RESET_CLK_TRACKING, "", 0);
-    step(STEP_RESET_CLK_RESETS, "", 0);
+    if (sub_test("run_reset"))
+      max_cycles += 30000;
+    if (only_name != "" && !(only_name inside {"resets", "run_reset"})) begin
+      fail({"+only names no sub-test of reset_clk: '", only_name, "'"});
+      return;
+    end
+    if (sub_test("resets")) begin
+      step(STEP_RESET_CLK_TRACKING, "", 0);
+      step(STEP_RESET_CLK_RESETS, "", 0);
+    end else begin
+      bring_up();
+    end
+    if (sub_test("run_reset"))
+      open_run();
   endtask
 
   // preset_n at one cycle offset of an access, then accesses in the first cycle after it
@@ -4426,6 +4667,22 @@ module prs_top_tb;
       @(step_progress);
     reset_clk_resets();
     step_busy[STEP_RESET_CLK_RESETS] = 1'b0;
+    ->step_progress;
+  end
+
+  initial forever begin
+    while (!step_busy[STEP_OPEN_RUN_ENABLE])
+      @(step_progress);
+    open_run_enable(step_what[STEP_OPEN_RUN_ENABLE]);
+    step_busy[STEP_OPEN_RUN_ENABLE] = 1'b0;
+    ->step_progress;
+  end
+
+  initial forever begin
+    while (!step_busy[STEP_OPEN_RUN_RESET])
+      @(step_progress);
+    open_run_reset(step_argument[STEP_OPEN_RUN_RESET]);
+    step_busy[STEP_OPEN_RUN_RESET] = 1'b0;
     ->step_progress;
   end
 
