@@ -55,6 +55,27 @@ input and failed as it should. The damaged inputs were scratch copies under
      - BENCH FAIL for every beam window and for the plan and log windows
        right after another access: 9 pclk cycles against 8 allowed (104
        of 104 beam accesses, 87 and 52 of 104 plan and log accesses)
+   * - testbench, ``run_reset`` (in ``reset_clk``)
+     - a copy of ``rtl/`` whose ``beam_decision`` no longer resets
+       ``run_open``, in ``make fault-tests``
+     - BENCH FAIL "beam 1: unexpected report 40000000", a report of
+       carrier 0 with sum 0 from an idle beam; in the whole part, all 16
+       reset points fail
+   * - testbench, ``run_reset``
+     - RTL copies that each lose one reset: ``close_now``, ``run_last``
+       and ``run_key`` in ``beam_decision``, ``stored``, ``rpt_valid`` and
+       ``flag`` in ``beam_carrier_acc``, ``skid_valid`` in
+       ``top_telemetry``
+     - BENCH FAIL for ``close_now`` (where ``rst_n`` falls in the close
+       cycle), ``stored``, ``rpt_valid`` and ``skid_valid`` (in the rounds
+       that hold ``tlm_ready`` at 0) and ``flag`` (wrong output on bins 90
+       and 91 in the first frame after the enable); ``run_last`` and
+       ``run_key`` pass, see below
+   * - ``make fault-tests``
+     - ``run_reset`` expected to pass on its fault (``--old-verdict
+       PASS``); a line fault whose line no longer holds the old text
+     - "1 of 2 verdicts as expected", exit 1; "beam_decision.sv line 139
+       reads 'run_open <= 1'b1;', expected 'run_open <= 1'b0;'", exit 1
    * - ``model/test_prs_model.py``, saturating sum
      - release 1.2's model, which wraps the sum
      - ``assert 738197504 == 4294967295``, 1 failed
@@ -113,6 +134,15 @@ input and failed as it should. The damaged inputs were scratch copies under
      - the top's VDD solver script without its source line (runs beam-9
        and top-7 final)
      - "VDD.tcl: 0 source lines, expected one", IR/EM FAIL
+
+The ``run_reset`` part reads the ports only, so run state that a reset
+leaves behind and that never reaches a port goes unseen. By our reading of
+the RTL, ``run_last`` and ``run_key`` are overwritten at the next start of
+frame before they act, and copies without their resets pass. The part's
+``rst_n`` always falls a quarter cycle after a clock edge and lasts 4 to 7
+cycles, and its reset points are placed by the pipeline table. It uses one
+mask layout without carrier 0 or over-mask bins, reads the events once
+after all rounds, and does not read ``RPT_DROPS``.
 
 Scan shift simulation
 ---------------------

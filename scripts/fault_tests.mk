@@ -1,7 +1,8 @@
-# FAULT TESTS OF RELEASES 1.2 AND 1.4
-# The top's bench is built as sign-off builds it, on rtl/ and on the RTL of each release, and each directed
-# test of a release's fault runs alone on that release's build and on rtl/. Every test must fail on its release
-# and pass on rtl/. With FAULT_TESTS_OLD_VERDICT=PASS the target must fail.
+# FAULT TESTS
+# The top's bench is built as sign-off builds it, on rtl/, on the RTL of releases 1.2 and 1.4 and on copies of
+# rtl/ with one line changed (LINE_FAULTS in scripts/fault_tests.py). Each fault's directed test runs alone on
+# the build that holds the fault and on rtl/: it must fail there and pass on rtl/. With
+# FAULT_TESTS_OLD_VERDICT=PASS the target must fail.
 FAULT_TESTS_RELEASE ?= 94d5e4b
 FAULT_TESTS_RELEASE_1_4 ?= 811e3dc
 FAULT_TESTS_OLD_VERDICT ?= FAIL

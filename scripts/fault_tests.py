@@ -16,7 +16,7 @@ import netlist_sim_models as models  # noqa: E402
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BENCH_LINE = re.compile(r"^BENCH (?:PASS|FAIL)\b.*$", re.M)
 
-# one test for each fault of a release, each a run of the top's bench alone on that release's RTL and on rtl/
+# one test for each fault, each a run of the top's bench alone on the RTL that holds the fault and on rtl/
 TESTS = [
     ("access_write", ["+test=reset_access", "+only=access_write"], "1.2"),
     ("access_read", ["+test=reset_access", "+only=access_read"], "1.2"),
@@ -24,7 +24,14 @@ TESTS = [
     ("carrier_sum", ["+test=reset_access", "+only=carrier_sum"], "1.2"),
     ("plan_sweep", ["+test=reset_access", "+only=plan_sweep"], "1.2"),
     ("apb_timing", ["+test=apb_timing"], "1.4"),
+    ("run_reset", ["+test=reset_clk", "+only=run_reset"], "run_open"),
 ]
+
+# ONE-LINE FAULTS
+# Each is applied to a copy of rtl/: the line must hold the old text exactly, apart from its indent.
+LINE_FAULTS = {
+    "run_open": ("beam_decision.sv", 139, "run_open <= 1'b0;", ";"),
+}
 
 # Verilator options of the sign-off bench build, as scripts/bist_fault.py gives them
 VERILATOR_OPTIONS = ["--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
@@ -64,6 +71,24 @@ def export_release(revision, out, name):
     unpack = subprocess.run(["tar", "-x", "-C", folder], input=archive.stdout, capture_output=True)
     if unpack.returncode != 0:
         raise FaultTestError(f"unpacking the archive of {revision} failed: {unpack.stderr.decode().strip()}")
+    return os.path.join(folder, "rtl")
+
+
+def apply_line_fault(rtl, out, name):
+    file_name, number, old, new = LINE_FAULTS[name]
+    folder = os.path.join(out, f"fault_{name}")
+    shutil.rmtree(folder, ignore_errors=True)
+    shutil.copytree(rtl, os.path.join(folder, "rtl"))
+    path = os.path.join(folder, "rtl", file_name)
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    if number > len(lines) or lines[number - 1].strip() != old:
+        found = lines[number - 1].strip() if number <= len(lines) else "(no such line)"
+        raise FaultTestError(f"{file_name} line {number} reads '{found}', expected '{old}'")
+    indent = lines[number - 1][:len(lines[number - 1]) - len(lines[number - 1].lstrip())]
+    lines[number - 1] = indent + new
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
     return os.path.join(folder, "rtl")
 
 
@@ -119,8 +144,8 @@ def run_test(design, bench, out, test, plusargs, timeout):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="directed tests of the faults of releases 1.2 and 1.4, on rtl/ and on "
-                                                 "the release that holds each fault")
+    parser = argparse.ArgumentParser(description="directed tests of the faults of releases 1.2 and 1.4 and of one-line "
+                                                 "faults in copies of rtl/, on rtl/ and on the RTL that holds each fault")
     parser.add_argument("--design", default=os.path.join(ROOT, "designs", "prs_top.json"))
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"))
     parser.add_argument("--release", default="94d5e4b", help="git revision of release 1.2")
@@ -144,14 +169,18 @@ def main():
                 raise FaultTestError(f"tool {tool} not found")
         with open(args.design) as handle:
             design = json.load(handle)
-        # a release's build runs the tests of its faults, the build of rtl/ runs them all
+        # each faulty build runs the tests of its faults, the build of rtl/ runs them all
         revisions = {"1.2": args.release, "1.4": args.release_1_4}
-        chosen = [(test, plusargs, release) for test, plusargs, release in TESTS if test in args.tests]
-        builds = [
-            (f"release {revisions[name]}", export_release(revisions[name], out, name), os.path.join(out, f"old_{name}"),
-             args.old_verdict, [test for test in chosen if test[2] == name])
-            for name in sorted({release for _, _, release in chosen})
-        ]
+        chosen = [(test, plusargs, source) for test, plusargs, source in TESTS if test in args.tests]
+        builds = []
+        for name in sorted({source for _, _, source in chosen}):
+            tests = [test for test in chosen if test[2] == name]
+            if name in revisions:
+                builds.append((f"release {revisions[name]}", export_release(revisions[name], out, name),
+                               os.path.join(out, f"old_{name}"), args.old_verdict, tests))
+            else:
+                builds.append((f"fault {name}", apply_line_fault(os.path.abspath(args.rtl), out, name),
+                               os.path.join(out, f"old_{name}"), args.old_verdict, tests))
         builds.append(("rtl", os.path.abspath(args.rtl), os.path.join(out, "new"), args.new_verdict, chosen))
         benches = [build(design, rtl, folder, args.jobs, args.build_timeout, label)
                    for label, rtl, folder, _, _ in builds]

@@ -119,7 +119,8 @@ on release 1.3's RTL (which must fail), both levels' function groups of sign-off
 (design, bench, coverage, mutants), the partition to global placement with
 the flow and floorplan checks, the partition's early sign-off, the
 top's floorplan with its early sign-off, and `make fault-tests` (the bench
-on the RTL of releases 1.2 and 1.4 and on `rtl/`, each fault's test alone). The steps run side by side, and
+on the RTL of releases 1.2 and 1.4, on copies of `rtl/` with one line
+changed and on `rtl/`, each fault's test alone). The steps run side by side, and
 the summary gives each one's wall time. The landings of 2026-12-25 and
 2026-12-26 took 737 s and 770 s on an otherwise idle machine; a dry run
 beside a full flow took 1,628 s, and one beside both levels' sign-off

@@ -58,7 +58,7 @@ whole. `make handoff` read that build (`runs/handoff.rst`).
 | netlist BIST, 14 SRAMs | passes, planted faults caught | all 14 pass; a stuck array bit in beam 2's mask SRAM and a write enable held at 1 in that SRAM and in the plan SRAM each fail that SRAM alone | `make netlist-bist`, final netlists of beam-24 and top-19 | met |
 | scan chains | every chain shifts | 0 of 8 partition chains and 0 of 14 top chains failed | `make scan-sim`, final netlists of beam-24 and top-19 | met |
 | reset | no control output unknown after reset | every control output known at both levels | `make netlist-xcheck`, beam-24 and top-19 | met |
-| faults of release 1.2 | each directed test fails on release 1.2 and passes | 5 of 5 fail on release 1.2's RTL and pass on this RTL | `make fault-tests` | met |
+| faults of release 1.2, and a lost reset of the decision stage's run state | each directed test fails on the RTL that holds the fault and passes | 5 of 5 fail on release 1.2's RTL, and `run_reset` (in `reset_clk`) fails on `rtl/` with the reset of `run_open` in `beam_decision` removed; all pass on this RTL | `make fault-tests` | met |
 | reset-domain crossings of the top | each listed with its reason | 1 crossing (`rst_n`'s pclk synchronizer into `apb_ready`) and `preset_n` in the access registers' gate, both listed; release 1.3's RTL shows 3 more and fails | `make reset-crossings` | met |
 | DRC, LVS, routing | clean, no waiver | partition: DRC (the kit's extra rules left out by sign-off at a release over 10,000 cells), LVS and routing clean; top: DRC with the kit's extra rules, LVS and routing clean, the partition (signed off) and SRAMs as black boxes | sign-off, beam-24 and top-19 | met |
 
@@ -86,7 +86,7 @@ Test command (what CI runs): `make ci`.
 | `make check-flow`, `make check-floorplan` | the placement-time checks of CI |
 | `make scan-sim`, `make netlist-xcheck`, `make netlist-bist` | scan shift, four-state reset and memory BIST simulations of the final netlists, BIST with planted faults |
 | `make reset-crossings` | every path from a register of one reset into a register of another, or from a reset into the logic of a register without reset, in the top's RTL in functional mode, each listed with its reason in `scripts/reset_crossings.toml` (`make reset-crossings-release`: the same on release 1.3's RTL, which must fail) |
-| `make fault-tests` | the bench on the RTL of releases 1.2 and 1.4 and on `rtl/`, each fault's directed test alone: fails on the release that holds the fault, passes now |
+| `make fault-tests` | the bench on the RTL of releases 1.2 and 1.4, on copies of `rtl/` with one line changed, and on `rtl/`, each fault's directed test alone: fails on the RTL that holds the fault, passes now |
 | `make bist-fault` | the bench's BIST run with one SRAM's write enable held at 1, on the RTL |
 | `make flat-sta`, `make trunk-width`, `make check-layout` | flat timing across the hierarchy in func, shift and bist, clock trunk width, layout targets |
 | `make antenna-strict` | the kit's antenna deck read layer by layer on each level's final GDS, the top's with the partitions in it (20 to 40 minutes) |
