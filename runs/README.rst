@@ -861,6 +861,32 @@ Liberty timing only (no layout of the macro clock branch yet).
        flat timing +0.346 ns in shift, +0.141 ns in func
      - cells 187,629; wire 1.479 m; die 4,879.68 x 1,701
 
+   * - beam-25
+     - prs_beam
+     - ``5a02493``, empty build, ``make top-final`` (release 1.6)
+     - the keyed chain to the targeted repair (8 threads); sign-off with
+       ``--release`` inside the ``make signoff`` of ``3c942b3``
+     - +0.022 at sign-off
+     - 0
+     - +0.073 at sign-off
+     - 0
+     - the layout and figures of run beam-24 again; power 21.76 mW
+     - cells 541,250, 52.6%; wire 1.733 m
+
+   * - top-20
+     - prs_top
+     - ``5a02493``, on run beam-25's hand-off (release 1.6)
+     - the keyed chain to the trunk widening (8 threads); sign-off with
+       ``--release`` inside the ``make signoff`` of ``3c942b3``
+     - +0.128 at sign-off (shift +0.346)
+     - 0
+     - +0.062 at sign-off
+     - 0
+     - the layout and figures of run top-19 again; the bench with
+       ``run_reset`` in gatesim, coverage and mutants (top control mutants
+       17 of 20)
+     - cells 187,629; wire 1.479 m; die 4,879.68 x 1,701
+
 Records
 -------
 

@@ -1,3 +1,31 @@
+Release 1.6
+===========
+
+Release 1.6 adds the bench part ``run_reset`` to the ``reset_clk`` run and
+changes no RTL or flow file. ``run_reset`` lets ``rst_n`` fall inside open
+carrier runs at four points on every beam, then checks that idle beams
+report nothing and that the first frames after the enable give one report
+per run. It fails at all 16 reset points on a copy of the RTL whose
+``beam_decision`` does not reset ``run_open``, and ``make fault-tests``
+builds that copy and requires the failure (14 of 14 verdicts as
+expected).
+
+Both levels were built again in an empty build folder (runs beam-25 and
+top-20, 8 threads a stage) and gave the layouts and figures of runs beam-24
+and top-19. The final ``make signoff`` ran in a fresh clone of ``3c942b3``
+laid at that build folder.
+
+* ``SIGNOFF PASS prs_beam: 30 passed`` with ``--release`` (run beam-25).
+* ``SIGNOFF PASS prs_top: 31 passed`` with ``--release`` (run top-20);
+  setup +0.128 ns, hold +0.062 ns, 106.08 mW, control mutants 17 of 20.
+* Own checks: ``flat-sta``, ``check-layout``, ``tm2-spacing``,
+  ``trunk-width``, ``scan-sim``, ``netlist-xcheck``, ``netlist-bist``,
+  ``bist-fault``, ``fault-tests``, ``ir-em`` and ``antenna-strict`` (0
+  gate shapes at both levels) pass. ``make signoff`` ended ``signoff: 13
+  passed, 0 failed``.
+* ``make handoff`` was not run on this build; the layouts are those of
+  release 1.5.
+
 Release 1.5
 ===========
 

@@ -14,29 +14,28 @@ merge, memory BIST and JTAG TAP: 14 SRAMs in all.
 
 ## Status
 
-Release 1.5 (runs beam-24 and top-19; figures from one `make signoff` in a
-fresh clone of `d471c37`, whose later commits change records only) mends
-two faults of release 1.4. The APB slave lowered its request one pclk after
-`apb_ready`, so an access right after another took 9 pclk cycles; the
-request now falls at the completing edge, and every access takes at most 8
-(the bench's `apb_timing` test fails on release 1.4's RTL). The clock
-trunk was left at 0.2 um at 3 pin accesses where the router had packed
-signal wires beside its tapered segments; the top's repair round now routes
-the trunk alone and widens it before any other net is routed.
+Release 1.6 (runs beam-25 and top-20; figures from one `make signoff` in a
+fresh clone of `3c942b3`, whose later commit changes records only) has the
+RTL and flow files of release 1.5. The bench's `reset_clk` run holds the
+part `run_reset`, which lets `rst_n` fall inside open carrier runs on every
+beam and checks that idle beams then report nothing. It fails on a copy of
+the RTL whose decision stage does not reset `run_open`, which
+`make fault-tests` checks.
 
-The partition was built again from the same files (run beam-24, the
-figures of run beam-23) and the top was laid out again. That `make signoff`
-gives SIGNOFF PASS with `--release` at both levels (30 checks at the
-partition, 31 at the top), `signoff/pending` is empty, and all 13 own
-checks pass, `make trunk-width` among them. Release 1.5 is signed off as a
-whole. `make handoff` read that build (`runs/handoff.rst`).
+Both levels were built again from the same files, with the layouts and
+figures of runs beam-24 and top-19. That `make signoff` gives SIGNOFF PASS
+with `--release` at both levels (30 checks at the partition, 31 at the
+top), `signoff/pending` is empty, and all 13 own checks pass (`make
+signoff` ended "signoff: 13 passed, 0 failed"). Release 1.6 is signed off
+as a whole. `make handoff` was not run again; the layouts are those of
+release 1.5 (`runs/handoff.rst`).
 
 ## Targets
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
-| clk, partition | 133 MHz at slow, hold at fast, every mode | setup +0.022 ns, hold +0.073 ns, port skew 0.350 ns, in func, shift and bist at slow, typical and fast | sign-off, beam-24 | met |
-| clk, top | as above | setup +0.128 ns, hold +0.062 ns, shift setup +0.346 ns, in func, shift and bist at slow, typical and fast | sign-off, top-19 | met |
+| clk, partition | 133 MHz at slow, hold at fast, every mode | setup +0.022 ns, hold +0.073 ns, port skew 0.350 ns, in func, shift and bist at slow, typical and fast | sign-off, beam-25 | met |
+| clk, top | as above | setup +0.128 ns, hold +0.062 ns, shift setup +0.346 ns, in func, shift and bist at slow, typical and fast | sign-off, top-20 | met |
 | flat timing over both levels | no negative slack | setup +0.141 ns (func, bist) and +0.346 ns (shift), hold +0.242 ns (slow) and +0.062 ns (fast) in every mode | `make flat-sta`, beam-24 and top-19 | met |
 | pclk, tck | asynchronous to clk and each other | every crossing synchronised or bounded at 7.5 ns | sign-off crossings and exceptions, both levels | met |
 | throughput | 1 sample per cycle per beam | `samples_per_cycle` 1.0 | bench `workload` | met |
@@ -48,7 +47,7 @@ whole. `make handoff` read that build (`runs/handoff.rst`).
 | die area | the lock's goal | 1.556 mm2 partition, 8.300 mm2 top | sign-off goals | met |
 | size | partition about 18,000 cells, top about 12,000 | 18,361 and 4,719 logic cells at `N_CARRIERS` = 34 | sign-off size | partition as planned; top under the plan, nothing added |
 | coverage | 90% lines and branches | 100% lines and 100% branches at both levels | sign-off | met |
-| mutants | 26 of 30, 14 of 20 in control | partition 26 of 30 (one set aside) and 19 of 20; top 28 of 30 and 16 of 20, one of each of the top's proved equivalent | sign-off, beam-24 and top-19 | met |
+| mutants | 26 of 30, 14 of 20 in control | partition 26 of 30 (one set aside) and 19 of 20; top 28 of 30 and 17 of 20, one of each of the top's proved equivalent | sign-off, beam-25 and top-20 | met |
 | power, peak workload | about 145 mW (the plan's estimate) | 106.08 mW in all, 21.76 mW a partition (est.) | sign-off power, beam-24 and top-19 | below the estimate |
 | static IR drop at 1.25 x peak | under 2% per rail over both levels | VDD 0.833%, VSS 0.826% | `make ir-em` on sign-off's ir, beam-24 and top-19 | met (est.) |
 | supply EM at 1.25 x peak | under 50% of the LEF limit | every wire and via of both levels passes; the highest load is 69.8% of the bar, on a 0.26 um Metal1 wire of the partition's VDD; at the top 69.1%, on a 0.26 um Metal1 wire of its VDD at (3039.9, 1481.4), and 59.2% on TopMetal2 at the east VDD tap | `make ir-em`, beam-24 and top-19 | met (est.) |
